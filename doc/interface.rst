@@ -7,7 +7,8 @@ two-pass optimal filter on them. It returns one 64-bit result word per record
 on the result link. Coefficients, shapes and settings are loaded over a
 request/acknowledge register port. This document gives what is seen at the
 ports and in the registers, which is enough to build a reference model and a
-testbench. The sizing parameter ``LANES`` is 4 unless stated otherwise.
+testbench. The sizing parameter ``LANES`` is 3, the value chosen at the first
+synthesis (see the plan, section Size).
 
 Ports
 -----
@@ -86,14 +87,16 @@ Lanes and coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Cell c is processed by lane ``c mod LANES`` as local cell ``c / LANES``
-(integer division). Each lane has its own coefficient bank. A coefficient
-word holds a 16-bit signed ``a`` in bits 31:16 and a 16-bit signed ``b`` in
-bits 15:0. With ``LANES = 4`` the word for local cell l, gain g, bin n and
-tap t is at bank index ``l*64 + g*32 + n*4 + t``.
+(integer division). With three lanes, lanes 0 and 1 own 11 cells and lane 2
+owns 10. Each lane has its own coefficient bank. A coefficient word holds a
+16-bit signed ``a`` in bits 31:16 and a 16-bit signed ``b`` in bits 15:0. The
+word for local cell l, gain g, bin n and tap t is at bank index
+``l*64 + g*32 + n*4 + t``.
 
 The two shape banks hold the expected pulse shape. Shape bank ``lane / 2``
-serves lanes ``2k`` and ``2k+1``. The word at shape index
-``(lane mod 2)*256 + l*32 + g*16 + n*2 + j`` holds the 16-bit signed shape
+serves lanes ``2k`` and ``2k+1`` (with three lanes, bank 1 serves lane 2
+alone). The word at shape index
+``(lane mod 2)*512 + l*32 + g*16 + n*2 + j`` holds the 16-bit signed shape
 sample of tap 2j in bits 15:0 and of tap 2j+1 in bits 31:16. A shape sample is
 in units of 2^-14.
 
@@ -184,7 +187,9 @@ Throughput
 ~~~~~~~~~~
 
 With records waiting in the queue and ``res_ready`` held high, the block
-completes one 32-record event every 64 ``clk_core`` cycles. A lane runs its
+completes one 32-record event every 88 ``clk_core`` cycles (8 cycles for each
+of the 11 cells of lanes 0 and 1). Note that the specification's goal is 64
+cycles, which needs four lanes. A lane runs its
 cells in fixed four-cycle slots, so one or two waiting cells are finished
 without waiting for a third. The record queue holds 512 records (16 events).
 When it is full, ``tb_ready`` stays low until space is freed.
@@ -219,11 +224,8 @@ Address             Content
 0x2060 to 0x2066    control and status registers
 =================== ================================================================
 
-With ``LANES = 4`` a bank index uses bits 8:0, and bank addresses whose bit 9
-is set are not mapped. With ``LANES = 3`` a lane owns 11 cells, the local cell
-takes four bits of the index (``l*64 + g*32 + n*4 + t`` over 704 words), and
-each shape bank serves ``lane / 2`` as above with ``(lane mod 2)*512`` as the
-base. A read of an address that is not mapped returns 0, and a write to it
+Every bank holds 1024 words in two macros, and every bank address is mapped,
+including words that no lane reads. A read of an address that is not mapped returns 0, and a write to it
 is acknowledged and has no effect.
 
 Registers

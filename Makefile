@@ -1,0 +1,134 @@
+# Lecce-PRU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+THREADS ?= 4
+LANES ?= 3
+RTL_LIST ?= flow/rtl.f
+export THREADS LANES RTL_LIST
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+YOSYS := yosys -q
+
+# Rerun a stage when the content of its inputs changes, never on file dates alone, because a fresh checkout has new dates.
+STAMP := scripts/stamp.sh
+
+# Sources
+RTL_FILES := $(sort $(wildcard $(shell sed -e 's/\#.*//' $(RTL_LIST))))
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
+STAGE_SCRIPTS := $(addprefix flow/,tech_setup.tcl synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl route.tcl final.tcl)
+FLOW_HELPERS := flow/settings.tcl $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+TOOL_VERSIONS = "$$(yosys -V)" "$$(openroad -version)"
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# Stage outputs
+TECH := build/tech
+TECH_OUT := $(TECH)/padding.tcl $(TECH)/padded_masters.txt $(TECH)/rules.tcl $(TECH)/$(SRAM).lef $(TECH)/$(SRAM).lib
+SYNTH_OUT := build/synth/lecce_pru.v build/synth/report.txt
+FLOORPLAN_ODB := build/floorplan/1_floorplan.odb
+PDN_ODB := build/pdn/2_pdn.odb
+PLACE_ODB := build/place/3_place.odb
+
+.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place clean FORCE
+all: place
+
+tech: $(TECH_OUT)
+synth: $(SYNTH_OUT)
+floorplan: $(FLOORPLAN_ODB)
+pdn: $(PDN_ODB)
+place: $(PLACE_ODB)
+
+# Tightened technology setup
+$(TECH)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/tech_setup.tcl flow/settings.tcl $(KIT_FILES) -- $(TOOL_VERSIONS)
+
+$(TECH_OUT) &: $(TECH)/inputs.sha256
+	$(OPENROAD) flow/tech_setup.tcl 2>&1 | tee $(TECH)/tech_setup.log
+
+# Synthesis
+build/synth/inputs.sha256: $(TECH_OUT) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/synth.tcl flow/settings.tcl $(RTL_LIST) scripts/synth_report.tcl $(RTL_FILES) \
+		$(TECH)/$(SRAM).lib $(TECH)/padded_masters.txt $(SLOW_LIB) -- LANES=$(LANES) $(TOOL_VERSIONS)
+
+$(SYNTH_OUT) &: build/synth/inputs.sha256
+	$(YOSYS) -l build/synth/yosys.log -c flow/synth.tcl
+
+# Cell counts for each lane count
+build/synth/lanes_%/inputs.sha256: $(TECH_OUT) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/synth.tcl flow/settings.tcl $(RTL_LIST) scripts/synth_report.tcl $(RTL_FILES) \
+		$(TECH)/$(SRAM).lib $(TECH)/padded_masters.txt $(SLOW_LIB) -- LANES=$* $(TOOL_VERSIONS)
+
+build/synth/lanes_%/report.txt: build/synth/lanes_%/inputs.sha256
+	LANES=$* SYNTH_DIR=build/synth/lanes_$* $(YOSYS) -l build/synth/lanes_$*/yosys.log -c flow/synth.tcl
+
+build/synth/count_%.txt: build/synth/lanes_%/report.txt
+	cp $< $@
+
+count: build/synth/count_4.txt build/synth/count_3.txt
+	@head -n 20 $^
+
+# Floorplan, power grid and placement
+build/floorplan/inputs.sha256: $(SYNTH_OUT) $(TECH_OUT) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/floorplan.tcl $(FLOW_HELPERS) $(SDC_FILES) $(SYNTH_OUT) $(TECH_OUT) -- $(TOOL_VERSIONS)
+
+$(FLOORPLAN_ODB): build/floorplan/inputs.sha256
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee build/floorplan/openroad.log
+
+build/pdn/inputs.sha256: $(FLOORPLAN_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/pdn.tcl $(FLOW_HELPERS) $(SDC_FILES) $(FLOORPLAN_ODB) $(TECH_OUT) -- $(TOOL_VERSIONS)
+
+$(PDN_ODB): build/pdn/inputs.sha256
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee build/pdn/openroad.log
+
+build/place/inputs.sha256: $(PDN_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/place.tcl $(FLOW_HELPERS) $(SDC_FILES) $(PDN_ODB) $(TECH_OUT) -- $(TOOL_VERSIONS)
+
+$(PLACE_ODB): build/place/inputs.sha256
+	$(OPENROAD) flow/place.tcl 2>&1 | tee build/place/openroad.log
+
+# RTL lint
+LINT_MODELS := -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v \
+	-v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+
+lint:
+	@for lanes in 4 3; do \
+		echo "lint: LANES=$$lanes"; \
+		verilator --lint-only --timescale 1ns/1ps --top-module lecce_pru -GLANES=$$lanes scripts/lint.vlt $(LINT_MODELS) $(RTL_FILES); \
+	done
+	@echo "lint: clean"
+
+# Checks on the placed database
+CHECK_ODB ?= $(PLACE_ODB)
+export CHECK_ODB
+
+check-place: $(if $(filter $(PLACE_ODB),$(CHECK_ODB)),$(PLACE_ODB)) $(TECH_OUT)
+	@mkdir -p build/flow/checks
+	@status=0; \
+	for mode in func shift; do \
+		CHECK_MODE=$$mode $(OPENROAD) scripts/check_sdc.tcl 2>&1 | tee build/flow/checks/sdc_$$mode.log || status=1; \
+	done; \
+	$(OPENROAD) scripts/check_place.tcl 2>&1 | tee build/flow/checks/place.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-place: FAILED on $(CHECK_ODB)"; fi; \
+	exit $$status
+
+ci-flow: check-place
+
+clean:
+	rm -rf build/tech build/synth build/floorplan build/pdn build/place build/flow/checks

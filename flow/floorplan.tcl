@@ -1,0 +1,361 @@
+# Lecce-PRU floorplan
+
+source [file join [file dirname [info script]] settings.tcl]
+source $rules_tcl
+file mkdir $floorplan_dir
+
+# Read the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $lib_slow
+read_liberty $sram_lib
+read_verilog $synth_netlist
+link_design $design
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc to_um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Measure the synthesised cell area
+set cell_area 0.0
+set macro_area 0.0
+set sram_insts {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        if {[$master getName] eq $sram_master} {
+            lappend sram_insts $inst
+        }
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: %d cells, %.0f um2 of standard cells, %d SRAMs" \
+    [expr {[llength [$block getInsts]] - [llength $sram_insts]}] $cell_area [llength $sram_insts]]
+if {[llength $sram_insts] != 8} {
+    error "floorplan: expected 8 instances of $sram_master, found [llength $sram_insts]"
+}
+
+# Swap in scan flops
+set_dft_config -max_chains 8 -clock_mixing clock_mix
+scan_replace
+
+# Duplicate tie cells
+set tie_lib [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+repair_tie_fanout -separation 5 $tie_lib/$tie_cell/LO
+repair_tie_fanout -separation 5 $tie_lib/$tie_cell/HI
+
+# Find the macros by role
+proc find_sram {pattern} {
+    set found {}
+    foreach inst $::sram_insts {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] SRAMs match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+set derand_low [find_sram {u_derandomizer\..*u_sram_low\.}]
+set derand_high [find_sram {u_derandomizer\..*u_sram_high\.}]
+foreach lane {0 1 2 3} {
+    set coef($lane) [find_sram "g_lane\\\[$lane\\\]\\..*u_coef_bank\\."]
+}
+foreach pair {0 1} {
+    set shape($pair) [find_sram "g_shape\\\[$pair\\\]\\..*u_shape_bank\\."]
+}
+
+set sram [$db findMaster $sram_master]
+set macro_width [to_um [$sram getWidth]]
+set macro_height [to_um [$sram getHeight]]
+foreach lib [$db getLibs] {
+    set site_object [$lib findSite $site]
+    if {$site_object ne "NULL"} {
+        break
+    }
+}
+set site_width [to_um [$site_object getWidth]]
+set row_height [to_um [$site_object getHeight]]
+
+# Size the core
+# The core is a 1.5:1 rectangle at 45% starting utilization, rounded so that
+# its width is 0.92 um past a multiple of 3.68 um. With the 7.36 um margin this
+# puts both sides of the met4 ring midway between reserved tracks.
+set core_target [expr {$cell_area / 0.45 + $macro_area}]
+set core_height [expr {sqrt($core_target / 1.5)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {0.92 + 3.68 * round((1.5 * $core_height - 0.92) / 3.68)}]
+set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, starting utilization %.1f%%" \
+    $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $utilization}]]
+
+# Check that the arrangement fits
+set min_strip 14.0
+set min_channel 40.0
+set min_port0_strip 30.0
+set spare_x [expr {$core_width - 3 * $macro_width}]
+set spare_y [expr {$core_height - 3 * $macro_height}]
+set need_x [expr {2 * $min_strip + 2 * $min_channel}]
+set need_y [expr {2 * $min_port0_strip + 2 * $min_channel}]
+if {$spare_x < $need_x || $spare_y < $need_y} {
+    error [format "floorplan: %.0f um2 of cells gives %.1f x %.1f um beside the macros, the arrangement needs %.1f x %.1f" \
+        $cell_area $spare_x $spare_y $need_x $need_y]
+}
+
+# Lay out the die
+set margin_x 7.36
+set margin_y [expr {3 * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin_x}]
+set die_y1 [expr {$core_y1 + $margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source [file join $platform_dir make_tracks.tcl]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+
+# Share the spare width
+# The east strip takes up to 30 um for the output formatter before the two
+# vertical channels share what is left.
+set west_strip $min_strip
+set east_strip [expr {min(30.0, $spare_x - 2 * $min_channel - $west_strip)}]
+
+proc snap_site {x direction} {
+    set sites [expr {($x - $::core_x0) / $::site_width}]
+    switch $direction {
+        up {set sites [expr {ceil($sites - 1e-6)}]}
+        down {set sites [expr {floor($sites + 1e-6)}]}
+        default {set sites [expr {round($sites)}]}
+    }
+    return [expr {$::core_x0 + $sites * $::site_width}]
+}
+
+set column_x0 [snap_site [expr {$core_x0 + $west_strip}] up]
+set column_x2 [snap_site [expr {$core_x1 - $east_strip - $macro_width}] down]
+set column_x1 [snap_site [expr {($column_x0 + $column_x2) / 2.0}] nearest]
+set pocket_x1 [snap_site [expr {$core_x0 + 180.0}] nearest]
+
+# Share the spare height
+# Macro top edges sit 0.8 um above a multiple of 6.9 um, the pitch at which
+# these SRAMs routed without overflow.
+proc snap_top {y direction} {
+    set steps [expr {($y - 0.8) / 6.9}]
+    switch $direction {
+        up {set steps [expr {ceil($steps - 1e-6)}]}
+        down {set steps [expr {floor($steps + 1e-6)}]}
+        default {set steps [expr {round($steps)}]}
+    }
+    return [expr {0.8 + 6.9 * $steps}]
+}
+
+set bottom_top [snap_top [expr {$core_y0 + $min_port0_strip + $macro_height}] up]
+set top_top [snap_top [expr {$core_y1 - $min_port0_strip}] down]
+set middle_top [snap_top [expr {($bottom_top + $top_top) / 2.0}] nearest]
+set row_y(bottom) [expr {$bottom_top - $macro_height}]
+set row_y(middle) [expr {$middle_top - $macro_height}]
+set row_y(top) [expr {$top_top - $macro_height}]
+
+# Place the macros
+# Read ports face the lane channels and every address side faces an inner
+# channel. Quarter turns are never used because the pins are on met4.
+set placement [list \
+    $coef(2) $column_x0 top MX \
+    $shape(1) $column_x1 top MX \
+    $coef(3) $column_x2 top R180 \
+    $derand_low $pocket_x1 middle R0 \
+    $derand_high $column_x2 middle MY \
+    $coef(0) $column_x0 bottom R0 \
+    $shape(0) $column_x1 bottom R0 \
+    $coef(1) $column_x2 bottom MY]
+
+set halo_x [expr {10 * $site_width}]
+set halo_y [expr {2 * $row_height}]
+foreach {inst x row orient} $placement {
+    $inst setOrient $orient
+    $inst setLocation [um $x] [um $row_y($row)]
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst [um $halo_x] [um $halo_y] [um $halo_x] [um $halo_y]
+    puts [format "floorplan: %-4s at (%8.2f, %8.2f) %s" $orient $x $row_y($row) [$inst getName]]
+}
+
+# Record the region outlines
+set column_x3 [expr {$column_x2 + $macro_width}]
+set gap_x0 [expr {$column_x0 + $macro_width}]
+set gap_x1 [expr {$column_x1 + $macro_width}]
+set bottom_y1 [expr {$row_y(bottom) + $macro_height}]
+set middle_y1 [expr {$row_y(middle) + $macro_height}]
+set top_y1 [expr {$row_y(top) + $macro_height}]
+set regions [list \
+    north_strip $core_x0 $top_y1 $core_x1 $core_y1 \
+    south_strip $core_x0 $core_y0 $core_x1 $row_y(bottom) \
+    channel_a_lane2 $core_x0 $middle_y1 $gap_x0 $row_y(top) \
+    channel_a_shape1 $gap_x0 $middle_y1 $gap_x1 $row_y(top) \
+    channel_a_lane3 $gap_x1 $middle_y1 $core_x1 $row_y(top) \
+    channel_b_lane0 $core_x0 $bottom_y1 $gap_x0 $row_y(middle) \
+    channel_b_shape0 $gap_x0 $bottom_y1 $gap_x1 $row_y(middle) \
+    channel_b_lane1 $gap_x1 $bottom_y1 $core_x1 $row_y(middle) \
+    west_strip_top $core_x0 $row_y(top) $column_x0 $top_y1 \
+    west_strip_bottom $core_x0 $row_y(bottom) $column_x0 $bottom_y1 \
+    gap_top_west $gap_x0 $row_y(top) $column_x1 $top_y1 \
+    gap_top_east $gap_x1 $row_y(top) $column_x2 $top_y1 \
+    gap_bottom_west $gap_x0 $row_y(bottom) $column_x1 $bottom_y1 \
+    gap_bottom_east $gap_x1 $row_y(bottom) $column_x2 $bottom_y1 \
+    pocket $core_x0 $row_y(middle) $pocket_x1 $middle_y1 \
+    centre [expr {$pocket_x1 + $macro_width}] $row_y(middle) $column_x2 $middle_y1 \
+    east_strip $column_x3 $row_y(bottom) $core_x1 $top_y1]
+odb::dbStringProperty_create $block floorplan_regions $regions
+odb::dbDoubleProperty_create $block floorplan_cell_area_um2 $cell_area
+
+set report [open [file join $floorplan_dir floorplan.rpt] w]
+puts $report "# Generated by flow/floorplan.tcl"
+puts $report [format "core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um" \
+    $core_width $core_height $core_x0 $core_y0 $die_x1 $die_y1]
+puts $report [format "synthesised cell area %.0f um2, macro area %.0f um2, starting utilization %.2f%%" \
+    $cell_area $macro_area [expr {100 * $utilization}]]
+foreach {name x0 y0 x1 y1} $regions {
+    puts $report [format "%-18s %8.2f %8.2f %8.2f %8.2f  %7.2f x %7.2f um" \
+        $name $x0 $y0 $x1 $y1 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+close $report
+
+# Place the pins
+# Clock pins go on met4 tracks midway between reserved tracks and between
+# power straps, so that the clock trunk starts on met4.
+proc port_bits {pattern} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    if {$names eq {}} {
+        error "floorplan: no port matches $pattern"
+    }
+    return [lsort -dictionary $names]
+}
+
+proc place_edge {names edge layer start pitch} {
+    set position $start
+    foreach name $names {
+        switch $edge {
+            west {place_pin -pin_name $name -layer $layer -location [list 0.5 $position] -pin_size {1.0 0.3}}
+            east {place_pin -pin_name $name -layer $layer -location [list [expr {$::die_x1 - 0.5}] $position] -pin_size {1.0 0.3}}
+            south {place_pin -pin_name $name -layer $layer -location [list $position 0.5] -pin_size {0.14 1.0}}
+        }
+        set position [expr {$position + $pitch}]
+    }
+}
+
+proc clock_track {x} {
+    set step [expr {4 * $::reserved_track_pitch * 4}]
+    set first [expr {$::reserved_track_offset + 10 * $::reserved_track_pitch}]
+    return [expr {$first + $step * round(($x - $first) / $step)}]
+}
+
+proc met3_track {y} {
+    return [expr {0.34 + 0.68 * round(($y - 0.34) / 0.68)}]
+}
+
+proc met2_track {x} {
+    return [expr {0.23 + 0.46 * round(($x - 0.23) / 0.46)}]
+}
+
+# West edge trigger link
+set link_pins [concat [lreverse [port_bits tb_data*]] tb_valid tb_ready]
+set link_pins [linsert $link_pins 55 clk_sample rst_sample_n]
+set link_top [met3_track [expr {($row_y(middle) + $middle_y1) / 2.0 + 1.36 * [llength $link_pins] / 2.0}]]
+place_edge $link_pins west met3 $link_top -1.36
+
+# East edge result link
+set result_pins [concat res_ready res_valid [lreverse [port_bits res_data*]]]
+set result_top [met3_track [expr {($row_y(middle) + $middle_y1) / 2.0 + 1.36 * [llength $result_pins] / 2.0}]]
+place_edge $result_pins east met3 $result_top -1.36
+
+# South edge scan inputs, register port, core clock, scan outputs
+set scan_pins [concat scan_mode scan_en [port_bits scan_in*]]
+place_edge $scan_pins south met2 [met2_track [expr {$column_x0 + 120.0}]] 1.84
+
+set clock_x [clock_track [expr {($gap_x1 + $column_x2) / 2.0}]]
+place_pin -pin_name clk_core -layer met4 -location [list $clock_x 0.5] -pin_size {0.3 1.0}
+place_edge rst_core_n south met2 [met2_track [expr {$clock_x + 3.0}]] 0.92
+
+set request_pins [concat rp_req rp_write [port_bits rp_addr*] [port_bits rp_wdata*]]
+set response_pins [concat rp_ack [port_bits rp_rdata*]]
+set reg_clock_x [clock_track [expr {$clock_x - 60.0 - 0.92 * [llength $response_pins]}]]
+place_pin -pin_name clk_reg -layer met4 -location [list $reg_clock_x 0.5] -pin_size {0.3 1.0}
+place_edge rst_reg_n south met2 [met2_track [expr {$reg_clock_x + 3.0}]] 0.92
+place_edge $response_pins south met2 [met2_track [expr {$reg_clock_x + 6.0}]] 0.92
+place_edge [lreverse $request_pins] south met2 [met2_track [expr {$reg_clock_x - 3.0}]] -0.92
+
+place_edge [port_bits scan_out*] south met2 [met2_track [expr {$column_x2 + 200.0}]] 1.84
+
+# Insert taps
+tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Block reserved met4 tracks
+# Only a macro footprint is exempt, where the SRAM already closes the track.
+# The obstruction is one minimum wire wide, so the router's own spacing keeps
+# every met4 shape the keep-out distance from the centre line.
+set met4 [$tech findLayer met4]
+set obstruction_half [expr {$reserved_track_keepout - [to_um [$met4 getSpacing]]}]
+set reserved_pitch [expr {$reserved_track_pitch * $reserved_track_step}]
+set macro_boxes {}
+foreach inst $sram_insts {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set macro_boxes [lsort -integer -index 1 $macro_boxes]
+set obstructions 0
+for {set x $reserved_track_offset} {$x < $die_x1} {set x [expr {$x + $reserved_pitch}]} {
+    set left [um [expr {$x - $obstruction_half}]]
+    set right [um [expr {$x + $obstruction_half}]]
+    set bottom 0
+    foreach box $macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {[um $x] <= $mx0 || [um $x] >= $mx1} {
+            continue
+        }
+        if {$my0 > $bottom} {
+            odb::dbObstruction_create $block $met4 $left $bottom $right $my0
+            incr obstructions
+        }
+        set bottom $my1
+    }
+    odb::dbObstruction_create $block $met4 $left $bottom $right [um $die_y1]
+    incr obstructions
+}
+puts "floorplan: $obstructions met4 obstructions on reserved tracks"
+
+# Keep logic out of the channel mouths
+# Soft blockages hold back global placement only, so repair buffers and
+# legalisation can still use the sites.
+set mouth_depth 20.0
+foreach {x0 x1} [list $gap_x0 $column_x1 $gap_x1 $column_x2] {
+    foreach y [list $row_y(top) [expr {$top_y1 - $mouth_depth}] $row_y(bottom) [expr {$bottom_y1 - $mouth_depth}]] {
+        set blockage [odb::dbBlockage_create $block [um $x0] [um $y] [um $x1] [um [expr {$y + $mouth_depth}]]]
+        $blockage setSoft
+    }
+}
+
+# Save
+write_db $floorplan_odb
+puts "floorplan: wrote $floorplan_odb"

@@ -1,0 +1,400 @@
+// Register file and bank access
+
+`default_nettype none
+
+module reg_bridge #(
+    parameter int LANES = 4,
+    localparam int CELLS_PER_LANE = (32 + LANES - 1) / LANES,
+    localparam int BANK_BITS = $clog2(CELLS_PER_LANE) + 6
+) (
+    input  wire                       clk,
+    input  wire                       rst_n,
+    input  wire                       scan_en,
+
+    input  wire                       request_toggle,
+    input  wire                       held_write,
+    input  wire [13:0]                held_addr,
+    input  wire [31:0]                held_wdata,
+    output wire                       ack_toggle,
+    output wire [31:0]                read_data,
+
+    input  wire                       peer_request,
+    input  wire                       peer_hold,
+    output wire                       link_request,
+    output wire                       link_hold,
+
+    output wire [767:0]               pedestals,
+    output wire [95:0]                settled_bins,
+    output wire [11:0]                clip_threshold,
+    output wire [3:0]                 bin_width,
+    output wire [15:0]                min_amp,
+
+    input  wire [LANES-1:0]           sb_we,
+    input  wire [LANES*5-1:0]         sb_cell,
+    input  wire [LANES*3-1:0]         sb_bin,
+
+    input  wire                       record_written,
+    input  wire                       result_taken,
+    input  wire [9:0]                 occupancy,
+
+    output wire [LANES-1:0]           coef_csb,
+    output wire [1:0]                 shape_csb,
+    output wire                       bank_web,
+    output wire [BANK_BITS-1:0]       bank_addr,
+    output wire [31:0]                bank_din,
+    input  wire [LANES*32-1:0]        coef_dout,
+    input  wire [63:0]                shape_dout,
+
+    input  wire [LANES-1:0]           coef_read_csb,
+    input  wire [LANES*BANK_BITS-1:0] coef_read_addr,
+    input  wire [1:0]                 shape_read_csb,
+    input  wire [2*BANK_BITS-1:0]     shape_read_addr
+);
+
+    localparam int BANKS = LANES + 2;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        DECODE,
+        BANK,
+        READ,
+        ACK
+    } state_t;
+
+    // Crossing
+    wire         hold;
+    wire         clear;
+    wire         request_sync;
+    logic        ack_toggle_q;
+    logic [31:0] read_data_q;
+    wire         read_clk;
+    logic        read_load;
+    logic [31:0] read_value;
+
+    // Access
+    state_t      state_q;
+    logic        access_write_q;
+    logic [13:0] access_addr_q;
+    logic [31:0] access_wdata_q;
+    wire         access_clk;
+    wire         start;
+    wire         decode;
+
+    // Address decode
+    wire [1:0]   coef_lane   = access_addr_q[11:10];
+    wire         shape_index = access_addr_q[10];
+    wire         index_high  = access_addr_q[9];
+    logic        coef_hit;
+    logic        shape_hit;
+    logic        bank_hit;
+    logic        pedestal_hit;
+    logic        bin_hit;
+    logic        control_hit;
+    logic [BANKS-1:0] bank_target;
+
+    // Banks
+    logic [BANKS-1:0]     bank_csb_q;
+    logic [BANKS-1:0]     bank_select_q;
+    logic                 bank_web_q;
+    logic [BANK_BITS-1:0] bank_addr_q;
+    logic [31:0]          bank_din_q;
+    wire                  bank_clk;
+    wire  [BANKS-1:0]     read_csb;
+    wire  [BANK_BITS-1:0] read_addr [BANKS];
+    wire  [31:0]          bank_dout [BANKS];
+    logic [BANKS-1:0]     conflict;
+    wire                  held_back;
+    logic [31:0]          bank_value;
+
+    // Registers
+    logic [11:0] pedestal_q [64];
+    logic [2:0]  bin_q [32];
+    logic [11:0] clip_q;
+    logic [3:0]  bin_width_q;
+    logic [15:0] min_amp_q;
+    logic [31:0] records_q;
+    logic [31:0] results_q;
+    wire         pedestal_write;
+    wire         bin_write;
+    wire         control_write;
+    wire         pedestal_clk;
+    wire         bin_clk;
+    wire         control_clk;
+    wire         records_clk;
+    wire         results_clk;
+
+    crossing_reset u_link_reset (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .peer_request (peer_request),
+        .peer_hold    (peer_hold),
+        .request      (link_request),
+        .hold_out     (link_hold),
+        .hold         (hold),
+        .clear        (clear)
+    );
+
+    sync_2ff u_request_sync (
+        .clk (clk),
+        .d   (request_toggle),
+        .q   (request_sync)
+    );
+
+    // Take a new access
+    assign start  = state_q == IDLE && !hold && request_sync != ack_toggle_q;
+    assign decode = state_q == DECODE && !hold;
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
+        access_write_q <= held_write;
+        access_addr_q  <= held_addr;
+        access_wdata_q <= held_wdata;
+    end
+
+    // Decode the address
+    always_comb begin
+        coef_hit     = access_addr_q[13:12] == 2'b00 && int'(coef_lane) < LANES && (LANES != 4 || !index_high);
+        shape_hit    = access_addr_q[13:11] == 3'b010 && (LANES != 4 || !index_high);
+        bank_hit     = coef_hit | shape_hit;
+        pedestal_hit = access_addr_q[13:6] == 8'h80;
+        bin_hit      = access_addr_q[13:5] == 9'h102;
+        control_hit  = access_addr_q[13:3] == 11'h40c;
+
+        bank_target = '0;
+        for (int b = 0; b < LANES; b++)
+            if (coef_hit && int'(coef_lane) == b) bank_target[b] = 1'b1;
+        for (int k = 0; k < 2; k++)
+            if (shape_hit && int'(shape_index) == k) bank_target[LANES+k] = 1'b1;
+    end
+
+    assign pedestal_write = decode & access_write_q & pedestal_hit;
+    assign bin_write      = decode & access_write_q & bin_hit;
+    assign control_write  = decode & access_write_q & control_hit;
+
+    // Step the access
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state_q    <= IDLE;
+            bank_csb_q <= '1;
+        end else if (hold) begin
+            state_q    <= IDLE;
+            bank_csb_q <= '1;
+        end else begin
+            case (state_q)
+                IDLE: begin
+                    if (start) state_q <= DECODE;
+                end
+                DECODE: begin
+                    if (bank_hit) begin
+                        state_q    <= BANK;
+                        bank_csb_q <= ~bank_target;
+                    end else begin
+                        state_q <= ACK;
+                    end
+                end
+                BANK: begin
+                    if (!held_back) begin
+                        bank_csb_q <= '1;
+                        if (access_write_q) state_q <= ACK;
+                        else                state_q <= READ;
+                    end
+                end
+                READ: begin
+                    state_q <= ACK;
+                end
+                ACK: begin
+                    state_q <= IDLE;
+                end
+                default: state_q <= IDLE;
+            endcase
+        end
+    end
+
+    // Toggle the acknowledge. It has no reset because it returns to zero
+    // only while the register side holds.
+    always_ff @(posedge clk) begin
+        if (clear)                            ack_toggle_q <= 1'b0;
+        else if (state_q == ACK && !hold)     ack_toggle_q <= ~ack_toggle_q;
+    end
+
+    // Load the bank port
+    clock_gate u_bank_gate (
+        .clk         (clk),
+        .enable      (decode & bank_hit),
+        .test_enable (scan_en),
+        .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+        bank_web_q    <= ~access_write_q;
+        bank_addr_q   <= access_addr_q[BANK_BITS-1:0];
+        bank_din_q    <= access_wdata_q;
+        bank_select_q <= bank_target;
+    end
+
+    // Hold back a write to the word that port 1 reads in the same cycle.
+    // The chip select is gated after its flop, because the port-1 address
+    // of this cycle is known only from the reader's own flops.
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+        if (b < LANES) begin : g_coef
+            assign read_csb[b]  = coef_read_csb[b];
+            assign read_addr[b] = coef_read_addr[BANK_BITS*b +: BANK_BITS];
+            assign bank_dout[b] = coef_dout[32*b +: 32];
+            assign coef_csb[b]  = bank_csb_q[b] | conflict[b];
+        end else begin : g_shape
+            assign read_csb[b]  = shape_read_csb[b-LANES];
+            assign read_addr[b] = shape_read_addr[BANK_BITS*(b-LANES) +: BANK_BITS];
+            assign bank_dout[b] = shape_dout[32*(b-LANES) +: 32];
+            assign shape_csb[b-LANES] = bank_csb_q[b] | conflict[b];
+        end
+
+        assign conflict[b] = !bank_web_q && !read_csb[b] && read_addr[b] == bank_addr_q;
+    end
+
+    assign held_back = |(~bank_csb_q & conflict);
+    assign bank_web  = bank_web_q;
+    assign bank_addr = bank_addr_q;
+    assign bank_din  = bank_din_q;
+
+    // Read
+    always_comb begin
+        bank_value = 32'd0;
+        for (int b = 0; b < BANKS; b++)
+            if (bank_select_q[b]) bank_value = bank_value | bank_dout[b];
+
+        read_value = 32'd0;
+        if (pedestal_hit) begin
+            read_value[11:0] = pedestal_q[access_addr_q[5:0]];
+        end else if (bin_hit) begin
+            read_value[2:0] = bin_q[access_addr_q[4:0]];
+        end else if (control_hit) begin
+            case (access_addr_q[2:0])
+                3'd0: read_value[11:0] = clip_q;
+                3'd1: read_value[3:0]  = bin_width_q;
+                3'd2: read_value[15:0] = min_amp_q;
+                3'd4: read_value       = records_q;
+                3'd5: read_value       = results_q;
+                3'd6: read_value[9:0]  = occupancy;
+                default: read_value    = 32'd0;
+            endcase
+        end
+
+        read_load = (decode && !access_write_q && !bank_hit) || (state_q == READ && !hold);
+    end
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_load),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data_q <= state_q == READ ? bank_value : read_value;
+    end
+
+    assign ack_toggle = ack_toggle_q;
+    assign read_data  = read_data_q;
+
+    // Pedestals
+    clock_gate u_pedestal_gate (
+        .clk         (clk),
+        .enable      (pedestal_write),
+        .test_enable (scan_en),
+        .gated_clk   (pedestal_clk)
+    );
+
+    for (genvar p = 0; p < 64; p++) begin : g_pedestal
+        always_ff @(posedge pedestal_clk or negedge rst_n) begin
+            if (!rst_n)                              pedestal_q[p] <= 12'd0;
+            else if (access_addr_q[5:0] == 6'(p))    pedestal_q[p] <= access_wdata_q[11:0];
+        end
+
+        assign pedestals[12*p +: 12] = pedestal_q[p];
+    end
+
+    // Settled bins, where the register port wins over a lane update
+    clock_gate u_bin_gate (
+        .clk         (clk),
+        .enable      (bin_write | (|sb_we)),
+        .test_enable (scan_en),
+        .gated_clk   (bin_clk)
+    );
+
+    for (genvar c = 0; c < 32; c++) begin : g_bin
+        localparam int LANE = c % LANES;
+
+        wire port_hit = bin_write && access_addr_q[4:0] == 5'(c);
+        wire lane_hit = sb_we[LANE] && sb_cell[5*LANE +: 5] == 5'(c);
+
+        always_ff @(posedge bin_clk or negedge rst_n) begin
+            if (!rst_n)        bin_q[c] <= 3'd0;
+            else if (port_hit) bin_q[c] <= access_wdata_q[2:0];
+            else if (lane_hit) bin_q[c] <= sb_bin[3*LANE +: 3];
+        end
+
+        assign settled_bins[3*c +: 3] = bin_q[c];
+    end
+
+    // Control registers
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_write),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    // Store 1 for a minimum of 0, because bin select needs a positive amplitude
+    always_ff @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clip_q      <= 12'd4095;
+            bin_width_q <= 4'd4;
+            min_amp_q   <= 16'd1;
+        end else begin
+            case (access_addr_q[2:0])
+                3'd0: clip_q      <= access_wdata_q[11:0];
+                3'd1: bin_width_q <= access_wdata_q[3:0];
+                3'd2: min_amp_q   <= access_wdata_q[15:0] == 16'd0 ? 16'd1 : access_wdata_q[15:0];
+                default: ;
+            endcase
+        end
+    end
+
+    assign clip_threshold = clip_q;
+    assign bin_width      = bin_width_q;
+    assign min_amp        = min_amp_q;
+
+    // Counters
+    clock_gate u_records_gate (
+        .clk         (clk),
+        .enable      (record_written),
+        .test_enable (scan_en),
+        .gated_clk   (records_clk)
+    );
+
+    always_ff @(posedge records_clk or negedge rst_n) begin
+        if (!rst_n) records_q <= 32'd0;
+        else        records_q <= records_q + 32'd1;
+    end
+
+    clock_gate u_results_gate (
+        .clk         (clk),
+        .enable      (result_taken),
+        .test_enable (scan_en),
+        .gated_clk   (results_clk)
+    );
+
+    always_ff @(posedge results_clk or negedge rst_n) begin
+        if (!rst_n) results_q <= 32'd0;
+        else        results_q <= results_q + 32'd1;
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,420 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source $rules_tcl
+
+set database $place_odb
+if {[info exists ::env(CHECK_DB)]} {
+    set database $::env(CHECK_DB)
+}
+puts "check_floorplan: reading $database"
+if {![file exists $database]} {
+    puts "check_floorplan: FAIL, $database is missing"
+    exit 1
+}
+read_db $database
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set failures 0
+
+proc expect {condition message} {
+    if {$condition} {
+        puts "check_floorplan: ok   $message"
+    } else {
+        puts "check_floorplan: FAIL $message"
+        incr ::failures
+    }
+}
+
+proc to_um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Core aspect
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [to_um [$core dx]]
+set core_height [to_um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+expect {abs($aspect / 1.5 - 1.0) <= 0.01} \
+    [format "core %.2f x %.2f um, aspect %.4f (1.5 within 1%%)" $core_width $core_height $aspect]
+
+# Starting utilization
+# The synthesised netlist is read again, so a database left over from an
+# older netlist fails here rather than passing on its own figures.
+set macro_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+    if {[$master getName] eq $sram_master} {
+        lappend srams $inst
+    }
+}
+set synth_area 0.0
+set handle [open $synth_netlist r]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(sky130_fd_sc_hd__\w+)\s} $line -> name]} {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            puts "check_floorplan: FAIL $name in the netlist is not in the database libraries"
+            exit 1
+        }
+        set synth_area [expr {$synth_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+}
+close $handle
+set utilization [expr {100.0 * $synth_area / ($core_width * $core_height - $macro_area)}]
+expect {abs($utilization - 45.0) <= 1.0} \
+    [format "starting utilization %.2f%% (%.0f um2 of cells in %s, 45%% within 1 point)" \
+        $utilization $synth_area [file tail $synth_netlist]]
+set recorded [odb::dbDoubleProperty_find $block floorplan_cell_area_um2]
+expect {$recorded ne "NULL" && abs([$recorded getValue] - $synth_area) <= 1.0} \
+    "database was floorplanned from the current netlist"
+
+# Macro rows and orientations
+proc find_sram {pattern} {
+    set found {}
+    foreach inst $::srams {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+expect {[llength $srams] == 8} "[llength $srams] SRAMs of $sram_master (8)"
+set plan {
+    coef_2 {g_lane\[2\]\..*u_coef_bank\.} top MX
+    shape_1 {g_shape\[1\]\..*u_shape_bank\.} top MX
+    coef_3 {g_lane\[3\]\..*u_coef_bank\.} top R180
+    derand_0 {u_derandomizer\..*u_sram_low\.} middle R0
+    derand_1 {u_derandomizer\..*u_sram_high\.} middle MY
+    coef_0 {g_lane\[0\]\..*u_coef_bank\.} bottom R0
+    shape_0 {g_shape\[0\]\..*u_shape_bank\.} bottom R0
+    coef_1 {g_lane\[1\]\..*u_coef_bank\.} bottom MY
+}
+set grid [$tech getManufacturingGrid]
+foreach {role pattern row orient} $plan {
+    set found [find_sram $pattern]
+    if {[llength $found] != 1} {
+        expect 0 "$role matches [llength $found] SRAMs"
+        continue
+    }
+    set inst [lindex $found 0]
+    set macro($role) $inst
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    expect {[$inst getOrient] eq $orient} "$role [$inst getOrient] ($orient)"
+    expect {[$inst getPlacementStatus] in {FIRM LOCKED}} "$role [$inst getPlacementStatus] (FIRM or LOCKED)"
+    expect {$x % $grid == 0 && $y % $grid == 0} [format "%s at (%.3f, %.3f) on the %.3f um grid" $role [to_um $x] [to_um $y] [to_um $grid]]
+    expect {[$core contains [$box getBox]]} "$role inside the core"
+}
+if {[array size macro] != 8} {
+    puts "check_floorplan: FAIL the macro roles could not all be found, $failures failures"
+    exit 1
+}
+
+proc edge {role side} {
+    set box [$::macro($role) getBBox]
+    return [to_um [$box $side]]
+}
+
+foreach {left right} {coef_2 shape_1 shape_1 coef_3 derand_0 derand_1 coef_0 shape_0 shape_0 coef_1} {
+    expect {[edge $left xMax] < [edge $right xMin]} "$left west of $right"
+}
+foreach {row roles} {top {coef_2 shape_1 coef_3} middle {derand_0 derand_1} bottom {coef_0 shape_0 coef_1}} {
+    set bottoms {}
+    foreach role $roles {
+        lappend bottoms [edge $role yMin]
+    }
+    expect {[llength [lsort -unique $bottoms]] == 1} "$row row aligned at y = [lindex $bottoms 0]"
+}
+expect {[edge derand_0 yMin] > [edge coef_0 yMax] && [edge coef_2 yMin] > [edge derand_0 yMax]} \
+    "rows ordered bottom, middle, top"
+
+foreach {first second} {coef_2 shape_1 coef_2 coef_3 coef_2 derand_0 coef_2 derand_1 coef_2 coef_0 coef_2 shape_0 coef_2 coef_1 \
+        shape_1 coef_3 shape_1 derand_0 shape_1 derand_1 shape_1 coef_0 shape_1 shape_0 shape_1 coef_1 \
+        coef_3 derand_0 coef_3 derand_1 coef_3 coef_0 coef_3 shape_0 coef_3 coef_1 \
+        derand_0 derand_1 derand_0 coef_0 derand_0 shape_0 derand_0 coef_1 \
+        derand_1 coef_0 derand_1 shape_0 derand_1 coef_1 coef_0 shape_0 coef_0 coef_1 shape_0 coef_1} {
+    set a [[$macro($first) getBBox] getBox]
+    set b [[$macro($second) getBBox] getBox]
+    if {[$a overlaps $b]} {
+        expect 0 "$first overlaps $second"
+    }
+}
+puts "check_floorplan: ok   no two macros overlap"
+
+# Strips, channels and pocket
+set core_x0 [to_um [$core xMin]]
+set core_x1 [to_um [$core xMax]]
+set core_y0 [to_um [$core yMin]]
+set core_y1 [to_um [$core yMax]]
+set widths [list \
+    "west strip" [expr {[edge coef_0 xMin] - $core_x0}] 14 \
+    "east strip" [expr {$core_x1 - [edge coef_1 xMax]}] 14 \
+    "west channel, bottom row" [expr {[edge shape_0 xMin] - [edge coef_0 xMax]}] 40 \
+    "east channel, bottom row" [expr {[edge coef_1 xMin] - [edge shape_0 xMax]}] 40 \
+    "west channel, top row" [expr {[edge shape_1 xMin] - [edge coef_2 xMax]}] 40 \
+    "east channel, top row" [expr {[edge coef_3 xMin] - [edge shape_1 xMax]}] 40 \
+    "south strip" [expr {[edge coef_0 yMin] - $core_y0}] 30 \
+    "north strip" [expr {$core_y1 - [edge coef_2 yMax]}] 30 \
+    "channel B" [expr {[edge derand_0 yMin] - [edge coef_0 yMax]}] 40 \
+    "channel A" [expr {[edge coef_2 yMin] - [edge derand_0 yMax]}] 40 \
+    "input pocket" [expr {[edge derand_0 xMin] - $core_x0}] 170 \
+    "centre slot" [expr {[edge derand_1 xMin] - [edge derand_0 xMax]}] 400]
+foreach {name width minimum} $widths {
+    expect {$width >= $minimum - 1e-6} [format "%s %.2f um (at least %g)" $name $width $minimum]
+}
+
+# Halos and keep-outs
+set min_halo_x 2.0
+set min_halo_y 2.0
+set halo_boxes {}
+foreach {role pattern row orient} $plan {
+    set halo [$macro($role) getHalo]
+    if {$halo eq "NULL"} {
+        expect 0 "$role has a halo"
+        continue
+    }
+    set hx0 [to_um [$halo xMin]]
+    set hy0 [to_um [$halo yMin]]
+    set hx1 [to_um [$halo xMax]]
+    set hy1 [to_um [$halo yMax]]
+    expect {min($hx0, $hx1) >= $min_halo_x && min($hy0, $hy1) >= $min_halo_y} \
+        [format "%s halo %.2f %.2f %.2f %.2f um (at least %.1f, %.1f)" $role $hx0 $hy0 $hx1 $hy1 $min_halo_x $min_halo_y]
+    set box [$macro($role) getBBox]
+    lappend halo_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+set intruders 0
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![$inst isPlaced]} {
+        incr unplaced
+        continue
+    }
+    set box [$inst getBBox]
+    foreach halo $halo_boxes {
+        lassign $halo x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr intruders
+            break
+        }
+    }
+}
+expect {$unplaced == 0} "$unplaced unplaced standard cells"
+expect {$intruders == 0} "$intruders standard cells inside a macro halo"
+
+# Pins
+set pin_plan {
+    {tb_*} west met3
+    {clk_sample} west met3
+    {rst_sample_n} west met3
+    {res_*} east met3
+    {rp_*} south met2
+    {rst_core_n} south met2
+    {rst_reg_n} south met2
+    {scan_*} south met2
+    {clk_core} south met4
+    {clk_reg} south met4
+}
+set reserved_pitch [expr {round($reserved_track_pitch * $reserved_track_step * $dbu)}]
+set reserved_offset [expr {round($reserved_track_offset * $dbu)}]
+set keepout [expr {round($reserved_track_keepout * $dbu)}]
+
+proc on_reserved_track {x0 x1} {
+    set k [expr {int(ceil(double($x0 - $::keepout - $::reserved_offset) / $::reserved_pitch))}]
+    set centre [expr {$::reserved_offset + $k * $::reserved_pitch}]
+    return [expr {$centre - $::keepout < $x1 && $centre + $::keepout > $x0}]
+}
+
+set misplaced {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr pin_count
+    set name [$bterm getName]
+    set planned {}
+    foreach {pattern side layer} $pin_plan {
+        if {[string match $pattern $name]} {
+            set planned [list $side $layer]
+            break
+        }
+    }
+    set bpins [$bterm getBPins]
+    if {$planned eq {} || [llength $bpins] != 1} {
+        lappend misplaced $name
+        continue
+    }
+    set boxes [[lindex $bpins 0] getBoxes]
+    set box [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    set side none
+    if {[$box xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+    } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+    }
+    if {[list $side $layer] ne $planned || [llength $boxes] != 1
+        || ($layer eq "met4" && [on_reserved_track [$box xMin] [$box xMax]])} {
+        lappend misplaced "$name ($side $layer)"
+    }
+}
+expect {[llength $misplaced] == 0} "$pin_count signal pins on their planned edge and layer, off reserved tracks[expr {[llength $misplaced] ? ", wrong: [lrange $misplaced 0 9]" : ""}]"
+
+# Routing layers
+set met4_level [[$tech findLayer met4] getRoutingLevel]
+expect {$min_signal_layer eq "met1" && $max_signal_layer eq "met4"} "flow signal layers $min_signal_layer to $max_signal_layer (met1 to met4)"
+expect {$min_clock_layer eq "met3" && $max_clock_layer eq "met4"} "flow clock trunk layers $min_clock_layer to $max_clock_layer (met3 to met4)"
+expect {$supply_layers eq {met4 met5}} "flow supply layers $supply_layers (met4 met5)"
+expect {[$block getMaxRoutingLayer] == $met4_level} "database top routing layer level [$block getMaxRoutingLayer] (met4 is $met4_level)"
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [odb::getWireShapes $wire] {
+            if {[[$shape getTechLayer] getRoutingLevel] > $met4_level} {
+                incr high_wires
+            }
+        }
+    }
+}
+expect {$high_wires == 0} "$high_wires signal wire shapes above met4"
+
+# Straps and reserved tracks
+set sram_boxes {}
+foreach inst $srams {
+    lappend sram_boxes [[$inst getBBox] getBox]
+}
+
+proc inside_sram {rect} {
+    foreach box $::sram_boxes {
+        if {[$box contains $rect]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set met4 [$tech findLayer met4]
+set strap_shapes 0
+set close_shapes {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set shapes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
+            foreach shape $shapes {
+                if {[$shape getTechLayer] ne $met4} {
+                    continue
+                }
+                incr strap_shapes
+                set rect [$shape getBox]
+                if {![inside_sram $rect] && [on_reserved_track [$rect xMin] [$rect xMax]]} {
+                    lappend close_shapes [format "%s %.3f-%.3f" [$net getName] [to_um [$rect xMin]] [to_um [$rect xMax]]]
+                }
+            }
+        }
+    }
+}
+expect {$strap_shapes > 0 && [llength $close_shapes] == 0} \
+    [format "%d met4 supply shapes, %d within %.2f um of a reserved track%s" $strap_shapes [llength $close_shapes] \
+        $reserved_track_keepout [expr {[llength $close_shapes] ? ": [lrange $close_shapes 0 4]" : ""}]]
+
+set covers [dict create]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $met4} {
+        continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict lappend covers $centre [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+}
+set half_wire [expr {round(($reserved_track_keepout - [to_um [$met4 getSpacing]]) * $dbu)}]
+set tracks 0
+set open_tracks {}
+for {set x $reserved_offset} {$x < [$die xMax]} {incr x $reserved_pitch} {
+    incr tracks
+    set needed {}
+    set start [$die yMin]
+    foreach box [lsort -integer -index 1 [lmap rect $sram_boxes {list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]}]] {
+        lassign $box mx0 my0 mx1 my1
+        if {$x > $mx0 && $x < $mx1} {
+            lappend needed [list $start $my0]
+            set start $my1
+        }
+    }
+    lappend needed [list $start [$die yMax]]
+    set spans {}
+    if {[dict exists $covers $x]} {
+        foreach span [dict get $covers $x] {
+            lassign $span y0 y1 x0 x1
+            if {$x0 <= $x - $half_wire && $x1 >= $x + $half_wire} {
+                lappend spans [list $y0 $y1]
+            }
+        }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    foreach need $needed {
+        lassign $need from to
+        set reach $from
+        foreach span $spans {
+            lassign $span y0 y1
+            if {$y0 <= $reach && $y1 > $reach} {
+                set reach $y1
+            }
+        }
+        if {$reach < $to} {
+            lappend open_tracks [format "%.2f" [to_um $x]]
+            break
+        }
+    }
+}
+expect {$tracks > 0 && [llength $open_tracks] == 0} \
+    "$tracks reserved met4 tracks blocked outside the SRAMs[expr {[llength $open_tracks] ? ", open at x = [lrange $open_tracks 0 9]" : ""}]"
+
+# Scan flops
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__s(e)?df} $name]} {
+        incr scan_flops
+    } elseif {[regexp {^sky130_fd_sc_hd__(e)?df} $name]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+expect {$scan_flops > 0 && [llength $plain_flops] == 0} \
+    "$scan_flops scan flops, [llength $plain_flops] flops without scan[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}]"
+set scan_ports [llength [concat [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] scan_in*] \
+    [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] scan_out*]]]
+expect {$scan_ports == 16} "$scan_ports scan chain ports (8 in, 8 out)"
+
+# Verdict
+if {$failures > 0} {
+    puts "check_floorplan: FAIL, $failures failed"
+    exit 1
+}
+puts "check_floorplan: PASS"
