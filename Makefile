@@ -40,7 +40,7 @@ FLOORPLAN_ODB := build/floorplan/1_floorplan.odb
 PDN_ODB := build/pdn/2_pdn.odb
 PLACE_ODB := build/place/3_place.odb
 
-.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place clean FORCE
+.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place check-synth bench early ci clean FORCE
 all: place
 
 tech: $(TECH_OUT)
@@ -129,6 +129,32 @@ check-place: $(if $(filter $(PLACE_ODB),$(CHECK_ODB)),$(PLACE_ODB)) $(TECH_OUT)
 	exit $$status
 
 ci-flow: check-place
+
+# Constraints held to the synthesised netlist
+build/synth/lecce_pru.odb: $(SYNTH_OUT) $(TECH_OUT)
+	$(OPENROAD) scripts/netlist_db.tcl 2>&1 | tee build/synth/netlist_db.log
+
+check-synth: build/synth/lecce_pru.odb
+	@mkdir -p build/flow/checks
+	@status=0; \
+	for mode in func shift; do \
+		CHECK_ODB=build/synth/lecce_pru.odb CHECK_MODE=$$mode $(OPENROAD) scripts/check_sdc.tcl 2>&1 | tee build/flow/checks/synth_sdc_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# Sign-off checks that need no layout
+SIGNOFF_CONFIG := signoff/lecce_pru.toml
+SIGNOFF_CORES ?= 8
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+early: $(SYNTH_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early build/synth/lecce_pru.v -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Continuous integration
+ci: lint bench check-synth early
+	@echo "ci: passed"
 
 clean:
 	rm -rf build/tech build/synth build/floorplan build/pdn build/place build/flow/checks

@@ -22,7 +22,8 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - high
      - Both halves pass the same stages and are written in the same cycle.
        Dispatch sees a word only from the cycle after the write.
-     - Bench run ``test=isolated`` (isolated events after idle time).
+     - Bench run ``test=corners`` (isolated records and pairs after idle
+       time).
    * - R2
      - The west edge strip (about 25 um) could not hold the link register
        and the 8-entry FIFO (955 flops and the read multiplexer).
@@ -36,7 +37,8 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - high
      - A minimum-amplitude register. Below it the settled bin is kept, the
        divider is not started and the time is marked invalid.
-     - Bench run ``test=amplitude``.
+     - Bench run ``test=corners`` (zero, negative and below-minimum
+       amplitudes, times beyond the outer bins).
    * - R4
      - Exempting each SRAM halo from the reserved-track rule left at least
        208 pin access stubs on reserved met4 tracks.
@@ -58,7 +60,8 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - medium
      - A fixed rotation of four-cycle slots in which an empty first-pass slot
        stays empty.
-     - Bench run ``test=gaps`` (one isolated event, events with gaps).
+     - Bench run ``test=corners`` (one isolated event, events with gaps,
+       lanes with one or two cells).
    * - R7
      - The plan's pin map of SRAM port 1 was wrong, so the bin bits ran
        about 330 um down the side and two cell bits about 550 um.
@@ -84,14 +87,16 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - medium
      - Three lanes stay in the RTL for the size count only. A choice of
        three lanes at the first synthesis reopens the plan.
-     - First-synthesis record with the counts of both settings.
+     - Run 01. Three lanes came nearer 40,000 cells, so the plan is open
+       again and layout waits for it.
    * - R11
      - A register-port write to a settled bin could meet the lane's update
        with no stated outcome.
      - medium
      - The register port wins in the same cycle. A write between a cell's
        first pass and the lane update is replaced by the update.
-     - Bench run ``test=registers`` and the assertion in the register bridge.
+     - Bench run ``test=settled`` (a register write swept across the lane's
+       update, every legal outcome seen).
    * - S1
      - A reset of one domain cleared crossing logic that fed running
        registers of another domain at an arbitrary point of their cycle, so a
@@ -100,7 +105,9 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - Reset assertion reaches every other domain through a two-stage
        synchroniser, and each side of a crossing clears its pointers only once
        the peer side holds. The minimum reset lengths include this round trip.
-     - Bench run ``test=resets`` (minimum lengths, each cycle of a transfer).
+     - Bench runs ``test=reset_minimum`` (minimum lengths, alone and
+       together, stepped across a record's crossing and a register access)
+       and ``test=reset_traffic``.
    * - S2
      - Scan chains that cross the three clock trees meet hold only for zero
        skew between the clock ports. A late ``clk_core`` port makes a chain one
@@ -116,4 +123,4 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - high
      - The second-pass amplitude is checked against the minimum as well, and
        the minimum register never holds 0.
-     - Bench run ``test=amplitude``.
+     - Bench run ``test=corners`` (second amplitude below the minimum).

@@ -225,7 +225,8 @@ Address             Content
 =================== ================================================================
 
 Every bank holds 1024 words in two macros, and every bank address is mapped,
-including words that no lane reads. A read of an address that is not mapped returns 0, and a write to it
+including words that no lane reads. The coefficient range of lane 3 (0x0C00
+to 0x0FFF) is not mapped. A read of an address that is not mapped returns 0, and a write to it
 is acknowledged and has no effect.
 
 Registers
@@ -306,7 +307,8 @@ holds the record crossing. It rises no earlier than the third ``clk_sample``
 edge after both have ended. ``rp_ack`` does not rise while ``rst_reg_n`` is
 low, and does not rise later than 3 ``clk_reg`` cycles after ``rst_core_n``
 falls until the core reset has ended. An access that is acknowledged in that
-window was completed before the reset. A request that is still raised when
+window was completed before the reset. A core reset does not lower an
+``rp_ack`` that is already high. A request that is still raised when
 the resets have ended is then performed and acknowledged as usual, so an
 access cut by a reset is repeated.
 

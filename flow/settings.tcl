@@ -12,7 +12,7 @@ if {[info exists ::env(THREADS)]} {
 if {[info exists ::env(LANES)]} {
     set lanes $::env(LANES)
 } else {
-    set lanes 4
+    set lanes 3
 }
 
 # Kit views

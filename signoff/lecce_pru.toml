@@ -1,0 +1,35 @@
+# Lecce-PRU sign-off
+include = "signoff/lecce_pru.limits.toml"
+design = "design.json"
+
+# Kit SRAM, used by every bank and by the record queue
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Power activity comes from the sustained events of the workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Functional and scan shift constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Tester budgets in scan shift, a quarter of the 40 ns shift period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drivers and loads at every port, as the constraints set them
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
