@@ -49,9 +49,11 @@ module filter_lane #(
     input  wire                   result_pop
 );
 
-    localparam int  RECORD_DEPTH = 2;
-    localparam int  QUEUE_DEPTH  = 8;
-    localparam bit  SIDE         = LANE % 2 == 1;
+    // Two waiting records and eight result entries keep every first-pass
+    // slot filled under sustained input, whatever the phases of the lanes
+    localparam int RECORD_DEPTH = 2;
+    localparam int QUEUE_DEPTH  = 8;
+    localparam bit SIDE         = LANE % 2 == 1;
 
     // The frame position is the cycle within the rotation of six four-cycle
     // blocks, first passes of slots 0 to 2 then second passes of slots 0 to 2.
@@ -67,7 +69,7 @@ module filter_lane #(
         return result;
     endfunction
 
-    // Lane clock gate
+    // Gate the lane clock
     wire  lane_clk;
     logic queue_busy;
     logic gate_enable;
@@ -83,12 +85,17 @@ module filter_lane #(
         .gated_clk   (lane_clk)
     );
 
-    // Record buffer
+    // Record buffer, one clock gate per entry
     logic [51:0]          record_x      [RECORD_DEPTH];
     logic [4:0]           record_cell   [RECORD_DEPTH];
     logic [CELL_BITS-1:0] record_local  [RECORD_DEPTH];
     logic                 record_gain   [RECORD_DEPTH];
     logic [2:0]           record_bin    [RECORD_DEPTH];
+    logic [51:0]          head_x;
+    logic [4:0]           head_cell;
+    logic [CELL_BITS-1:0] head_local;
+    logic                 head_gain;
+    logic [2:0]           head_bin;
     logic                 record_write_pointer;
     logic                 record_read_pointer;
     logic [1:0]           record_count;
@@ -102,15 +109,41 @@ module filter_lane #(
     assign accept            = rec_valid & rec_ready;
     assign record_count_next = record_count + 2'(accept) - 2'(move_valid[1]);
 
-    always_ff @(posedge lane_clk) begin
-        if (accept) begin
-            record_x[record_write_pointer]     <= rec_x;
-            record_cell[record_write_pointer]  <= rec_cell;
-            record_local[record_write_pointer] <= local_cell(rec_cell);
-            record_gain[record_write_pointer]  <= rec_gain;
-            record_bin[record_write_pointer]   <= rec_bin;
+    for (genvar i = 0; i < RECORD_DEPTH; i++) begin : g_record
+        wire                  entry_clk;
+        logic [51:0]          entry_x;
+        logic [4:0]           entry_cell;
+        logic [CELL_BITS-1:0] entry_local;
+        logic                 entry_gain;
+        logic [2:0]           entry_bin;
+
+        clock_gate u_gate (
+            .clk         (lane_clk),
+            .enable      (accept && record_write_pointer == 1'(i)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_x     <= rec_x;
+            entry_cell  <= rec_cell;
+            entry_local <= local_cell(rec_cell);
+            entry_gain  <= rec_gain;
+            entry_bin   <= rec_bin;
         end
+
+        assign record_x[i]     = entry_x;
+        assign record_cell[i]  = entry_cell;
+        assign record_local[i] = entry_local;
+        assign record_gain[i]  = entry_gain;
+        assign record_bin[i]   = entry_bin;
     end
+
+    assign head_x     = record_x[record_read_pointer];
+    assign head_cell  = record_cell[record_read_pointer];
+    assign head_local = record_local[record_read_pointer];
+    assign head_gain  = record_gain[record_read_pointer];
+    assign head_bin   = record_bin[record_read_pointer];
 
     // A claimed record leaves the buffer two cycles after its claim, and
     // rec_ready counts on that, so a buffer that is full now can still
@@ -131,7 +164,7 @@ module filter_lane #(
         end
     end
 
-    // Frame position
+    // Frame position: block of the pass being multiplied and tap number
     logic [2:0] block;
     logic [1:0] tap;
     logic [2:0] address_block;
@@ -158,7 +191,8 @@ module filter_lane #(
         end
     end
 
-    // Slots
+    // Slots: record fields from the claim, samples from the move, second
+    // bin and amplitude check from bin select
     logic [51:0]          slot_x     [3];
     logic [4:0]           slot_cell  [3];
     logic [CELL_BITS-1:0] slot_local [3];
@@ -182,19 +216,56 @@ module filter_lane #(
     assign second_done = sum_done & sum_label[2];
     assign done_slot   = sum_label[1:0];
 
-    always_ff @(posedge lane_clk) begin
-        if (claim) begin
-            slot_cell[address_slot]      <= record_cell[record_read_pointer];
-            slot_local[address_slot]     <= record_local[record_read_pointer];
-            slot_gain[address_slot]      <= record_gain[record_read_pointer];
-            slot_first_bin[address_slot] <= record_bin[record_read_pointer];
+    for (genvar s = 0; s < 3; s++) begin : g_slot
+        wire                  claim_clk;
+        wire                  move_clk;
+        logic [51:0]          x;
+        logic [4:0]           cell_number;
+        logic [CELL_BITS-1:0] local_index;
+        logic                 gain;
+        logic [2:0]           first_bin;
+        logic [2:0]           second_bin;
+        logic                 amplitude_ok;
+
+        clock_gate u_claim_gate (
+            .clk         (lane_clk),
+            .enable      (claim && address_slot == 2'(s)),
+            .test_enable (scan_en),
+            .gated_clk   (claim_clk)
+        );
+
+        clock_gate u_move_gate (
+            .clk         (lane_clk),
+            .enable      (move_valid[1] && move_slot[1] == 2'(s)),
+            .test_enable (scan_en),
+            .gated_clk   (move_clk)
+        );
+
+        always_ff @(posedge claim_clk) begin
+            cell_number <= head_cell;
+            local_index <= head_local;
+            gain        <= head_gain;
+            first_bin   <= head_bin;
         end
-        if (move_valid[1])
-            slot_x[move_slot[1]] <= record_x[record_read_pointer];
-        if (select_valid) begin
-            slot_second_bin[select_slot]   <= select_bin;
-            slot_amplitude_ok[select_slot] <= select_amplitude_ok;
+
+        always_ff @(posedge move_clk) begin
+            x <= head_x;
         end
+
+        always_ff @(posedge lane_clk) begin
+            if (select_valid && select_slot == 2'(s)) begin
+                second_bin   <= select_bin;
+                amplitude_ok <= select_amplitude_ok;
+            end
+        end
+
+        assign slot_x[s]            = x;
+        assign slot_cell[s]         = cell_number;
+        assign slot_local[s]        = local_index;
+        assign slot_gain[s]         = gain;
+        assign slot_first_bin[s]    = first_bin;
+        assign slot_second_bin[s]   = second_bin;
+        assign slot_amplitude_ok[s] = amplitude_ok;
     end
 
     // A slot is busy from its claim to the end of its second pass
@@ -202,7 +273,8 @@ module filter_lane #(
         if (!rst_n) begin
             slot_busy  <= '0;
             move_valid <= '0;
-            move_slot  <= '{default: '0};
+            move_slot[0] <= '0;
+            move_slot[1] <= '0;
         end else begin
             for (int s = 0; s < 3; s++) begin
                 if (claim && address_slot == 2'(s))
@@ -226,9 +298,9 @@ module filter_lane #(
     always_comb begin
         if (!address_second && tap == 2'd0) begin
             address_read  = claim;
-            address_local = record_local[record_read_pointer];
-            address_gain  = record_gain[record_read_pointer];
-            address_bin   = record_bin[record_read_pointer];
+            address_local = head_local;
+            address_gain  = head_gain;
+            address_bin   = head_bin;
         end else begin
             address_read  = slot_busy[address_slot];
             address_local = slot_local[address_slot];
@@ -242,7 +314,7 @@ module filter_lane #(
         end
     end
 
-    // Tap tags along the read: second pass, slot and tap
+    // Carry tap tags along the read: second pass, slot and tap
     logic       read_valid;
     logic [4:0] address_tag;
     logic [4:0] read_tag;
@@ -267,17 +339,16 @@ module filter_lane #(
         end
     end
 
-    // Capture the read data beside the macro
+    // Capture the read data beside the macro. Both registers load every
+    // cycle, and coef_csb and the tags say which contents are reads.
     logic [31:0] coef_word;
 
     always_ff @(posedge lane_clk) begin
-        if (address_read)
-            coef_addr <= {address_local, address_gain, address_bin, tap};
-        if (read_valid)
-            coef_word <= coef_dout;
+        coef_addr <= {address_local, address_gain, address_bin, tap};
+        coef_word <= coef_dout;
     end
 
-    // Multiply-accumulate
+    // Multiply and accumulate
     logic [30:0] sum_a;
     logic [30:0] sum_b;
     logic [51:0] operand_samples;
@@ -302,25 +373,40 @@ module filter_lane #(
         .sum_label (sum_label)
     );
 
+    // A >= M, the same test for both passes: floor(sum_a / 4096) >= M,
+    // compared with both sides offset by 2^18
+    wire amplitude_at_least_min;
+
+    lane_carry #(
+        .WIDTH (19)
+    ) u_minimum_check (
+        .first     ({~sum_a[30], sum_a[29:12]}),
+        .second    (~{3'b100, min_amp}),
+        .carry_in  (1'b1),
+        .carry_out (amplitude_at_least_min)
+    );
+
     // Bin select after each first pass
     lane_bin_select #(
         .LABEL_WIDTH (2)
     ) u_bin_select (
-        .clk           (lane_clk),
-        .rst_n         (rst_n),
-        .start         (first_done),
-        .start_label   (done_slot),
-        .amplitude_sum (sum_a),
-        .time_sum      (sum_b),
-        .settled_bin   (slot_first_bin[done_slot]),
-        .bin_width     (bin_width),
-        .min_amp       (min_amp),
-        .select_valid  (select_valid),
-        .select_label  (select_slot),
-        .amplitude_ok  (select_amplitude_ok),
-        .new_bin       (select_bin)
+        .clk                    (lane_clk),
+        .rst_n                  (rst_n),
+        .scan_en                (scan_en),
+        .start                  (first_done),
+        .start_label            (done_slot),
+        .amplitude_sum          (sum_a[29:0]),
+        .time_sum               (sum_b),
+        .settled_bin            (slot_first_bin[done_slot]),
+        .amplitude_at_least_min (amplitude_at_least_min),
+        .bin_width              (bin_width),
+        .select_valid           (select_valid),
+        .select_label           (select_slot),
+        .amplitude_ok           (select_amplitude_ok),
+        .new_bin                (select_bin)
     );
 
+    // Update the settled bin when A1 >= M
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n)
             sb_we <= 1'b0;
@@ -329,10 +415,8 @@ module filter_lane #(
     end
 
     always_ff @(posedge lane_clk) begin
-        if (select_valid) begin
-            sb_cell <= slot_cell[select_slot];
-            sb_bin  <= select_bin;
-        end
+        sb_cell <= slot_cell[select_slot];
+        sb_bin  <= select_bin;
     end
 
     // Shape reads for the quality stage. Word 0 of a slot is read in the
@@ -381,12 +465,11 @@ module filter_lane #(
     end
 
     always_ff @(posedge lane_clk) begin
-        if (shape_request)
-            shape_addr <= {SIDE, slot_local[shape_slot], slot_gain[shape_slot],
-                           slot_second_bin[shape_slot], shape_request_high};
+        shape_addr <= {SIDE, slot_local[shape_slot], slot_gain[shape_slot],
+                       slot_second_bin[shape_slot], shape_request_high};
     end
 
-    // Second-pass results
+    // Form the second-pass amplitude field
     logic [18:0] second_amplitude;
     logic [15:0] amplitude_field;
     logic        saturated;
@@ -397,21 +480,22 @@ module filter_lane #(
     assign saturated        = second_amplitude[18:15] != {4{second_amplitude[18]}};
     assign amplitude_field  = !saturated          ? second_amplitude[15:0] :
                               second_amplitude[18] ? 16'h8000 : 16'h7fff;
-    assign time_valid       = slot_amplitude_ok[done_slot] &&
-                              $signed(second_amplitude) >= $signed({3'b000, min_amp});
+
+    assign time_valid = slot_amplitude_ok[done_slot] & amplitude_at_least_min;
 
     always_ff @(posedge lane_clk) begin
         if (second_done)
             quality_slot <= done_slot;
     end
 
-    // Quality
+    // Quality from the amplitude field and the shape at bin n2
     logic        quality_valid;
     logic [15:0] quality;
 
     lane_quality u_quality (
         .clk             (lane_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .shape_load_low  (shape_pending[2] & ~shape_pending_high[2]),
         .shape_load_high (shape_pending[2] & shape_pending_high[2]),
         .shape_data      (shape_data),
@@ -422,37 +506,67 @@ module filter_lane #(
         .quality         (quality)
     );
 
-    // Time, one divider per slot
+    // Time, one divider per slot, so each has the slot's 24 cycles
     logic [2:0]  divider_done;
-    logic [15:0] divider_time [3];
-    logic [15:0] time_value;
+    logic [14:0] divider_magnitude [3];
+    logic [2:0]  divider_negative;
+    logic [14:0] done_magnitude;
+    logic        done_negative;
+    wire  [15:0] time_value;
+    wire  [30:0] time_magnitude;
+
+    lane_incrementer #(
+        .WIDTH (31)
+    ) u_magnitude (
+        .value    (sum_b ^ {31{sum_b[30]}}),
+        .carry_in (sum_b[30]),
+        .sum      (time_magnitude)
+    );
 
     for (genvar s = 0; s < 3; s++) begin : g_divider
         lane_divider u_divider (
-            .clk           (lane_clk),
-            .rst_n         (rst_n),
-            .start         (second_done && done_slot == 2'(s)),
-            .time_valid    (time_valid),
-            .time_sum      (sum_b),
-            .amplitude_sum (sum_a[29:0]),
-            .done          (divider_done[s]),
-            .time_value    (divider_time[s])
+            .clk                (lane_clk),
+            .rst_n              (rst_n),
+            .scan_en            (scan_en),
+            .start              (second_done && done_slot == 2'(s)),
+            .time_valid         (time_valid),
+            .time_negative      (sum_b[30]),
+            .time_magnitude     (time_magnitude),
+            .amplitude_sum      (sum_a[29:0]),
+            .done               (divider_done[s]),
+            .time_magnitude_out (divider_magnitude[s]),
+            .time_negative_out  (divider_negative[s])
         );
     end
 
+    // At most one divider is done in a cycle, so merge them and apply the
+    // sign of ST2 once
     always_comb begin
-        time_value = '0;
-        for (int s = 0; s < 3; s++)
-            if (divider_done[s])
-                time_value = time_value | divider_time[s];
+        done_magnitude = '0;
+        done_negative  = 1'b0;
+        for (int s = 0; s < 3; s++) begin
+            if (divider_done[s]) begin
+                done_magnitude = done_magnitude | divider_magnitude[s];
+                done_negative  = done_negative | divider_negative[s];
+            end
+        end
     end
 
-    // Result queue
+    lane_incrementer #(
+        .WIDTH (16)
+    ) u_time_sign (
+        .value    ({1'b0, done_magnitude} ^ {16{done_negative}}),
+        .carry_in (done_negative),
+        .sum      (time_value)
+    );
+
+    // Queue results in record order
     lane_result_queue #(
         .DEPTH (QUEUE_DEPTH)
     ) u_result_queue (
         .clk             (lane_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .allocate        (accept),
         .allocate_cell   (rec_cell),
         .allocate_tag    (rec_tag),

@@ -7,14 +7,15 @@ module lane_bin_select #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    scan_en,
 
     input  wire                    start,
     input  wire [LABEL_WIDTH-1:0]  start_label,
-    input  wire [30:0]             amplitude_sum,
+    input  wire [29:0]             amplitude_sum,
     input  wire [30:0]             time_sum,
     input  wire [2:0]              settled_bin,
+    input  wire                    amplitude_at_least_min,
     input  wire [3:0]              bin_width,
-    input  wire [15:0]             min_amp,
 
     output logic                   select_valid,
     output logic [LABEL_WIDTH-1:0] select_label,
@@ -22,21 +23,7 @@ module lane_bin_select #(
     output logic [2:0]             new_bin
 );
 
-    // First half: amplitude check, multiples and the scaled time
-    logic        amplitude_ok_next;
-    logic [31:0] scaled_time;
-    logic [29:0] single;
-    logic [31:0] triple;
-    logic [30:0] magnitude;
-    logic        negative;
-    logic [2:0]  old_bin;
-
-    // A1 >= M is the same test as SA1 >= M * 4096
-    assign amplitude_ok_next = $signed(amplitude_sum) >= $signed({3'd0, min_amp, 12'd0});
-
-    // U = floor(2 * ST1 / 2^w)
-    assign scaled_time = $signed({time_sum, 1'b0}) >>> bin_width;
-
+    // Track the cell through both halves
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_valid <= 1'b0;
@@ -46,71 +33,146 @@ module lane_bin_select #(
             select_valid <= start;
             if (start) begin
                 select_label <= start_label;
-                amplitude_ok <= amplitude_ok_next;
+                amplitude_ok <= amplitude_at_least_min;
             end
         end
     end
 
-    // Keep only multiples of a positive SA1, since a smaller one is not used.
-    // A negative U is compared through its one's complement, because
+    // First half: SA1 and 3*SA1, and U = floor(2*ST1 / 2^w). Only bits 29
+    // to 0 of SA1 are taken, because the result is used only when SA1 is
+    // at least 4096*M. A negative U is kept as its one's complement V, since
     // U < -k*SA1 is the same test as -U-1 >= k*SA1.
-    always_ff @(posedge clk) begin
-        if (start) begin
-            single    <= amplitude_sum[29:0];
-            triple    <= 32'(amplitude_sum[29:0]) + {amplitude_sum[29:0], 1'b0};
-            magnitude <= scaled_time[30:0] ^ {31{scaled_time[31]}};
-            negative  <= scaled_time[31];
-            old_bin   <= settled_bin;
+    wire         first_half_clk;
+    wire  [31:1] triple_next;
+    logic [31:0] scaled_time;
+    logic [29:0] single;
+    logic [31:0] triple;
+    logic [30:0] magnitude;
+    logic        negative;
+    logic [2:0]  old_bin;
+
+    assign scaled_time = $signed({time_sum, 1'b0}) >>> bin_width;
+
+    // Add SA1 and 2*SA1 above bit 0, which is that of SA1
+    lane_adder #(
+        .WIDTH (31)
+    ) u_triple_adder (
+        .first    (31'(amplitude_sum[29:1])),
+        .second   ({1'b0, amplitude_sum}),
+        .carry_in (1'b0),
+        .sum      (triple_next)
+    );
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (first_half_clk)
+    );
+
+    always_ff @(posedge first_half_clk) begin
+        single    <= amplitude_sum;
+        triple    <= {triple_next, amplitude_sum[0]};
+        magnitude <= scaled_time[30:0] ^ {31{scaled_time[31]}};
+        negative  <= scaled_time[31];
+        old_bin   <= settled_bin;
+    end
+
+    // Second half: compare V with the odd multiples 1 to 13 of SA1. The
+    // multiples 1 and 3 are single terms, the others sums of two shifted
+    // terms.
+    logic [6:0] passed;
+    logic [7:0] passed_extended;
+
+    lane_carry #(
+        .WIDTH (31)
+    ) u_compare_1 (
+        .first     (magnitude),
+        .second    (~{1'b0, single}),
+        .carry_in  (1'b1),
+        .carry_out (passed[0])
+    );
+
+    lane_carry #(
+        .WIDTH (32)
+    ) u_compare_3 (
+        .first     ({1'b0, magnitude}),
+        .second    (~triple),
+        .carry_in  (1'b1),
+        .carry_out (passed[1])
+    );
+
+    lane_bin_compare #(
+        .WIDTH (32)
+    ) u_compare_5 (
+        .value    (32'(magnitude)),
+        .first    ({single, 2'b00}),
+        .second   (32'(single)),
+        .at_least (passed[2])
+    );
+
+    lane_bin_compare #(
+        .WIDTH (32)
+    ) u_compare_7 (
+        .value    (32'(magnitude)),
+        .first    ({single, 2'b00}),
+        .second   (triple),
+        .at_least (passed[3])
+    );
+
+    lane_bin_compare #(
+        .WIDTH (33)
+    ) u_compare_9 (
+        .value    (33'(magnitude)),
+        .first    ({single, 3'b000}),
+        .second   (33'(single)),
+        .at_least (passed[4])
+    );
+
+    lane_bin_compare #(
+        .WIDTH (33)
+    ) u_compare_11 (
+        .value    (33'(magnitude)),
+        .first    ({single, 3'b000}),
+        .second   (33'(triple)),
+        .at_least (passed[5])
+    );
+
+    lane_bin_compare #(
+        .WIDTH (34)
+    ) u_compare_13 (
+        .value    (34'(magnitude)),
+        .first    ({triple, 2'b00}),
+        .second   (34'(single)),
+        .at_least (passed[6])
+    );
+
+    // The passes form a thermometer code, since SA1 is positive here. Level
+    // t of the new bin is reached when n1 + k >= t, which one pass picked by
+    // n1 decides, so the count of passes is never formed and the compare
+    // results meet only a select on their way to the coefficient address.
+    logic [7:1] reached;
+
+    assign passed_extended = {1'b0, passed};
+
+    always_comb begin
+        for (int t = 1; t < 8; t++) begin
+            if (!negative)
+                reached[t] = t <= int'(old_bin) || passed_extended[3'(t - int'(old_bin) - 1)];
+            else
+                reached[t] = t <= int'(old_bin) && !passed_extended[3'(int'(old_bin) - t)];
         end
     end
 
-    // Second half: compare with the odd multiples 1 to 13 of SA1
-    logic [34:0] multiple_first  [7];
-    logic [34:0] multiple_second [7];
-    logic [6:0]  passed;
-    logic [2:0]  steps;
-
+    // Encode the thermometer, or keep n1 below the minimum amplitude
     always_comb begin
-        multiple_first[0]  = 35'(single);
-        multiple_second[0] = '0;
-        multiple_first[1]  = 35'(triple);
-        multiple_second[1] = '0;
-        multiple_first[2]  = 35'(single) << 2;
-        multiple_second[2] = 35'(single);
-        multiple_first[3]  = 35'(single) << 2;
-        multiple_second[3] = 35'(triple);
-        multiple_first[4]  = 35'(single) << 3;
-        multiple_second[4] = 35'(single);
-        multiple_first[5]  = 35'(single) << 3;
-        multiple_second[5] = 35'(triple);
-        multiple_first[6]  = 35'(triple) << 2;
-        multiple_second[6] = 35'(single);
-
-        for (int i = 0; i < 7; i++) begin
-            logic signed [34:0] difference;
-            difference = 35'(magnitude) - multiple_first[i] - multiple_second[i];
-            passed[i]  = difference >= 0;
-        end
-
-        // The passes form a thermometer code, so count them
-        steps = '0;
-        for (int i = 0; i < 7; i++)
-            steps = steps + 3'(passed[i]);
-    end
-
-    // Move the settled bin by the signed count and limit it to 0 to 7
-    always_comb begin
-        logic signed [4:0] moved;
-        moved = negative ? $signed({2'b00, old_bin}) - $signed({2'b00, steps})
-                         : $signed({2'b00, old_bin}) + $signed({2'b00, steps});
         if (!amplitude_ok)
             new_bin = old_bin;
-        else if (moved < 0)
-            new_bin = 3'd0;
-        else if (moved > 7)
-            new_bin = 3'd7;
         else
-            new_bin = moved[2:0];
+            new_bin = {reached[4],
+                       reached[6] | (reached[2] & ~reached[4]),
+                       reached[7] | (reached[5] & ~reached[6]) | (reached[3] & ~reached[4]) |
+                       (reached[1] & ~reached[2])};
     end
 
 endmodule

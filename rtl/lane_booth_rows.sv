@@ -4,13 +4,14 @@
 
 module lane_booth_rows #(
     parameter int MULTIPLICAND_WIDTH = 16,
-    parameter int MULTIPLIER_WIDTH   = 13,
-    parameter bit NEGATE             = 1'b0,
-    localparam int DIGITS        = (MULTIPLIER_WIDTH + 1) / 2,
-    localparam int PRODUCT_WIDTH = MULTIPLICAND_WIDTH + MULTIPLIER_WIDTH
+    parameter int DIGITS             = 7,
+    parameter int PRODUCT_WIDTH      = 29,
+    parameter bit NEGATE             = 1'b0
 ) (
     input  wire [MULTIPLICAND_WIDTH-1:0]       multiplicand,
-    input  wire [MULTIPLIER_WIDTH-1:0]         multiplier,
+    input  wire [DIGITS-1:0]                   digit_one,
+    input  wire [DIGITS-1:0]                   digit_two,
+    input  wire [DIGITS-1:0]                   digit_negative,
     output logic [DIGITS:0][PRODUCT_WIDTH-1:0] rows
 );
 
@@ -28,39 +29,28 @@ module lane_booth_rows #(
 
     localparam logic [PRODUCT_WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
-    // Extend the multiplier by its sign and a zero below bit 0
-    wire [2*DIGITS:0] extended = {{(2 * DIGITS - MULTIPLIER_WIDTH){multiplier[MULTIPLIER_WIDTH-1]}},
-                                  multiplier, 1'b0};
-
-    logic [DIGITS-1:0] negative;
-
     always_comb begin
         logic [MULTIPLICAND_WIDTH:0] magnitude;
         logic [MULTIPLICAND_WIDTH:0] inverted;
-        logic                        one;
-        logic                        two;
+        logic                        negative;
 
         rows[DIGITS] = SIGN_CONSTANT;
         for (int i = 0; i < DIGITS; i++) begin
-            // Recode bits 2i+1, 2i and 2i-1 into a digit from -2 to 2
-            one         = extended[2*i+1] ^ extended[2*i];
-            two         = (extended[2*i+2] ^ extended[2*i+1]) & ~one;
-            negative[i] = extended[2*i+2] ^ NEGATE;
-
             // Select the multiple and complement it for a negative digit
-            if (one)
+            negative = digit_negative[i] ^ NEGATE;
+            if (digit_one[i])
                 magnitude = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
-            else if (two)
+            else if (digit_two[i])
                 magnitude = {multiplicand, 1'b0};
             else
                 magnitude = '0;
-            inverted = magnitude ^ {(MULTIPLICAND_WIDTH + 1){negative[i]}};
+            inverted = magnitude ^ {(MULTIPLICAND_WIDTH + 1){negative}};
 
             rows[i] = PRODUCT_WIDTH'({~inverted[MULTIPLICAND_WIDTH], inverted[MULTIPLICAND_WIDTH-1:0]})
                       << (2 * i);
 
             // Add the one that completes the two's complement
-            rows[DIGITS][2*i] = negative[i];
+            rows[DIGITS][2*i] = negative;
         end
     end
 

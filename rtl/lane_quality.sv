@@ -5,6 +5,7 @@
 module lane_quality (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // Shape words of the next cell, taps 1 and 0 then taps 3 and 2
     input  wire         shape_load_low,
@@ -22,27 +23,57 @@ module lane_quality (
 
     localparam int WIDTH = 32;
 
-    function automatic logic [WIDTH-1:0] sum3(input logic [WIDTH-1:0] first,
-                                              input logic [WIDTH-1:0] second,
-                                              input logic [WIDTH-1:0] third);
+    // Add three rows into a sum row and a carry row
+    function automatic logic [WIDTH-1:0] row_sum(input logic [WIDTH-1:0] first,
+                                                 input logic [WIDTH-1:0] second,
+                                                 input logic [WIDTH-1:0] third);
         return first ^ second ^ third;
     endfunction
 
-    function automatic logic [WIDTH-1:0] carry3(input logic [WIDTH-1:0] first,
-                                                input logic [WIDTH-1:0] second,
-                                                input logic [WIDTH-1:0] third);
+    function automatic logic [WIDTH-1:0] row_carry(input logic [WIDTH-1:0] first,
+                                                   input logic [WIDTH-1:0] second,
+                                                   input logic [WIDTH-1:0] third);
         return ((first & second) | (first & third) | (second & third)) << 1;
     endfunction
 
-    // Shape words
+    function automatic logic [15:0] square_row_sum(input logic [15:0] first,
+                                                   input logic [15:0] second,
+                                                   input logic [15:0] third);
+        return first ^ second ^ third;
+    endfunction
+
+    function automatic logic [15:0] square_row_carry(input logic [15:0] first,
+                                                     input logic [15:0] second,
+                                                     input logic [15:0] third);
+        return ((first & second) | (first & third) | (second & third)) << 1;
+    endfunction
+
+    // Shape words, each behind its own clock gate
+    wire         shape_low_clk;
+    wire         shape_high_clk;
     logic [31:0] shape_low;
     logic [31:0] shape_high;
 
-    always_ff @(posedge clk) begin
-        if (shape_load_low)
-            shape_low <= shape_data;
-        if (shape_load_high)
-            shape_high <= shape_data;
+    clock_gate u_shape_low_gate (
+        .clk         (clk),
+        .enable      (shape_load_low),
+        .test_enable (scan_en),
+        .gated_clk   (shape_low_clk)
+    );
+
+    clock_gate u_shape_high_gate (
+        .clk         (clk),
+        .enable      (shape_load_high),
+        .test_enable (scan_en),
+        .gated_clk   (shape_high_clk)
+    );
+
+    always_ff @(posedge shape_low_clk) begin
+        shape_low <= shape_data;
+    end
+
+    always_ff @(posedge shape_high_clk) begin
+        shape_high <= shape_data;
     end
 
     // Tap sequence: four sample loads from the start cycle
@@ -66,60 +97,86 @@ module lane_quality (
     end
 
     // Stage flags: valid, tap number
-    logic [3:0] stage_valid;
-    logic [1:0] stage_tap [4];
+    logic [4:0] stage_valid;
+    logic [1:0] stage_tap [5];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid   <= '0;
-            for (int i = 0; i < 4; i++)
+            for (int i = 0; i < 5; i++)
                 stage_tap[i] <= '0;
             quality_valid <= 1'b0;
         end else begin
-            stage_valid   <= {stage_valid[2:0], start | loading};
+            stage_valid   <= {stage_valid[3:0], start | loading};
             stage_tap[0]  <= next_tap;
-            for (int i = 1; i < 4; i++)
+            for (int i = 1; i < 5; i++)
                 stage_tap[i] <= stage_tap[i-1];
-            quality_valid <= stage_valid[3] & stage_tap[3] == 2'd3;
+            quality_valid <= stage_valid[4] & stage_tap[4] == 2'd3;
         end
     end
 
-    // Operand registers
-    logic [15:0] operand_amplitude;
+    // Operand registers: the amplitude is held for the cell's four taps as
+    // Booth digits, which takes the recoding out of the multiply stage
+    wire         amplitude_clk;
+    wire  [7:0]  next_one;
+    wire  [7:0]  next_two;
+    wire  [7:0]  next_negative;
+    logic [7:0]  digit_one;
+    logic [7:0]  digit_two;
+    logic [7:0]  digit_negative;
     logic [12:0] operand_x;
+    logic [15:0] operand_shape;
+
+    lane_booth_digits #(
+        .MULTIPLIER_WIDTH (16)
+    ) u_digits (
+        .multiplier     (amplitude),
+        .digit_one      (next_one),
+        .digit_two      (next_two),
+        .digit_negative (next_negative)
+    );
+
+    clock_gate u_amplitude_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (amplitude_clk)
+    );
+
+    always_ff @(posedge amplitude_clk) begin
+        digit_one      <= next_one;
+        digit_two      <= next_two;
+        digit_negative <= next_negative;
+    end
 
     always_ff @(posedge clk) begin
-        if (start)
-            operand_amplitude <= amplitude;
-        if (start | loading)
-            operand_x <= samples[13*next_tap +: 13];
+        operand_x <= samples[13*next_tap +: 13];
+        case (next_tap)
+            2'd0:    operand_shape <= shape_low[15:0];
+            2'd1:    operand_shape <= shape_low[31:16];
+            2'd2:    operand_shape <= shape_high[15:0];
+            default: operand_shape <= shape_high[31:16];
+        endcase
     end
 
     // Stage 1: r = x - floor(A*g / 2^14) in carry-save form. The tree adds
     // x*2^14 - A*g + 2^14 - 1, whose floor over 2^14 is r.
-    logic [15:0]           shape_sample;
     wire  [8:0][WIDTH-1:0] product_rows;
     logic [10:0][WIDTH-1:0] rows;
-    logic [WIDTH-1:0]      tree_sum;
-    logic [WIDTH-1:0]      tree_carry;
-
-    always_comb begin
-        case (stage_tap[0])
-            2'd0:    shape_sample = shape_low[15:0];
-            2'd1:    shape_sample = shape_low[31:16];
-            2'd2:    shape_sample = shape_high[15:0];
-            default: shape_sample = shape_high[31:16];
-        endcase
-    end
+    logic [WIDTH-1:2]      tree_sum;
+    logic [WIDTH-1:2]      tree_carry;
 
     lane_booth_rows #(
         .MULTIPLICAND_WIDTH (16),
-        .MULTIPLIER_WIDTH   (16),
+        .DIGITS             (8),
+        .PRODUCT_WIDTH      (WIDTH),
         .NEGATE             (1'b1)
     ) u_rows (
-        .multiplicand (shape_sample),
-        .multiplier   (operand_amplitude),
-        .rows         (product_rows)
+        .multiplicand   (operand_shape),
+        .digit_one      (digit_one),
+        .digit_two      (digit_two),
+        .digit_negative (digit_negative),
+        .rows           (product_rows)
     );
 
     logic [7:0][WIDTH-1:0]  level_one;
@@ -135,73 +192,154 @@ module lane_quality (
 
         // Compress eleven rows to two in five levels
         for (int g = 0; g < 3; g++) begin
-            level_one[2*g]   = sum3(rows[3*g], rows[3*g+1], rows[3*g+2]);
-            level_one[2*g+1] = carry3(rows[3*g], rows[3*g+1], rows[3*g+2]);
+            level_one[2*g]   = row_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
+            level_one[2*g+1] = row_carry(rows[3*g], rows[3*g+1], rows[3*g+2]);
         end
         level_one[7:6] = rows[10:9];
 
         for (int g = 0; g < 2; g++) begin
-            level_two[2*g]   = sum3(level_one[3*g], level_one[3*g+1], level_one[3*g+2]);
-            level_two[2*g+1] = carry3(level_one[3*g], level_one[3*g+1], level_one[3*g+2]);
+            level_two[2*g]   = row_sum(level_one[3*g], level_one[3*g+1], level_one[3*g+2]);
+            level_two[2*g+1] = row_carry(level_one[3*g], level_one[3*g+1], level_one[3*g+2]);
         end
         level_two[5:4] = level_one[7:6];
 
         for (int g = 0; g < 2; g++) begin
-            level_three[2*g]   = sum3(level_two[3*g], level_two[3*g+1], level_two[3*g+2]);
-            level_three[2*g+1] = carry3(level_two[3*g], level_two[3*g+1], level_two[3*g+2]);
+            level_three[2*g]   = row_sum(level_two[3*g], level_two[3*g+1], level_two[3*g+2]);
+            level_three[2*g+1] = row_carry(level_two[3*g], level_two[3*g+1], level_two[3*g+2]);
         end
 
-        level_four[0] = sum3(level_three[0], level_three[1], level_three[2]);
-        level_four[1] = carry3(level_three[0], level_three[1], level_three[2]);
+        level_four[0] = row_sum(level_three[0], level_three[1], level_three[2]);
+        level_four[1] = row_carry(level_three[0], level_three[1], level_three[2]);
         level_four[2] = level_three[3];
 
-        tree_sum   = sum3(level_four[0], level_four[1], level_four[2]);
-        tree_carry = carry3(level_four[0], level_four[1], level_four[2]);
+        // Bits 1 and 0 of the last carry row are always 0, since two of the
+        // rows it comes from are carry rows, so bits 1 and 0 send no carry
+        // and the last level forms bits 31 to 2 only
+        tree_sum   = level_four[0][WIDTH-1:2] ^ level_four[1][WIDTH-1:2] ^ level_four[2][WIDTH-1:2];
+        tree_carry = (level_four[0][WIDTH-2:1] & level_four[1][WIDTH-2:1]) |
+                     (level_four[0][WIDTH-2:1] & level_four[2][WIDTH-2:1]) |
+                     (level_four[1][WIDTH-2:1] & level_four[2][WIDTH-2:1]);
     end
 
-    logic [WIDTH-1:0] residual_sum;
-    logic [WIDTH-1:0] residual_carry;
+    logic [WIDTH-1:2] residual_sum;
+    logic [WIDTH-1:2] residual_carry;
 
     always_ff @(posedge clk) begin
-        if (stage_valid[0]) begin
-            residual_sum   <= tree_sum;
-            residual_carry <= tree_carry;
-        end
+        residual_sum   <= tree_sum;
+        residual_carry <= tree_carry;
     end
 
-    // Stage 2: carry-propagate add
+    // Stage 2: carry-propagate add of bits 31 to 14, with the carry that
+    // bits 13 to 2 send into them
+    wire         low_carry;
+    wire  [17:0] residual_next;
     logic [17:0] residual;
 
+    lane_carry #(
+        .WIDTH (12)
+    ) u_low_carry (
+        .first     (residual_sum[13:2]),
+        .second    (residual_carry[13:2]),
+        .carry_in  (1'b0),
+        .carry_out (low_carry)
+    );
+
+    lane_adder #(
+        .WIDTH (18)
+    ) u_residual_adder (
+        .first    (residual_sum[31:14]),
+        .second   (residual_carry[31:14]),
+        .carry_in (low_carry),
+        .sum      (residual_next)
+    );
+
     always_ff @(posedge clk) begin
-        if (stage_valid[1])
-            residual <= 18'((residual_sum + residual_carry) >> 14);
+        residual <= residual_next;
     end
 
-    // Stage 3: square, or mark a residual of 256 or more as saturating
-    logic [17:0] residual_magnitude;
-    logic [15:0] square_value;
-    logic [16:0] square;
+    // Stage 3: magnitude, or a mark that the residual is 256 or more in size
+    logic       small_positive;
+    logic       small_negative;
+    logic [7:0] magnitude;
+    logic       oversize;
 
-    assign residual_magnitude = residual[17] ? -residual : residual;
-    assign square_value       = {8'd0, residual_magnitude[7:0]} * {8'd0, residual_magnitude[7:0]};
+    assign small_positive = residual[17:8] == '0;
+    assign small_negative = residual[17:8] == '1 && residual[7:0] != '0;
 
     always_ff @(posedge clk) begin
-        if (stage_valid[2]) begin
-            if (residual_magnitude[17:8] != '0)
-                square <= 17'h10000;
-            else
-                square <= {1'b0, square_value};
+        magnitude <= residual[17] ? 8'(~residual[7:0] + 8'd1) : residual[7:0];
+        oversize  <= ~(small_positive | small_negative);
+    end
+
+    // Stage 4: square. Row i holds m_i * (2^2i + sum over j > i of m_j * 2^(i+j+1)),
+    // so the rows sum to m^2.
+    logic [7:0][15:0] square_rows;
+    logic [5:0][15:0] square_one;
+    logic [3:0][15:0] square_two;
+    logic [2:0][15:0] square_three;
+    wire  [15:6]      square_high;
+    logic [16:0]      square;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++)
+            square_rows[i] = magnitude[i] ? ((16'(magnitude >> (i + 1)) << (2 * i + 2)) | (16'd1 << (2 * i)))
+                                          : 16'd0;
+
+        for (int g = 0; g < 2; g++) begin
+            square_one[2*g]   = square_row_sum(square_rows[3*g], square_rows[3*g+1], square_rows[3*g+2]);
+            square_one[2*g+1] = square_row_carry(square_rows[3*g], square_rows[3*g+1], square_rows[3*g+2]);
         end
+        square_one[5:4] = square_rows[7:6];
+
+        for (int g = 0; g < 2; g++) begin
+            square_two[2*g]   = square_row_sum(square_one[3*g], square_one[3*g+1], square_one[3*g+2]);
+            square_two[2*g+1] = square_row_carry(square_one[3*g], square_one[3*g+1], square_one[3*g+2]);
+        end
+
+        square_three[0] = square_row_sum(square_two[0], square_two[1], square_two[2]);
+        square_three[1] = square_row_carry(square_two[0], square_two[1], square_two[2]);
+        square_three[2] = square_two[3];
     end
 
-    // Stage 4: accumulate, limited to 65535
-    logic [16:0] total;
+    // Bit 1 of a square is always 0 and bit 0 is m0. The last carry row is
+    // 0 in bits 5 to 2, so bits 5 to 2 come straight from the sum row and
+    // the add covers bits 15 to 6.
+    logic [15:2] square_sum;
+    logic [15:6] square_carry;
 
-    assign total = (stage_tap[3] == 2'd0 ? 17'd0 : {1'b0, quality}) + square;
+    assign square_sum   = square_three[0][15:2] ^ square_three[1][15:2] ^ square_three[2][15:2];
+    assign square_carry = (square_three[0][14:5] & square_three[1][14:5]) |
+                          (square_three[0][14:5] & square_three[2][14:5]) |
+                          (square_three[1][14:5] & square_three[2][14:5]);
+
+    lane_adder #(
+        .WIDTH (10)
+    ) u_square_adder (
+        .first    (square_sum[15:6]),
+        .second   (square_carry),
+        .carry_in (1'b0),
+        .sum      (square_high)
+    );
 
     always_ff @(posedge clk) begin
-        if (stage_valid[3])
-            quality <= total[16] ? 16'hffff : total[15:0];
+        square <= oversize ? 17'h10000 : {1'b0, square_high, square_sum[5:2], 1'b0, magnitude[0]};
+    end
+
+    // Stage 5: accumulate, limited to 65535. The sum is read only in the
+    // cycle of quality_valid, so it need not hold.
+    wire [16:0] total;
+
+    lane_adder #(
+        .WIDTH (17)
+    ) u_total_adder (
+        .first    ({1'b0, quality} & {17{stage_tap[4] != 2'd0}}),
+        .second   (square),
+        .carry_in (1'b0),
+        .sum      (total)
+    );
+
+    always_ff @(posedge clk) begin
+        quality <= total[16] ? 16'hffff : total[15:0];
     end
 
 endmodule

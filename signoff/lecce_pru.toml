@@ -33,3 +33,10 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# Scan is stitched after synthesis, so functional checks hold its controls at 0
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out to 0"

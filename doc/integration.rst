@@ -1,0 +1,63 @@
+Lecce-PRU integration notes
+===========================
+
+These notes are for the chip integrator. The ports, registers and the
+behaviour at each port are given in the Lecce-PRU interface document. The
+block is not yet laid out, so the hand-off views (GDS, LEF, Liberty at both
+corners, netlist, SPEF, SDC) are not available. The sections below say what
+the chip must provide and what the block will need from the floorplan.
+
+Clocks and resets
+-----------------
+
+Drive ``clk_core`` at 75 MHz, ``clk_sample`` at 40 MHz and ``clk_reg`` at
+10 MHz. The three clocks are asynchronous and the block synchronises every
+crossing, so no phase relation is needed. Hold each reset low for at least its
+minimum length from the interface document (200 ns for ``rst_sample_n``,
+800 ns for ``rst_core_n`` and ``rst_reg_n``) while the clocks run. A reset
+released while its clock is stopped takes effect on the second edge after the
+clock starts. A reset asserted before the first clock edge must be repeated
+once the clocks run, because the registers behind closed clock gates see no
+edge until then.
+
+Port budgets
+------------
+
+================= ============== =====================================
+Interface         Budget         Note
+================= ============== =====================================
+``tb_*``          10 ns in, out  adjacent trigger buffer on ``clk_sample``
+``res_*``         6.0 ns in, out serializer across the die on ``clk_core``
+``rp_*``          45 ns in, out  register master on ``clk_reg``
+================= ============== =====================================
+
+The budgets count from the mean clock arrival at the block's registers, so the
+chip must balance its own tree to the block's clock latency at each port.
+
+Scan
+----
+
+In scan test, drive the shift clock (25 MHz) on all three clock pins, hold
+``scan_mode`` at 1 and ``scan_en`` at 1 during shift. The block will have 8
+chains from ``scan_in[i]`` to ``scan_out[i]``. In functional use hold both
+scan controls at 0, and ``scan_out`` is then 0.
+
+Reserved met4 tracks
+--------------------
+
+Every fourth met4 track (x = 0.46 + 3.68 k um from the block origin) is
+reserved for the chip's bias and trigger-sum routes. The block keeps its own
+met4 shapes at least 0.45 um from each reserved centre line, except inside the
+SRAM footprints, whose own obstructions cover met1 to met4. Routes of the chip
+can therefore cross the block only on the reserved tracks that lie in channels
+and strips between the macros. This falls short of the requirement, which
+reserves every fourth track across the whole block, because the kit's SRAMs
+obstruct met4 over their whole footprint. The list of open tracks will be
+given with the floorplan.
+
+Power
+-----
+
+The power grid uses met4 and met5, and signals stay on met1 to met4. The
+block will be fed from the chip's ring at the ends of its met5 straps on the
+west and east edges. Allow 5 mW for each SRAM macro.

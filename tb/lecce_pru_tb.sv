@@ -1,0 +1,1957 @@
+// Lecce-PRU top-level testbench
+
+module lecce_pru_tb;
+  import lecce_pru_model::*;
+  import lecce_pru_pulses::*;
+
+  localparam real SAMPLE_PERIOD = 25.0;
+  localparam real REG_PERIOD = 100.0;
+  localparam real SAMPLE_RESET_NS = 200.0;
+  localparam real CORE_RESET_NS = 800.0;
+  localparam real REG_RESET_NS = 800.0;
+  localparam int RECENT_LIMIT = 9;
+  localparam int STRAND_CYCLES = 400;
+  localparam int ACCESS_LIMIT = 400;
+
+  // Ports
+  logic clk_core;
+  logic clk_sample;
+  logic clk_reg;
+  logic rst_core_n;
+  logic rst_sample_n;
+  logic rst_reg_n;
+  logic tb_valid;
+  logic [105:0] tb_data;
+  logic tb_ready;
+  logic res_valid;
+  logic [63:0] res_data;
+  logic res_ready;
+  logic rp_req;
+  logic rp_write;
+  logic [13:0] rp_addr;
+  logic [31:0] rp_wdata;
+  logic rp_ack;
+  logic [31:0] rp_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  lecce_pru dut (
+    .clk_sample(clk_sample),
+    .rst_sample_n(rst_sample_n),
+    .tb_valid(tb_valid),
+    .tb_data(tb_data),
+    .tb_ready(tb_ready),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .rp_req(rp_req),
+    .rp_write(rp_write),
+    .rp_addr(rp_addr),
+    .rp_wdata(rp_wdata),
+    .rp_ack(rp_ack),
+    .rp_rdata(rp_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int seed;
+  real core_period;
+  bit failed;
+  bit keep_going;
+  int failures;
+  bit checks_enabled;
+  int lanes;
+  pru_model model;
+  pru_model planner;
+  pulse_source stimulus;
+
+  // With +keep_going the run lists up to 50 failures before it stops
+  function automatic void fail(string reason);
+    failures++;
+    if (failures <= 50)
+      $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+    failed = 1;
+    if (!keep_going || failures >= 50)
+      $finish;
+  endfunction
+
+  // Clocks
+
+  real last_core_edge;
+  real last_sample_edge;
+  real last_reg_edge;
+
+  task automatic run_clock_core(real phase);
+    #(phase);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+      last_core_edge = $realtime;
+    end
+  endtask
+
+  task automatic run_clock_sample(real phase);
+    #(phase);
+    forever begin
+      #(SAMPLE_PERIOD / 2.0);
+      clk_sample = ~clk_sample;
+      last_sample_edge = $realtime;
+    end
+  endtask
+
+  task automatic run_clock_reg(real phase);
+    #(phase);
+    forever begin
+      #(REG_PERIOD / 2.0);
+      clk_reg = ~clk_reg;
+      last_reg_edge = $realtime;
+    end
+  endtask
+
+  // Move a reset edge at least 0.2 ns away from every clock edge, so that no edge races it
+  task automatic step_off_edges();
+    real now;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      now = $realtime;
+      if (now - last_core_edge > 0.2 && last_core_edge + core_period / 2.0 - now > 0.2
+          && now - last_sample_edge > 0.2 && last_sample_edge + SAMPLE_PERIOD / 2.0 - now > 0.2
+          && now - last_reg_edge > 0.2 && last_reg_edge + REG_PERIOD / 2.0 - now > 0.2)
+        return;
+      #0.25;
+    end
+  endtask
+
+  // Trigger link driver
+
+  logic [105:0] offer_queue[$];
+  bit offer_active;
+  bit offer_accepted;
+  int valid_gap_percent;
+
+  function automatic logic [105:0] random_record();
+    return 106'({$urandom, $urandom, $urandom, $urandom});
+  endfunction
+
+  always @(negedge clk_sample) begin
+    if (offer_accepted) begin
+      offer_active = 0;
+      offer_accepted = 0;
+    end
+    if (!offer_active) begin
+      tb_valid = 0;
+      tb_data = random_record();
+      if (offer_queue.size() > 0 && !(valid_gap_percent > 0 && $urandom_range(99) < valid_gap_percent)) begin
+        tb_data = offer_queue.pop_front();
+        tb_valid = 1;
+        offer_active = 1;
+      end
+    end
+  end
+
+  function automatic void send(logic [105:0] record);
+    offer_queue.push_back(record);
+  endfunction
+
+  task automatic wait_offered(string what);
+    int cycles;
+    cycles = 0;
+    while (offer_queue.size() > 0 || offer_active) begin
+      @(posedge clk_sample);
+      cycles++;
+      if (cycles > 200000) begin
+        fail($sformatf("%s: records not accepted, tb_ready stuck low", what));
+        return;
+      end
+    end
+  endtask
+
+  // Expected results
+
+  typedef struct {
+    logic [105:0] record;
+    int serial;
+    int group;
+    int previous;
+  } expected_t;
+
+  expected_t lane_queue[MAX_LANES][$];
+  int lane_history[MAX_LANES][$];
+  int recent_serials[$];
+  int serial_cell[int];
+  int serial_first_bin[int];
+  bit serial_done[int];
+  int next_serial;
+  int group_count;
+  int outstanding;
+  int accepted_total;
+  int lost_total;
+  int taken_total;
+  int taken_since_core_reset;
+  int last_result_cycle;
+  int alternative_bin[CELLS];
+  bit alternative_used[CELLS];
+  int ambiguous_taken;
+
+  function automatic void accept(logic [105:0] record);
+    expected_t entry;
+    int lane;
+    int cell_number;
+    accepted_total++;
+    if (!rst_core_n) begin
+      lost_total++;
+      return;
+    end
+    lane = model.record_lane(record);
+    cell_number = record_cell(record);
+    entry.record = record;
+    entry.serial = next_serial++;
+    entry.group = 0;
+    entry.previous = -1;
+    foreach (lane_history[lane][i])
+      if (serial_cell[lane_history[lane][i]] == cell_number && !serial_done[lane_history[lane][i]])
+        entry.previous = lane_history[lane][i];
+    lane_history[lane].push_back(entry.serial);
+    if (lane_history[lane].size() > 2)
+      void'(lane_history[lane].pop_front());
+    serial_cell[entry.serial] = cell_number;
+    serial_done[entry.serial] = 0;
+    lane_queue[lane].push_back(entry);
+    outstanding++;
+    recent_serials.push_back(entry.serial);
+    if (recent_serials.size() > RECENT_LIMIT)
+      void'(recent_serials.pop_front());
+  endfunction
+
+  // Drop a lost record and every later one of its reset group
+  function automatic void drop_lost(int group, int first_serial);
+    for (int lane = 0; lane < lanes; lane++)
+      for (int i = lane_queue[lane].size() - 1; i >= 0; i--)
+        if (lane_queue[lane][i].group == group && lane_queue[lane][i].serial >= first_serial) begin
+          serial_done[lane_queue[lane][i].serial] = 1;
+          lane_queue[lane].delete(i);
+          outstanding--;
+          lost_total++;
+        end
+  endfunction
+
+  // Keep the records of a group ahead of a delivered one
+  function automatic void keep_earlier(int group, int serial);
+    for (int lane = 0; lane < lanes; lane++)
+      foreach (lane_queue[lane][i])
+        if (lane_queue[lane][i].group == group && lane_queue[lane][i].serial < serial)
+          lane_queue[lane][i].group = 0;
+  endfunction
+
+  function automatic int optional_count();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < lanes; lane++)
+      foreach (lane_queue[lane][i])
+        if (lane_queue[lane][i].group != 0)
+          count++;
+    return count;
+  endfunction
+
+  // Event completion times
+  int tag_results[32];
+  int completion_cycle[$];
+  real completion_time[$];
+  int core_cycle;
+
+  function automatic void take_result(logic [63:0] word);
+    result_t observed;
+    result_t expected;
+    result_t other;
+    expected_t head;
+    int lane;
+    int cell_number;
+    int first_bin;
+    int next_bin;
+    int other_next;
+    bit update;
+    bit other_update;
+
+    observed = word;
+    lane = model.lane_of(int'(observed.cell_number));
+
+    // Find the record, skipping records that a sample reset may have lost
+    forever begin
+      if (lane_queue[lane].size() == 0) begin
+        fail($sformatf("result %h for cell %0d tag %0d with no record outstanding in lane %0d",
+                       word, observed.cell_number, observed.tag, lane));
+        return;
+      end
+      head = lane_queue[lane][0];
+      if (record_cell(head.record) == int'(observed.cell_number) && record_tag(head.record) == int'(observed.tag))
+        break;
+      if (head.group == 0) begin
+        fail($sformatf("result for cell %0d tag %0d, expected cell %0d tag %0d next in lane %0d",
+                       observed.cell_number, observed.tag, record_cell(head.record), record_tag(head.record), lane));
+        return;
+      end
+      drop_lost(head.group, head.serial);
+    end
+
+    // Compute the expected word, trying the other legal settled bins
+    cell_number = record_cell(head.record);
+    first_bin = model.settled[cell_number];
+    expected = model.filter(head.record, first_bin, update, next_bin);
+    alternative_used[cell_number] = 0;
+    if (expected != observed && head.previous >= 0 && serial_first_bin.exists(head.previous)
+        && serial_first_bin[head.previous] != first_bin) begin
+      other = model.filter(head.record, serial_first_bin[head.previous], other_update, other_next);
+      if (other == observed) begin
+        first_bin = serial_first_bin[head.previous];
+        expected = other;
+        update = other_update;
+        next_bin = other_next;
+        ambiguous_taken++;
+      end
+    end
+    if (expected != observed && alternative_bin[cell_number] >= 0 && alternative_bin[cell_number] != first_bin) begin
+      other = model.filter(head.record, alternative_bin[cell_number], other_update, other_next);
+      if (other == observed) begin
+        first_bin = alternative_bin[cell_number];
+        expected = other;
+        update = other_update;
+        next_bin = other_next;
+        alternative_used[cell_number] = 1;
+      end
+    end
+    if (model.missing_words > 0) begin
+      fail($sformatf("testbench did not load the %s read for cell %0d", model.missing_note, cell_number));
+      return;
+    end
+    if (expected != observed) begin
+      fail($sformatf("result mismatch for cell %0d tag %0d (expected/observed):%s, expected %h, observed %h",
+                     cell_number, record_tag(head.record), result_difference(expected, observed), expected, observed));
+      next_bin = int'(observed.bin);
+    end
+
+    // Retire the record
+    model.settled[cell_number] = update ? next_bin : first_bin;
+    serial_first_bin[head.serial] = first_bin;
+    serial_done[head.serial] = 1;
+    void'(lane_queue[lane].pop_front());
+    outstanding--;
+    if (head.group != 0)
+      keep_earlier(head.group, head.serial);
+    taken_total++;
+    taken_since_core_reset++;
+    last_result_cycle = core_cycle;
+    tag_results[observed.tag]++;
+    if (tag_results[observed.tag] == CELLS) begin
+      tag_results[observed.tag] = 0;
+      completion_cycle.push_back(core_cycle);
+      completion_time.push_back($realtime);
+    end
+  endfunction
+
+  // Trigger link monitor
+
+  int core_fall_sample_edges;
+  int sample_rise_edges;
+  int core_rise_sample_edges;
+
+  always @(posedge clk_sample) begin
+    if (!rst_core_n)
+      core_fall_sample_edges++;
+    if (sample_rise_edges < 1000)
+      sample_rise_edges++;
+    if (core_rise_sample_edges < 1000)
+      core_rise_sample_edges++;
+    if (checks_enabled && tb_ready) begin
+      if (!rst_sample_n)
+        fail("tb_ready high during the sample reset");
+      else if (!rst_core_n && core_fall_sample_edges > 3)
+        fail($sformatf("tb_ready high %0d clk_sample edges into the core reset", core_fall_sample_edges));
+      else if (sample_rise_edges <= 3)
+        fail($sformatf("tb_ready high at clk_sample edge %0d after the sample reset pin rose", sample_rise_edges));
+      else if (core_rise_sample_edges <= 3)
+        fail($sformatf("tb_ready high at clk_sample edge %0d after the core reset pin rose", core_rise_sample_edges));
+    end
+    if (tb_valid && tb_ready) begin
+      accept(tb_data);
+      offer_accepted = 1;
+    end
+  end
+
+  // Result link
+
+  int ready_percent;
+  int ready_low_cycles;
+  bit result_waiting;
+  logic [63:0] result_held;
+
+  always @(negedge clk_core) begin
+    if (ready_low_cycles > 0) begin
+      ready_low_cycles--;
+      res_ready = 0;
+    end
+    else if (ready_percent >= 100)
+      res_ready = 1;
+    else
+      res_ready = $urandom_range(99) < ready_percent;
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (!rst_core_n) begin
+      if (checks_enabled && res_valid)
+        fail("res_valid high during the core reset");
+      result_waiting = 0;
+    end
+    else begin
+      if (checks_enabled && result_waiting) begin
+        if (!res_valid)
+          fail("res_valid fell before the word was taken");
+        else if (res_data !== result_held)
+          fail($sformatf("res_data changed from %h to %h while res_valid waited", result_held, res_data));
+      end
+      if (checks_enabled && res_valid && res_ready)
+        take_result(res_data);
+      result_waiting = res_valid && !res_ready;
+      result_held = res_data;
+    end
+    if (checks_enabled && scan_out !== 8'h00)
+      fail($sformatf("scan_out is %h in functional use", scan_out));
+  end
+
+  // Register port monitor
+
+  bit previous_ack;
+  bit previous_req;
+  bit previous_write;
+  logic [31:0] previous_rdata;
+  bit reg_reset_seen;
+  int core_fall_reg_edges;
+  int core_rise_reg_edges;
+
+  always @(posedge clk_reg) begin
+    if (!rst_core_n)
+      core_fall_reg_edges++;
+    if (core_rise_reg_edges < 1000)
+      core_rise_reg_edges++;
+    if (checks_enabled) begin
+      if (!rst_reg_n) begin
+        if (rp_ack)
+          fail("rp_ack high during the register reset");
+        if (rp_rdata !== 32'h0)
+          fail("rp_rdata not 0 during the register reset");
+      end
+      else begin
+        if (rp_ack && !previous_ack) begin
+          if (!previous_req)
+            fail("rp_ack rose with rp_req low");
+          if (!rst_core_n && core_fall_reg_edges > 4)
+            fail($sformatf("rp_ack rose %0d clk_reg edges into the core reset", core_fall_reg_edges - 1));
+        end
+        if (!rp_ack && previous_ack && previous_req && !reg_reset_seen && rst_core_n && core_rise_reg_edges > 10)
+          fail("rp_ack fell while rp_req was high");
+        if (rp_rdata !== previous_rdata && !reg_reset_seen && !(rp_ack && !previous_ack && !previous_write))
+          fail($sformatf("rp_rdata changed from %h to %h outside a read acknowledge", previous_rdata, rp_rdata));
+      end
+    end
+    previous_ack = rp_ack;
+    previous_req = rp_req;
+    previous_write = rp_write;
+    previous_rdata = rp_rdata;
+    reg_reset_seen = 0;
+  end
+
+  // Reset edges
+
+  always @(negedge rst_sample_n) begin
+    group_count++;
+    for (int lane = 0; lane < lanes; lane++)
+      foreach (lane_queue[lane][i])
+        if (lane_queue[lane][i].serial inside {recent_serials})
+          lane_queue[lane][i].group = group_count;
+    recent_serials.delete();
+    #0.01;
+    if (checks_enabled && tb_ready)
+      fail("tb_ready did not fall at once with rst_sample_n");
+  end
+
+  always @(posedge rst_sample_n)
+    sample_rise_edges = 0;
+
+  always @(negedge rst_core_n) begin
+    for (int lane = 0; lane < lanes; lane++) begin
+      foreach (lane_queue[lane][i]) begin
+        serial_done[lane_queue[lane][i].serial] = 1;
+        lost_total++;
+      end
+      lane_queue[lane].delete();
+      lane_history[lane].delete();
+    end
+    recent_serials.delete();
+    outstanding = 0;
+    model.reset_registers();
+    taken_since_core_reset = 0;
+    core_fall_sample_edges = 0;
+    core_fall_reg_edges = 0;
+    result_waiting = 0;
+    #0.01;
+    if (checks_enabled && res_valid)
+      fail("res_valid did not fall at once with rst_core_n");
+  end
+
+  always @(posedge rst_core_n) begin
+    core_rise_sample_edges = 0;
+    core_rise_reg_edges = 0;
+  end
+
+  always @(negedge rst_reg_n) begin
+    reg_reset_seen = 1;
+    #0.01;
+    if (checks_enabled && (rp_ack || rp_rdata !== 32'h0))
+      fail("rp_ack and rp_rdata not cleared at once by rst_reg_n");
+  end
+
+  // Register port
+
+  // Accesses are queued for one server process, which keeps the timed code out of every caller
+  typedef struct {
+    bit write;
+    logic [13:0] address;
+    logic [31:0] data;
+  } request_t;
+
+  request_t request_queue[$];
+  logic [31:0] reply_data[int];
+  bit reply_during_core_reset[int];
+  int requests_issued;
+  int requests_done;
+  bit background_stop;
+  int register_accesses;
+
+  task automatic serve_registers();
+    request_t request;
+    int cycles;
+    forever begin
+      @(negedge clk_reg);
+      if (request_queue.size() == 0 || rp_ack)
+        continue;
+
+      // Raise the request
+      request = request_queue.pop_front();
+      rp_write = request.write;
+      rp_addr = request.address;
+      rp_wdata = request.data;
+      rp_req = 1;
+      cycles = 0;
+      do begin
+        @(negedge clk_reg);
+        if (++cycles > ACCESS_LIMIT)
+          fail($sformatf("no rp_ack for the %0s of %h", request.write ? "write" : "read", request.address));
+      end while (!rp_ack);
+      reply_data[requests_done + 1] = rp_rdata;
+      reply_during_core_reset[requests_done + 1] = !rst_core_n;
+
+      // Hold the request a few cycles, during which rp_ack must stay high
+      repeat ($urandom_range(3))
+        @(negedge clk_reg);
+
+      // Lower the request and scramble the held fields
+      rp_req = 0;
+      rp_write = 1'($urandom);
+      rp_addr = 14'($urandom);
+      rp_wdata = $urandom;
+      cycles = 0;
+      while (rp_ack) begin
+        @(negedge clk_reg);
+        if (++cycles > ACCESS_LIMIT)
+          fail($sformatf("rp_ack stuck high after the access to %h", request.address));
+      end
+      register_accesses++;
+      requests_done++;
+    end
+  endtask
+
+  // Wait for every result. Records that a reset may have lost are given up after a quiet time.
+  string drain_name;
+  int drain_requests;
+  int drains_done;
+
+  task automatic serve_drains();
+    forever begin
+      wait (drain_requests > drains_done);
+      wait_offered(drain_name);
+      last_result_cycle = core_cycle;
+      while (outstanding > 0) begin
+        @(posedge clk_core);
+        if (core_cycle - last_result_cycle > STRAND_CYCLES) begin
+          if (optional_count() == outstanding) begin
+            for (int lane = 0; lane < lanes; lane++)
+              while (lane_queue[lane].size() > 0)
+                drop_lost(lane_queue[lane][0].group, lane_queue[lane][0].serial);
+          end
+          else begin
+            fail($sformatf("%s: %0d results missing after %0d quiet core cycles", drain_name, outstanding, STRAND_CYCLES));
+            last_result_cycle = core_cycle;
+          end
+        end
+      end
+      drains_done++;
+    end
+  endtask
+
+  // Test steps, kept as class methods so that the simulator does not copy them into every caller.
+  // Every loop that waits is one level deep: Verilator 5.046 loses assignments made inside a nested
+  // waiting loop of a class method when it folds the variables read after the loop.
+  class test_sequence;
+
+    result_t last_planned;
+
+    function new();
+      next_tag = 0;
+      planning = 0;
+    endfunction
+
+    // One access, noting whether it was acknowledged during a core reset
+    task register_access(input bit write, input logic [13:0] address, input logic [31:0] data,
+                         output logic [31:0] read_data, output bit during_core_reset);
+      int ticket;
+      request_t request;
+      request.write = write;
+      request.address = address;
+      request.data = data;
+      request_queue.push_back(request);
+      ticket = ++requests_issued;
+      wait (requests_done >= ticket);
+      read_data = reply_data[ticket];
+      during_core_reset = reply_during_core_reset[ticket];
+      reply_data.delete(ticket);
+      reply_during_core_reset.delete(ticket);
+    endtask
+
+    task wait_registers_idle();
+      wait (requests_done == requests_issued);
+    endtask
+
+    function bit is_bank(logic [13:0] address);
+      return address < 14'h1800;
+    endfunction
+
+    task register_write(logic [13:0] address, logic [31:0] data);
+      logic [31:0] read_data;
+      bit during_core_reset;
+      register_access(1, address, data, read_data, during_core_reset);
+      if (!during_core_reset || is_bank(address))
+        model.write_register(address, data);
+    endtask
+
+    task register_read(logic [13:0] address, output logic [31:0] data);
+      bit during_core_reset;
+      register_access(0, address, 32'h0, data, during_core_reset);
+    endtask
+
+    task register_check(logic [13:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      register_read(address, data);
+      if (data !== expected)
+        fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
+    endtask
+
+    task check_model_register(logic [13:0] address, string what);
+      register_check(address, model.read_register(address), what);
+    endtask
+
+    // Timing helpers
+
+    task wait_core(int cycles);
+      repeat (cycles) @(posedge clk_core);
+    endtask
+
+    task wait_sample(int cycles);
+      repeat (cycles) @(posedge clk_sample);
+    endtask
+
+    task drain(string what);
+      drain_name = what;
+      drain_requests++;
+      wait (drains_done == drain_requests);
+    endtask
+
+    // Check the counters once every result is out
+    task check_counters(string what);
+      register_check(ADDR_RECORDS, 32'(taken_since_core_reset), {what, ": records counter"});
+      register_check(ADDR_RESULTS, 32'(taken_since_core_reset), {what, ": results counter"});
+      register_check(ADDR_OCCUPANCY, 32'h0, {what, ": occupancy"});
+    endtask
+
+    // Read back and adopt the settled bins
+    task check_settled(string what, int first_cell, int last_cell);
+      logic [31:0] data;
+      for (int cell_number = first_cell; cell_number <= last_cell; cell_number++) begin
+        register_read(ADDR_SETTLED + 14'(cell_number), data);
+        if (data !== 32'(model.settled[cell_number]))
+          fail($sformatf("%s: settled bin of cell %0d reads %0d, model has %0d", what, cell_number, data, model.settled[cell_number]));
+        model.settled[cell_number] = int'(data[2:0]);
+      end
+    endtask
+
+    // Resets
+
+    task pulse_resets(bit sample, bit core, bit register_port, real sample_ns, real core_ns, real reg_ns);
+      step_off_edges();
+      if (sample)
+        rst_sample_n = 0;
+      if (core)
+        rst_core_n = 0;
+      if (register_port)
+        rst_reg_n = 0;
+      fork
+        if (sample) begin
+          #(sample_ns);
+          rst_sample_n = 1;
+        end
+        if (core) begin
+          #(core_ns);
+          rst_core_n = 1;
+        end
+        if (register_port) begin
+          #(reg_ns);
+          rst_reg_n = 1;
+        end
+      join
+    endtask
+
+    // Wait until a reset pin has been released by its own clock
+    task wait_released(bit sample, bit core, bit register_port);
+      if (sample)
+        repeat (2) @(posedge clk_sample);
+      if (core)
+        repeat (2) @(posedge clk_core);
+      if (register_port)
+        repeat (2) @(posedge clk_reg);
+    endtask
+
+    // Planning of bank words and pedestals
+
+    bit pedestal_used[CELLS][2];
+
+    function void plan_start();
+      planner = new(lanes);
+      planner.coefficient = stimulus.coefficient_image;
+      planner.shape = stimulus.shape_image;
+      for (int lane = 0; lane < lanes; lane++)
+        for (int i = 0; i < BANK_WORDS; i++)
+          planner.coefficient_loaded[lane][i] = 1;
+      for (int bank = 0; bank < 2; bank++)
+        for (int i = 0; i < BANK_WORDS; i++)
+          planner.shape_loaded[bank][i] = 1;
+      planner.settled = model.settled;
+      for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
+        pedestal_used[cell_number][0] = 0;
+        pedestal_used[cell_number][1] = 0;
+      end
+    endfunction
+
+    function void plan_settings(int clip, int width, int minimum, bit loaded);
+      planner.clip = clip;
+      planner.width = width;
+      planner.minimum = minimum;
+      for (int cell_number = 0; cell_number < CELLS; cell_number++)
+        for (int gain = 0; gain < 2; gain++)
+          planner.pedestal[cell_number][gain] = loaded ? stimulus.pedestal_image[cell_number][gain] : 0;
+    endfunction
+
+    function void plan_records(logic [105:0] records[$]);
+      foreach (records[i]) begin
+        last_planned = planner.process(records[i]);
+        pedestal_used[record_cell(records[i])][last_planned.gain] = 1;
+      end
+    endfunction
+
+    task load_planned(string what);
+      int words;
+      int lane;
+      int bank;
+      int index;
+      words = 0;
+      for (int slot = 0; slot < lanes * BANK_WORDS; slot++) begin
+        lane = slot / BANK_WORDS;
+        index = slot % BANK_WORDS;
+        if (planner.coefficient_touched[lane][index]
+            && !(model.coefficient_loaded[lane][index] && model.coefficient[lane][index] == stimulus.coefficient_image[lane][index])) begin
+          register_write(coefficient_address(lane, index), stimulus.coefficient_image[lane][index]);
+          words++;
+        end
+      end
+      for (int slot = 0; slot < 2 * BANK_WORDS; slot++) begin
+        bank = slot / BANK_WORDS;
+        index = slot % BANK_WORDS;
+        if (planner.shape_touched[bank][index]
+            && !(model.shape_loaded[bank][index] && model.shape[bank][index] == stimulus.shape_image[bank][index])) begin
+          register_write(shape_address(bank, index), stimulus.shape_image[bank][index]);
+          words++;
+        end
+      end
+      $display("%s: %0d bank words loaded", what, words);
+    endtask
+
+    task load_pedestals();
+      int cell_number;
+      int gain;
+      for (int slot = 0; slot < 2 * CELLS; slot++) begin
+        cell_number = slot / 2;
+        gain = slot % 2;
+        if (pedestal_used[cell_number][gain] && model.pedestal[cell_number][gain] != stimulus.pedestal_image[cell_number][gain])
+          register_write(ADDR_PEDESTAL + 14'(slot), 32'(stimulus.pedestal_image[cell_number][gain]));
+      end
+    endtask
+
+    task configure(int clip, int width, int minimum);
+      register_write(ADDR_CLIP, 32'(clip));
+      register_write(ADDR_WIDTH, 32'(width));
+      register_write(ADDR_MINIMUM, 32'(minimum));
+      load_pedestals();
+    endtask
+
+    // Test data
+
+    int next_tag;
+
+    function int new_tag();
+      next_tag = (next_tag + 1) % 32;
+      return next_tag;
+    endfunction
+
+    // One event of 32 records in cell order
+    function void make_event(ref logic [105:0] records[$], input int tag, input real phase,
+                             input int clip_percent, input int clip_cells);
+      real amplitude;
+      int draw;
+      for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
+        draw = $urandom_range(99);
+        if (((clip_cells >> cell_number) & 1) == 1 && $urandom_range(99) < clip_percent)
+          amplitude = uniform(4200.0, 26000.0);
+        else if (draw < 50)
+          amplitude = uniform(0.0, 20.0);
+        else if (draw < 90)
+          amplitude = uniform(40.0, 2500.0);
+        else
+          amplitude = uniform(2500.0, 3400.0);
+        records.push_back(stimulus.record(tag, cell_number, amplitude, phase + uniform(-0.015, 0.015)));
+      end
+    endfunction
+
+    // Model self-check on hand-worked cases
+
+    task check_model();
+      pru_model sample;
+      pru_model three_lanes;
+      result_t result;
+      int high[4];
+      int low[4];
+      sample = new(4);
+      for (int tap = 0; tap < 4; tap++) begin
+        sample.coefficient_loaded[1][64 + 8 + tap] = 1;
+        sample.coefficient_loaded[1][64 + 12 + tap] = 1;
+      end
+      sample.coefficient[1][72] = {16'sd1000, -16'sd3000};
+      sample.coefficient[1][73] = {16'sd2000, 16'sd1000};
+      sample.coefficient[1][74] = {16'sd1500, 16'sd2000};
+      sample.coefficient[1][75] = {16'sd500, 16'sd500};
+      sample.coefficient[1][76] = {16'sd500, 16'sd0};
+      sample.coefficient[1][77] = {16'sd1000, 16'sd0};
+      sample.coefficient[1][78] = {16'sd1000, 16'sd0};
+      sample.coefficient[1][79] = {16'sd500, 16'sd0};
+      sample.shape[0][292] = {16'sd16000, 16'sd4000};
+      sample.shape[0][293] = {16'sd4000, 16'sd12000};
+      sample.shape_loaded[0][292] = 1;
+      sample.shape_loaded[0][293] = 1;
+      sample.shape_loaded[0][294] = 1;
+      sample.shape_loaded[0][295] = 1;
+      high = '{500, 800, 700, 500};
+      low = '{0, 0, 0, 0};
+
+      // Time inside the bin
+      sample.pedestal[5][0] = 400;
+      sample.settled[5] = 2;
+      result = sample.process(make_record(9, 5, high, low));
+      if (result != 64'h494a1df400080155 || sample.settled[5] != 2)
+        fail($sformatf("model self-check 1 gives %h", result));
+
+      // Bin width 1 moves to bin 3
+      sample.width = 0;
+      result = sample.process(make_record(9, 5, high, low));
+      if (result != 64'h494bffff000000c3 || sample.settled[5] != 3)
+        fail($sformatf("model self-check 2 gives %h", result));
+
+      // Below the minimum amplitude
+      sample.width = 4;
+      sample.settled[5] = 2;
+      sample.pedestal[5][0] = 600;
+      sample.minimum = 100;
+      result = sample.process(make_record(9, 5, high, low));
+      if (result != 64'h4942a55f00000061 || sample.settled[5] != 2)
+        fail($sformatf("model self-check 3 gives %h", result));
+
+      // Negative amplitude rounds down
+      sample.minimum = 1;
+      sample.pedestal[5][0] = 400;
+      high = '{300, 300, 300, 300};
+      result = sample.process(make_record(9, 5, high, low));
+      if (result != 64'h4942273c0000ff85 || sample.settled[5] != 2)
+        fail($sformatf("model self-check 4 gives %h", result));
+      if (sample.missing_words != 0)
+        fail("model self-check read an unloaded word");
+
+      // Cell layout of both lane counts
+      three_lanes = new(3);
+      if (three_lanes.lane_of(31) != 1 || coefficient_index(three_lanes.local_of(31), 1, 7, 3) != 703
+          || three_lanes.shape_index(1, three_lanes.local_of(31), 1, 7, 1) != 863
+          || three_lanes.shape_bank(three_lanes.lane_of(5)) != 1)
+        fail("model self-check of the three-lane layout");
+      if (sample.lane_of(31) != 3 || sample.shape_index(3, sample.local_of(31), 1, 7, 1) != 511
+          || sample.shape_bank(3) != 1)
+        fail("model self-check of the four-lane layout");
+    endtask
+
+    // Start-up
+
+    task start_up(bit minimum_lengths);
+      real release_time[3];
+      if (minimum_lengths) begin
+        release_time[0] = SAMPLE_RESET_NS;
+        release_time[1] = CORE_RESET_NS;
+        release_time[2] = REG_RESET_NS;
+      end
+      else
+        for (int i = 0; i < 3; i++)
+          release_time[i] = 1000.0 + uniform(0.0, 150.0);
+
+      // Run the clocks with the resets released before asserting them. The synchronised reset nets start
+      // low in a two-state simulator and would otherwise see no falling edge.
+      #(450.0);
+      step_off_edges();
+      rst_sample_n = 0;
+      rst_core_n = 0;
+      rst_reg_n = 0;
+      fork
+        begin
+          #(release_time[0]);
+          rst_sample_n = 1;
+        end
+        begin
+          #(release_time[1]);
+          rst_core_n = 1;
+        end
+        begin
+          #(release_time[2]);
+          rst_reg_n = 1;
+        end
+      join
+      wait_released(1, 1, 1);
+      checks_enabled = 1;
+      repeat (4) @(posedge clk_reg);
+    endtask
+
+    // Workload: sustained back-to-back events
+
+    task test_workload();
+      logic [105:0] records[$];
+      int events;
+      int first;
+      int last;
+      int shortest;
+      int longest;
+      real phase;
+      real event_cycles;
+
+      events = 42;
+      for (int cell_number = 0; cell_number < CELLS; cell_number++)
+        register_write(ADDR_SETTLED + 14'(cell_number), 32'd3);
+      for (int event_index = 0; event_index < events; event_index++) begin
+        phase = MIDDLE_START + uniform(-0.05, 0.05);
+        make_event(records, event_index % 32, phase, 40, 32'h4020_2020);
+      end
+      plan_start();
+      plan_settings(4000, 0, 20, 1);
+      plan_records(records);
+      configure(4000, 0, 20);
+      load_planned("workload");
+
+      // Run the events back to back
+      $display("workload: sending %0d events at %0.1f ns", events, $realtime);
+      for (int i = 0; i < 32; i++)
+        tag_results[i] = 0;
+      completion_cycle.delete();
+      completion_time.delete();
+      foreach (records[i])
+        send(records[i]);
+      drain("workload");
+      if (completion_cycle.size() != events) begin
+        fail($sformatf("workload: %0d of %0d events completed", completion_cycle.size(), events));
+        return;
+      end
+
+      // Measure over 36 events after the first four. The last result of an event comes in a pattern that
+      // repeats every three or four events, and 36 is a whole number of both.
+      first = 3;
+      last = first + 36;
+      event_cycles = real'(completion_cycle[last] - completion_cycle[first]) / real'(last - first);
+      shortest = completion_cycle[first + 1] - completion_cycle[first];
+      longest = shortest;
+      for (int i = first + 1; i < last; i++) begin
+        shortest = completion_cycle[i + 1] - completion_cycle[i] < shortest ? completion_cycle[i + 1] - completion_cycle[i] : shortest;
+        longest = completion_cycle[i + 1] - completion_cycle[i] > longest ? completion_cycle[i + 1] - completion_cycle[i] : longest;
+      end
+      $display("workload: events completed %0d to %0d core cycles apart", shortest, longest);
+      $display("FIGURE event_cycles %0.2f", event_cycles);
+      $display("FIGURE workload_start_ns %0.1f", completion_time[first]);
+      $display("FIGURE workload_end_ns %0.1f", completion_time[last]);
+      check_counters("workload");
+      check_settled("workload", 0, CELLS - 1);
+    endtask
+
+    // Idle: clocks running, registers loaded, no records
+
+    task test_idle();
+      real start;
+      for (int cell_number = 0; cell_number < CELLS; cell_number++)
+        for (int gain = 0; gain < 2; gain++)
+          pedestal_used[cell_number][gain] = 1;
+      configure(4000, 0, 20);
+      for (int cell_number = 0; cell_number < CELLS; cell_number += 3)
+        register_write(ADDR_SETTLED + 14'(cell_number), 32'(cell_number % 8));
+      wait_core(20);
+      start = $realtime;
+      $display("FIGURE idle_start_ns %0.1f", start);
+      #(20000.0);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      if (!tb_ready)
+        fail("idle: tb_ready low with an empty queue");
+      if (res_valid)
+        fail("idle: res_valid high with no records");
+      check_counters("idle");
+      check_model_register(ADDR_CLIP, "idle: clip");
+    endtask
+
+    // Scripted steps, run once against the planner and once against the block
+
+    bit planning;
+    logic [105:0] script_records[$];
+
+    function logic [105:0] scripted(logic [105:0] generated);
+      if (planning) begin
+        script_records.push_back(generated);
+        return generated;
+      end
+      return script_records.pop_front();
+    endfunction
+
+    task step_write(logic [13:0] address, logic [31:0] data);
+      if (planning)
+        planner.write_register(address, data);
+      else
+        register_write(address, data);
+    endtask
+
+    task step_send(logic [105:0] record);
+      logic [105:0] one[$];
+      if (planning) begin
+        one.push_back(record);
+        plan_records(one);
+      end
+      else
+        send(record);
+    endtask
+
+    // Check while planning that a corner record reaches the limit that it was written for
+    function void step_expect(bit reached, string what);
+      if (planning && !reached)
+        fail($sformatf("testbench: the %s case does not reach its limit (planned %h)", what, last_planned));
+    endfunction
+
+    task step_drain(string what);
+      if (!planning)
+        drain(what);
+    endtask
+
+    task step_configure(int clip, int width, int minimum);
+      if (planning)
+        plan_settings(clip, width, minimum, 1);
+      else
+        configure(clip, width, minimum);
+    endtask
+
+    // Traffic that settles in bin 0 under both the loaded and the reset settings
+    function void make_early_event(ref logic [105:0] records[$], input int tag);
+      make_event(records, tag, bin_start(0) - 0.2, 40, 32'h0100_0100);
+    endfunction
+
+    // Resets one at a time in mid-traffic
+
+    task test_reset_traffic();
+      logic [105:0] sample_phase[$];
+      logic [105:0] core_phase[$];
+      logic [105:0] reg_phase[$];
+      logic [105:0] final_phase[$];
+      logic [105:0] restart[$];
+      logic [13:0] spare_address;
+      int base;
+      int cut_event;
+
+      // Plan the traffic under both settings
+      for (int event_index = 0; event_index < 6; event_index++)
+        make_early_event(sample_phase, new_tag());
+      for (int event_index = 0; event_index < 5; event_index++)
+        make_early_event(core_phase, new_tag());
+      for (int event_index = 0; event_index < 4; event_index++)
+        make_early_event(reg_phase, new_tag());
+      for (int event_index = 0; event_index < 2; event_index++)
+        make_early_event(final_phase, new_tag());
+      plan_start();
+      plan_settings(4000, 0, 20, 1);
+      plan_records(sample_phase);
+      plan_records(core_phase);
+      plan_records(reg_phase);
+      plan_records(final_phase);
+      plan_settings(4095, 4, 1, 0);
+      plan_records(core_phase);
+      configure(4000, 0, 20);
+      load_planned("reset_traffic");
+
+      // Sample reset, then the cut event again from cell 0 with a new tag
+      $display("reset_traffic: sample reset in mid-traffic at %0.1f ns", $realtime);
+      base = accepted_total;
+      foreach (sample_phase[i])
+        send(sample_phase[i]);
+      wait (accepted_total >= base + 70);
+      #(uniform(0.0, SAMPLE_PERIOD));
+      cut_event = (accepted_total - base) / CELLS;
+      pulse_resets(1, 0, 0, SAMPLE_RESET_NS + uniform(0.0, 100.0), 0.0, 0.0);
+      offer_queue.delete();
+      for (int cell_number = 0; cell_number < CELLS; cell_number++)
+        restart.push_back({5'(new_tag()), sample_phase[cut_event * CELLS + cell_number][100:0]});
+      foreach (restart[i])
+        send(restart[i]);
+      for (int i = (cut_event + 1) * CELLS; i < sample_phase.size(); i++)
+        send(sample_phase[i]);
+      drain("after the sample reset");
+      $display("reset_traffic: %0d records lost by the sample reset", lost_total);
+      check_counters("after the sample reset");
+      check_settled("after the sample reset", 0, CELLS - 1);
+
+      // Core reset, with a bank write raised while it is asserted
+      $display("reset_traffic: core reset in mid-traffic at %0.1f ns", $realtime);
+      base = accepted_total;
+      foreach (core_phase[i])
+        send(core_phase[i]);
+      wait (accepted_total >= base + 60);
+      #(uniform(0.0, SAMPLE_PERIOD));
+      spare_address = coefficient_address(lanes - 1, coefficient_index(7, 1, 7, 3));
+      fork
+        pulse_resets(0, 1, 0, 0.0, CORE_RESET_NS + uniform(0.0, 200.0), 0.0);
+        begin
+          #(150.0);
+          register_write(spare_address, 32'h5a5a_0f0f);
+        end
+      join
+      check_model_register(ADDR_CLIP, "after the core reset: clip");
+      check_model_register(ADDR_MINIMUM, "after the core reset: minimum");
+      drain("after the core reset");
+      check_counters("after the core reset");
+      check_settled("after the core reset", 0, CELLS - 1);
+      check_model_register(spare_address, "bank word written across the core reset");
+      configure(4000, 0, 20);
+
+      // Register reset while accesses run beside the traffic
+      $display("reset_traffic: register reset in mid-traffic at %0.1f ns", $realtime);
+      base = accepted_total;
+      foreach (reg_phase[i])
+        send(reg_phase[i]);
+      background_stop = 0;
+      fork
+        while (!background_stop) begin
+          logic [13:0] address;
+          address = coefficient_address($urandom_range(lanes - 1), coefficient_index($urandom_range(7), 1, 7, $urandom_range(3)));
+          register_write(address, $urandom);
+          check_model_register(address, "bank word beside the register reset");
+        end
+      join_none
+      wait (accepted_total >= base + 40);
+      wait (rp_req);
+      #(uniform(0.0, 700.0));
+      pulse_resets(0, 0, 1, 0.0, 0.0, REG_RESET_NS + uniform(0.0, 100.0));
+      wait (accepted_total >= base + 100);
+      background_stop = 1;
+      wait_registers_idle();
+      drain("after the register reset");
+      check_counters("after the register reset");
+
+      // Check exact results again
+      foreach (final_phase[i])
+        send(final_phase[i]);
+      drain("after the resets");
+      check_counters("after the resets");
+      check_settled("after the resets", 0, CELLS - 1);
+    endtask
+
+    // Resets at their minimum length, alone and together, swept over a record transfer
+
+    task test_reset_minimum();
+      logic [105:0] bursts[$];
+      logic [105:0] follow[$];
+      logic [13:0] spare_address;
+      logic [31:0] spare_data;
+      int trials;
+      int kind;
+      int first_cell;
+      int base;
+      real offset;
+      bit sample;
+      bit core;
+      bit register_port;
+      string name;
+      int lost_before;
+      int kind_records[6];
+      int kind_lost[6];
+      string kind_name[6];
+
+      kind_name = '{"sample", "core", "register", "sample and core", "all three", "core and register"};
+      for (int i = 0; i < 6; i++) begin
+        kind_records[i] = 0;
+        kind_lost[i] = 0;
+      end
+
+      // Traffic runs with the reset settings, which every core reset restores
+      trials = 96;
+      for (int trial = 0; trial < trials; trial++) begin
+        first_cell = (3 * trial) % 29;
+        for (int cell_number = first_cell; cell_number < first_cell + 3; cell_number++)
+          bursts.push_back(stimulus.record(trial % 32, cell_number, uniform(50.0, 3000.0), bin_start(0) - 0.2));
+        follow.push_back(stimulus.record((trial + 16) % 32, 31 - trial % 2, uniform(50.0, 3000.0), bin_start(0) - 0.2));
+      end
+      plan_start();
+      plan_settings(4095, 4, 1, 0);
+      plan_records(bursts);
+      plan_records(follow);
+      load_planned("reset_minimum");
+
+      for (int trial = 0; trial < trials; trial++) begin
+        kind = trial % 6;
+        sample = kind inside {0, 3, 4};
+        core = kind inside {1, 3, 4, 5};
+        register_port = kind inside {2, 4, 5};
+        name = {sample ? "sample " : "", core ? "core " : "", register_port ? "register " : ""};
+
+        // Step record resets by under one core cycle across the crossing, and a register reset across the access
+        offset = (kind == 2) ? real'(trial / 6) * 60.0 + uniform(0.0, 5.0) : real'(trial / 6) * 12.5 + uniform(0.0, 2.0);
+        if (trial % 12 == 0)
+          $display("reset_minimum: trial %0d of %0d at %0.1f ns", trial, trials, $realtime);
+
+        // A register write in flight, then a burst of three records
+        spare_address = ADDR_PEDESTAL + 14'(2 * (trial % 32) + 1);
+        spare_data = 32'($urandom_range(4095));
+        base = accepted_total;
+        lost_before = lost_total;
+        fork
+          register_write(spare_address, spare_data);
+          begin
+            for (int i = 0; i < 3; i++)
+              send(bursts[3 * trial + i]);
+            wait (accepted_total > base || kind == 2);
+            #(offset);
+            pulse_resets(sample, core, register_port, SAMPLE_RESET_NS, CORE_RESET_NS, REG_RESET_NS);
+            send(follow[trial]);
+          end
+        join
+
+        // Every word that comes out is exact, and the counters agree with it
+        drain({"after the ", name, "reset"});
+        kind_records[kind] += accepted_total - base;
+        kind_lost[kind] += lost_total - lost_before;
+        check_counters({"after the ", name, "reset"});
+        check_model_register(spare_address, {"register_port written across the ", name, "reset"});
+        first_cell = (3 * trial) % 29;
+        check_settled({"after the ", name, "reset"}, first_cell, first_cell + 2);
+      end
+      for (int i = 0; i < 6; i++)
+        $display("reset_minimum: %-24s %0d records, %0d lost", kind_name[i], kind_records[i], kind_lost[i]);
+    endtask
+
+    // Back-pressure on both links with register loads beside the traffic
+
+    task test_backpressure();
+      logic [105:0] records[$];
+      int events;
+      int cycles;
+
+      events = 22;
+      for (int cell_number = 0; cell_number < CELLS; cell_number++)
+        register_write(ADDR_SETTLED + 14'(cell_number), 32'd3);
+      for (int event_index = 0; event_index < events; event_index++)
+        make_event(records, new_tag(), MIDDLE_START + uniform(-0.08, 0.08), 50, 32'h1111_1111);
+      plan_start();
+      plan_settings(4000, 0, 20, 1);
+      plan_records(records);
+      configure(4000, 0, 20);
+      load_planned("backpressure");
+
+      // Fill the record queue while the result link is held off
+      $display("backpressure: queue fill at %0.1f ns", $realtime);
+      valid_gap_percent = 20;
+      ready_low_cycles = 1000000;
+      foreach (records[i])
+        send(records[i]);
+      cycles = 0;
+      while (cycles < 200 && (offer_queue.size() > 0 || offer_active)) begin
+        @(posedge clk_sample);
+        cycles = tb_ready ? 0 : cycles + 1;
+      end
+      if (cycles < 200)
+        fail("backpressure: tb_ready stayed high with more records waiting than the queue holds");
+      register_check(ADDR_OCCUPANCY, 32'd512, "backpressure: occupancy of a full queue");
+      if (tb_ready)
+        fail("backpressure: tb_ready rose with the queue full");
+
+      // Random gaps on both links, with loads to words that the traffic does not read
+      $display("backpressure: random stalls at %0.1f ns", $realtime);
+      ready_low_cycles = 0;
+      ready_percent = 55;
+      background_stop = 0;
+      fork
+        while (!background_stop) begin
+          int lane;
+          int index;
+          logic [13:0] address;
+          lane = $urandom_range(lanes - 1);
+          index = $urandom_range(BANK_WORDS - 1);
+          if ($urandom_range(1) == 1) begin
+            address = coefficient_address(lane, index);
+            if (!planner.coefficient_touched[lane][index]) begin
+              register_write(address, $urandom);
+              check_model_register(address, "backpressure: coefficient loaded beside traffic");
+            end
+            else
+              register_write(address, stimulus.coefficient_image[lane][index]);
+          end
+          else begin
+            address = shape_address(lane % 2, index);
+            if (!planner.shape_touched[lane % 2][index]) begin
+              register_write(address, $urandom);
+              check_model_register(address, "backpressure: shape loaded beside traffic");
+            end
+            else
+              register_write(address, stimulus.shape_image[lane % 2][index]);
+          end
+        end
+      join_none
+      repeat (30) begin
+        wait_core($urandom_range(300, 50));
+        if ($urandom_range(3) == 0)
+          ready_low_cycles = $urandom_range(400, 50);
+      end
+      wait_offered("backpressure");
+      background_stop = 1;
+      wait_registers_idle();
+      ready_percent = 100;
+      valid_gap_percent = 0;
+      drain("backpressure");
+      check_counters("backpressure");
+      check_settled("backpressure", 0, CELLS - 1);
+    endtask
+
+    // Isolated records and events, amplitude and time limits
+
+    function logic [105:0] level_record(int tag, int cell_number, int high_level, int low_level);
+      int high[4];
+      int low[4];
+      for (int i = 0; i < 4; i++) begin
+        high[i] = high_level;
+        low[i] = low_level;
+      end
+      return make_record(tag, cell_number, high, low);
+    endfunction
+
+    function void override_filter(int cell_number, int gain, int a, int b);
+      int a_taps[4];
+      int b_taps[4];
+      for (int tap = 0; tap < 4; tap++) begin
+        a_taps[tap] = a;
+        b_taps[tap] = b;
+      end
+      for (int bin = 0; bin < 8; bin++)
+        stimulus.set_filter(cell_number, gain, bin, a_taps, b_taps);
+    endfunction
+
+    task corner_script();
+      logic [105:0] burst[$];
+      int gaps[4];
+      int tag;
+
+      step_configure(4000, 0, 20);
+
+      // Isolated records after idle time (review item R1)
+      for (int cell_number = 0; cell_number < CELLS; cell_number += 5) begin
+        step_send(scripted(stimulus.record(new_tag(), cell_number, uniform(100.0, 3000.0), MIDDLE_START)));
+        step_drain("isolated record");
+        if (!planning)
+          #(1500.0);
+      end
+      gaps = '{0, 1, 2, 3};
+      foreach (gaps[g]) begin
+        step_send(scripted(stimulus.record(new_tag(), 2 + g, uniform(100.0, 3000.0), MIDDLE_START)));
+        if (!planning)
+          wait_sample(gaps[g] + 1);
+        step_send(scripted(stimulus.record(new_tag(), 6 + g, uniform(100.0, 3000.0), MIDDLE_START)));
+        step_drain("two records after idle time");
+      end
+
+      // Isolated events and lanes left with one or two cells (review item R6)
+      tag = new_tag();
+      burst.delete();
+      make_event(burst, tag, MIDDLE_START + 0.05, 0, 0);
+      foreach (burst[i])
+        step_send(scripted(burst[i]));
+      step_drain("isolated event");
+      gaps = '{200, 1000, 3000, 0};
+      for (int event_index = 0; event_index < 3; event_index++) begin
+        burst.delete();
+        make_event(burst, new_tag(), MIDDLE_START - 0.05, 0, 0);
+        foreach (burst[i])
+          step_send(scripted(burst[i]));
+        if (!planning) begin
+          wait_offered("event after a gap");
+          #(real'(gaps[event_index]));
+        end
+      end
+      step_drain("events after gaps");
+      step_send(scripted(stimulus.record(new_tag(), 0, 800.0, MIDDLE_START)));
+      step_send(scripted(stimulus.record(new_tag(), 4, 800.0, MIDDLE_START)));
+      step_send(scripted(stimulus.record(new_tag(), 9, 800.0, MIDDLE_START)));
+      step_drain("lanes with one or two cells");
+
+      // Zero, negative and small amplitudes (review item R3)
+      stimulus.noise = 0;
+      step_write(ADDR_SETTLED + 1, 32'd5);
+      step_send(scripted(stimulus.record(new_tag(), 1, 0.0, MIDDLE_START)));
+      step_expect(last_planned.amplitude == 0 && !last_planned.time_valid && last_planned.bin == 5, "zero amplitude");
+      step_send(scripted(stimulus.record(new_tag(), 2, -300.0, MIDDLE_START)));
+      step_expect($signed(last_planned.amplitude) < 0 && !last_planned.time_valid, "negative amplitude");
+      step_send(scripted(stimulus.record(new_tag(), 3, 24.0, MIDDLE_START)));
+      step_expect($signed(last_planned.amplitude) > 0 && $signed(last_planned.amplitude) < 20 && !last_planned.time_valid,
+                  "amplitude below the minimum");
+      step_drain("zero, negative and small amplitudes");
+      step_write(ADDR_MINIMUM, 32'd0);
+      step_send(scripted(stimulus.record(new_tag(), 1, 0.0, MIDDLE_START)));
+      step_expect(last_planned.amplitude == 0 && !last_planned.time_valid, "zero amplitude with a minimum of 1");
+      step_send(scripted(stimulus.record(new_tag(), 2, -3.0, MIDDLE_START)));
+      step_drain("zero amplitude with a minimum of 1");
+      step_write(ADDR_MINIMUM, 32'd20);
+      stimulus.noise = 2;
+
+      // Second amplitude below the minimum
+      step_write(ADDR_SETTLED + 6, 32'd2);
+      step_send(scripted(stimulus.record(new_tag(), 6, 2000.0, bin_start(5))));
+      step_expect(last_planned.bin > 2 && !last_planned.time_valid && (!planning || planner.settled[6] == int'(last_planned.bin)),
+                  "second amplitude below the minimum");
+      step_drain("second amplitude below the minimum");
+      step_send(scripted(stimulus.record(new_tag(), 6, 2000.0, bin_start(5))));
+      step_drain("next record from the new bin");
+
+      // Times beyond the outer bins, with a minimum of 1 for the tiny amplitudes of cells 10 and 11
+      step_write(ADDR_MINIMUM, 32'd1);
+      step_write(ADDR_SETTLED + 7, 32'd6);
+      step_write(ADDR_SETTLED + 9, 32'd1);
+      step_send(scripted(stimulus.record(new_tag(), 7, 1500.0, bin_start(7) + 1.5)));
+      step_expect(last_planned.bin == 7 && last_planned.time_valid, "late time clamped to bin 7");
+      step_send(scripted(stimulus.record(new_tag(), 9, 1500.0, bin_start(0) - 0.9)));
+      step_expect(last_planned.bin == 0 && last_planned.time_valid, "early time clamped to bin 0");
+      step_send(scripted(stimulus.record(new_tag(), 10, 1500.0, MIDDLE_START)));
+      step_expect(last_planned.time_value == 16'sd32767 && last_planned.bin == 7, "positive time limit");
+      step_send(scripted(stimulus.record(new_tag(), 11, 1500.0, MIDDLE_START)));
+      step_expect(last_planned.time_value == -16'sd32767 && last_planned.bin == 0, "negative time limit");
+      step_drain("times beyond the outer bins");
+      step_write(ADDR_MINIMUM, 32'd20);
+
+      // Amplitude limits, with saturated quality
+      step_write(ADDR_PEDESTAL + 14'(2 * 13), 32'd4095);
+      step_write(ADDR_PEDESTAL + 14'(2 * 12 + 1), 32'd0);
+      step_send(scripted(level_record(new_tag(), 12, 4095, 4095)));
+      step_expect(last_planned.amplitude == 16'h7fff && last_planned.saturated && last_planned.gain
+                  && last_planned.quality == 16'hffff, "positive amplitude limit");
+      step_send(scripted(level_record(new_tag(), 13, 0, 0)));
+      step_expect(last_planned.amplitude == 16'h8000 && last_planned.saturated && !last_planned.time_valid,
+                  "negative amplitude limit");
+      step_drain("saturated amplitudes");
+
+      // Minimum above 32767
+      step_write(ADDR_MINIMUM, 32'd40000);
+      step_send(scripted(level_record(new_tag(), 14, 3400, 500)));
+      step_expect(last_planned.time_valid, "amplitude above a minimum of 40000");
+      step_send(scripted(level_record(new_tag(), 14, 600, 500)));
+      step_expect(!last_planned.time_valid && $signed(last_planned.amplitude) > 0, "amplitude below a minimum of 40000");
+      step_drain("minimum above 32767");
+      step_write(ADDR_MINIMUM, 32'd20);
+
+      // Bin width and clip threshold limits
+      step_write(ADDR_WIDTH, 32'd15);
+      for (int cell_number = 16; cell_number < 20; cell_number++)
+        step_send(scripted(stimulus.record(new_tag(), cell_number, 3000.0, bin_start(0) - 0.5)));
+      step_drain("bin width 15");
+      step_write(ADDR_WIDTH, 32'd2);
+      for (int cell_number = 16; cell_number < 20; cell_number++)
+        step_send(scripted(stimulus.record(new_tag(), cell_number, 3000.0, bin_start(7) + 0.5)));
+      step_drain("bin width 2");
+      step_write(ADDR_WIDTH, 32'd0);
+      step_write(ADDR_CLIP, 32'd0);
+      for (int cell_number = 20; cell_number < 24; cell_number++) begin
+        step_send(scripted(stimulus.record(new_tag(), cell_number, 100.0, MIDDLE_START)));
+        step_expect(last_planned.gain, "clip threshold 0");
+      end
+      step_drain("clip threshold 0");
+      step_write(ADDR_CLIP, 32'd4000);
+    endtask
+
+    task test_corners();
+      int a_taps[4];
+      int b_taps[4];
+
+      // Tiny amplitude weights with large time weights drive the time to its limits
+      override_filter(10, 0, 2, 30000);
+      override_filter(11, 0, 2, -30000);
+
+      // Full-scale weights for the amplitude limits and the high minimum
+      override_filter(12, 1, 32767, 0);
+      override_filter(13, 0, 32767, 0);
+      override_filter(14, 0, 16000, 0);
+
+      // Bins above 2 of cell 6 give almost no amplitude
+      a_taps = '{1, 1, 1, 1};
+      b_taps = '{0, 0, 0, 0};
+      for (int bin = 3; bin < 8; bin++)
+        stimulus.set_filter(6, 0, bin, a_taps, b_taps);
+
+      planning = 1;
+      plan_start();
+      corner_script();
+      load_planned("corners");
+      planning = 0;
+      next_tag = 0;
+      corner_script();
+    endtask
+
+    // Settled-bin writes from the register port against a lane update (review item R11)
+
+    localparam int WRITTEN_FIRST = 0;
+    localparam int LANE_LAST = 1;
+    localparam int WRITTEN_LAST = 2;
+
+    // One race between a settled-bin write and a record of the same cell, returning the legal outcome it gave
+    task settled_trial(int cell_number, int written, real offset, output int outcome);
+      logic [105:0] record;
+      logic [31:0] data;
+      int previous_bin;
+      int old_next;
+      int new_next;
+      bit old_update;
+      bit new_update;
+      bit during_core_reset;
+
+      previous_bin = model.settled[cell_number];
+      record = stimulus.record(new_tag(), cell_number, uniform(800.0, 3000.0), bin_start(4));
+
+      // Start the write offset ns after the record
+      alternative_bin[cell_number] = written;
+      fork
+        begin
+          if (offset > 0.0)
+            #(offset);
+          register_access(1, ADDR_SETTLED + 14'(cell_number), 32'(written), data, during_core_reset);
+        end
+        begin
+          if (offset < 0.0)
+            #(-offset);
+          send(record);
+        end
+      join
+      drain("settled-bin race");
+      alternative_bin[cell_number] = -1;
+
+      // The result and the readback must be one of the legal pairs
+      void'(model.filter(record, previous_bin, old_update, old_next));
+      void'(model.filter(record, written, new_update, new_next));
+      register_read(ADDR_SETTLED + 14'(cell_number), data);
+      outcome = WRITTEN_FIRST;
+      if (alternative_used[cell_number]) begin
+        if (int'(data) != (new_update ? new_next : written))
+          fail($sformatf("settled: cell %0d used the written bin %0d, then reads %0d", cell_number, written, data));
+      end
+      else if (int'(data) == (old_update ? old_next : previous_bin))
+        outcome = LANE_LAST;
+      else if (int'(data) == written)
+        outcome = WRITTEN_LAST;
+      else
+        fail($sformatf("settled: cell %0d reads %0d, legal %0d or %0d", cell_number, data, written,
+                       old_update ? old_next : previous_bin));
+      model.settled[cell_number] = int'(data[2:0]);
+
+      // The next record starts from the value read back
+      send(stimulus.record(new_tag(), cell_number, uniform(800.0, 3000.0), bin_start(4)));
+      drain("record after the settled-bin race");
+    endtask
+
+    task test_settled();
+      int cells[4];
+      int outcome;
+      int outcomes[3];
+      real offset;
+      real lane_offset;
+      real written_offset;
+
+      cells = '{1, 6, 11, 16};
+      plan_start();
+      for (int slot = 0; slot < 4 * 8 * 4; slot++) begin
+        int cell_number;
+        int bin;
+        int tap;
+        cell_number = cells[slot / 32];
+        bin = (slot / 4) % 8;
+        tap = slot % 4;
+        planner.coefficient_touched[model.lane_of(cell_number)][coefficient_index(model.local_of(cell_number), 0, bin, tap)] = 1;
+        if (tap < 2)
+          planner.shape_touched[model.shape_bank(model.lane_of(cell_number))]
+                               [model.shape_index(model.lane_of(cell_number), model.local_of(cell_number), 0, bin, tap)] = 1;
+        pedestal_used[cell_number][0] = 1;
+      end
+      configure(4000, 0, 20);
+      load_planned("settled");
+
+      // Sweep the write time coarsely
+      outcomes = '{0, 0, 0};
+      lane_offset = -1000.0;
+      written_offset = 1000.0;
+      for (int trial = 0; trial < 48; trial++) begin
+        if (trial % 8 == 0)
+          $display("settled: coarse trial %0d of 48 at %0.1f ns", trial, $realtime);
+        offset = -700.0 + real'(trial) * 28.0 + uniform(0.0, 5.0);
+        settled_trial(cells[trial % 4], (trial / 4) % 2 == 1 ? 0 : 7, offset, outcome);
+        outcomes[outcome]++;
+        if (outcome == LANE_LAST && offset > lane_offset)
+          lane_offset = offset;
+        if (outcome == WRITTEN_LAST && offset < written_offset)
+          written_offset = offset;
+      end
+
+      // Sweep finely where the written bin starts to win, which holds the same-cycle case
+      if (lane_offset < -700.0 || written_offset > 700.0)
+        fail("settled: the coarse sweep did not find where the written bin starts to win");
+      $display("settled: fine sweep from %0.1f to %0.1f ns at %0.1f ns", lane_offset - 10.0, written_offset + 10.0, $realtime);
+      for (int trial = 0; trial < 16; trial++) begin
+        offset = lane_offset - 10.0 + (written_offset - lane_offset + 20.0) * real'(trial) / 15.0;
+        settled_trial(cells[trial % 4], trial % 2 == 1 ? 0 : 7, offset, outcome);
+        outcomes[outcome]++;
+      end
+      $display("settled: %0d trials read the written bin, %0d kept the lane update, %0d kept the written bin",
+               outcomes[WRITTEN_FIRST], outcomes[LANE_LAST], outcomes[WRITTEN_LAST]);
+    endtask
+
+    // Register map, reset values, access rules and counters
+
+    task test_registers();
+      logic [105:0] records[$];
+      logic [13:0] unmapped[$];
+      int walking[$];
+      logic [13:0] bank_words[$];
+      int last_index;
+
+      // Reset values
+      $display("registers: reset values at %0.1f ns", $realtime);
+      if (rp_rdata !== 32'h0)
+        fail("rp_rdata not 0 after the register reset");
+      for (int i = 0; i < 64; i++)
+        check_model_register(ADDR_PEDESTAL + 14'(i), "pedestal reset value");
+      for (int i = 0; i < 32; i++)
+        check_model_register(ADDR_SETTLED + 14'(i), "settled-bin reset value");
+      register_check(ADDR_CLIP, 32'd4095, "clip reset value");
+      register_check(ADDR_WIDTH, 32'd4, "bin width reset value");
+      register_check(ADDR_MINIMUM, 32'd1, "minimum reset value");
+      register_check(ADDR_RECORDS, 32'd0, "records counter reset value");
+      register_check(ADDR_RESULTS, 32'd0, "results counter reset value");
+      register_check(ADDR_OCCUPANCY, 32'd0, "occupancy reset value");
+
+      // Field widths and the minimum of 1
+      $display("registers: read and write at %0.1f ns", $realtime);
+      for (int i = 0; i < 64; i++)
+        register_write(ADDR_PEDESTAL + 14'(i), i % 3 == 0 ? 32'hffff_ffff : $urandom);
+      for (int i = 0; i < 64; i++)
+        check_model_register(ADDR_PEDESTAL + 14'(i), "pedestal");
+      for (int i = 0; i < 32; i++)
+        register_write(ADDR_SETTLED + 14'(i), i % 4 == 0 ? 32'hffff_fff8 | 32'(i) : $urandom);
+      for (int i = 0; i < 32; i++)
+        check_model_register(ADDR_SETTLED + 14'(i), "settled bin");
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        register_write(ADDR_MINIMUM, 32'h1 << bit_index);
+        check_model_register(ADDR_MINIMUM, "minimum");
+      end
+      register_write(ADDR_MINIMUM, 32'h0);
+      register_check(ADDR_MINIMUM, 32'd1, "minimum after a write of 0");
+      register_write(ADDR_MINIMUM, 32'hffff_0000);
+      register_check(ADDR_MINIMUM, 32'd1, "minimum after a write of 0 in its field");
+      register_write(ADDR_MINIMUM, 32'hffff_ffff);
+      check_model_register(ADDR_MINIMUM, "minimum all ones");
+      register_write(ADDR_CLIP, 32'hffff_ffff);
+      check_model_register(ADDR_CLIP, "clip all ones");
+      register_write(ADDR_CLIP, 32'h0000_0a5c);
+      check_model_register(ADDR_CLIP, "clip");
+      register_write(ADDR_WIDTH, 32'hffff_fff3);
+      check_model_register(ADDR_WIDTH, "bin width");
+
+      // Read-only and unmapped addresses
+      $display("registers: read-only and unmapped at %0.1f ns", $realtime);
+      register_write(ADDR_RECORDS, 32'h1234_5678);
+      register_write(ADDR_RESULTS, 32'h1234_5678);
+      register_write(ADDR_OCCUPANCY, 32'h0000_0155);
+      register_check(ADDR_RECORDS, 32'd0, "records counter after a write");
+      register_check(ADDR_RESULTS, 32'd0, "results counter after a write");
+      register_check(ADDR_OCCUPANCY, 32'd0, "occupancy after a write");
+      for (int lane = 0; lane < lanes; lane++) begin
+        register_write(coefficient_address(lane, 5), 32'h0bad_0000 | 32'(lane));
+        register_write(coefficient_address(lane, 'h205), 32'h0bad_0200 | 32'(lane));
+      end
+      register_write(shape_address(0, 5), 32'h0bad_1000);
+      register_write(shape_address(1, 5), 32'h0bad_1001);
+      register_write(shape_address(0, 'h205), 32'h0bad_1200);
+      register_write(shape_address(1, 'h205), 32'h0bad_1201);
+      unmapped = '{14'h1800, 14'h1fff, 14'h2063, 14'h2067, 14'h207f, 14'h2100, 14'h3fff};
+      if (lanes == 4)
+        unmapped = {unmapped, 14'h0205, 14'h0605, 14'h0a05, 14'h0e05, 14'h1205, 14'h1605};
+      foreach (unmapped[i])
+        register_write(unmapped[i], 32'hdead_beef);
+      foreach (unmapped[i])
+        register_check(unmapped[i], 32'h0, "unmapped address");
+
+      // With three lanes the fourth coefficient range has no bank, so only its aliases are checked
+      if (lanes == 3) begin
+        register_write(14'h0c05, 32'hdead_beef);
+        register_write(14'h0e05, 32'hdead_beef);
+      end
+      for (int lane = 0; lane < lanes; lane++) begin
+        check_model_register(coefficient_address(lane, 5), "coefficient word beside an unmapped address");
+        check_model_register(coefficient_address(lane, 'h205), "coefficient word beside an unmapped address");
+      end
+      check_model_register(shape_address(0, 5), "shape word beside an unmapped address");
+      check_model_register(shape_address(1, 5), "shape word beside an unmapped address");
+      check_model_register(shape_address(0, 'h205), "shape word beside an unmapped address");
+      check_model_register(shape_address(1, 'h205), "shape word beside an unmapped address");
+      check_model_register(ADDR_CLIP, "clip after unmapped writes");
+
+      // Bank words on walking address bits
+      $display("registers: bank words at %0.1f ns", $realtime);
+      last_index = lanes == 4 ? 511 : 1023;
+      walking = '{0};
+      for (int bit_index = 0; (1 << bit_index) <= last_index; bit_index++)
+        walking.push_back(1 << bit_index);
+      bank_words.delete();
+      for (int lane = 0; lane < lanes; lane++)
+        foreach (walking[i])
+          bank_words.push_back(coefficient_address(lane, walking[i]));
+      for (int bank = 0; bank < 2; bank++)
+        foreach (walking[i])
+          bank_words.push_back(shape_address(bank, walking[i]));
+      foreach (bank_words[i])
+        register_write(bank_words[i], $urandom);
+      register_write(coefficient_address(lanes - 1, last_index), 32'hffff_ffff);
+      register_write(shape_address(1, last_index), 32'h8000_0001);
+      foreach (bank_words[i])
+        check_model_register(bank_words[i], "bank word");
+      check_model_register(coefficient_address(lanes - 1, last_index), "last coefficient word");
+      check_model_register(shape_address(1, last_index), "last shape word");
+
+      // Counters over a short stream
+      $display("registers: counters at %0.1f ns", $realtime);
+      for (int i = 0; i < 40; i++)
+        records.push_back(stimulus.record(new_tag(), i % CELLS, uniform(0.0, 3000.0), bin_start(0) - 0.2));
+      register_write(ADDR_CLIP, 32'd4095);
+      register_write(ADDR_WIDTH, 32'd4);
+      register_write(ADDR_MINIMUM, 32'd1);
+      for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
+        register_write(ADDR_PEDESTAL + 14'(2 * cell_number), 32'd0);
+        register_write(ADDR_PEDESTAL + 14'(2 * cell_number + 1), 32'd0);
+        register_write(ADDR_SETTLED + 14'(cell_number), 32'd0);
+      end
+      plan_start();
+      plan_settings(4095, 4, 1, 0);
+      plan_records(records);
+      load_planned("registers");
+      foreach (records[i])
+        send(records[i]);
+      drain("counter stream");
+      check_counters("counter stream");
+
+      // Register reset clears rp_rdata only
+      register_check(ADDR_CLIP, 32'd4095, "clip before the register reset");
+      pulse_resets(0, 0, 1, 0.0, 0.0, REG_RESET_NS);
+      wait_released(0, 0, 1);
+      if (rp_rdata !== 32'h0)
+        fail("rp_rdata not 0 after the register reset");
+      register_write(ADDR_CLIP, 32'd3000);
+      if (rp_rdata !== 32'h0)
+        fail("rp_rdata changed by a write");
+      check_counters("after the register reset");
+
+      // Core reset restores every register and keeps the banks
+      $display("registers: core reset at %0.1f ns", $realtime);
+      register_write(ADDR_WIDTH, 32'd9);
+      register_write(ADDR_MINIMUM, 32'd777);
+      register_write(ADDR_SETTLED + 14'd3, 32'd6);
+      pulse_resets(0, 1, 0, 0.0, CORE_RESET_NS, 0.0);
+      wait_released(0, 1, 0);
+      register_check(ADDR_CLIP, 32'd4095, "clip after the core reset");
+      register_check(ADDR_WIDTH, 32'd4, "bin width after the core reset");
+      register_check(ADDR_MINIMUM, 32'd1, "minimum after the core reset");
+      register_check(ADDR_SETTLED + 14'd3, 32'd0, "settled bin after the core reset");
+      register_check(ADDR_PEDESTAL + 14'd7, 32'd0, "pedestal after the core reset");
+      register_check(ADDR_RECORDS, 32'd0, "records counter after the core reset");
+      register_check(ADDR_RESULTS, 32'd0, "results counter after the core reset");
+      check_model_register(coefficient_address(lanes - 1, last_index), "coefficient word after the core reset");
+      check_model_register(shape_address(1, last_index), "shape word after the core reset");
+    endtask
+
+    task run_test();
+      case (test_name)
+        "workload": test_workload();
+        "idle": test_idle();
+        "reset_traffic": test_reset_traffic();
+        "reset_minimum": test_reset_minimum();
+        "backpressure": test_backpressure();
+        "corners": test_corners();
+        "settled": test_settled();
+        "registers": test_registers();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+  test_sequence tests;
+
+  // Main sequence
+
+  real watchdog_ns;
+
+  initial begin
+    failed = 0;
+    failures = 0;
+    checks_enabled = 0;
+    clk_core = 0;
+    clk_sample = 0;
+    clk_reg = 0;
+    rst_core_n = 1;
+    rst_sample_n = 1;
+    rst_reg_n = 1;
+    tb_valid = 0;
+    tb_data = '0;
+    res_ready = 0;
+    rp_req = 0;
+    rp_write = 0;
+    rp_addr = '0;
+    rp_wdata = '0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    offer_active = 0;
+    offer_accepted = 0;
+    valid_gap_percent = 0;
+    ready_percent = 100;
+    ready_low_cycles = 0;
+    result_waiting = 0;
+    result_held = '0;
+    register_accesses = 0;
+    requests_issued = 0;
+    requests_done = 0;
+    drain_requests = 0;
+    drains_done = 0;
+    next_serial = 1;
+    group_count = 0;
+    outstanding = 0;
+    accepted_total = 0;
+    lost_total = 0;
+    taken_total = 0;
+    taken_since_core_reset = 0;
+    last_result_cycle = 0;
+    ambiguous_taken = 0;
+    core_cycle = 0;
+    core_fall_sample_edges = 0;
+    core_fall_reg_edges = 0;
+    sample_rise_edges = 1000;
+    core_rise_sample_edges = 1000;
+    core_rise_reg_edges = 1000;
+    previous_ack = 0;
+    previous_req = 0;
+    previous_write = 0;
+    previous_rdata = '0;
+    reg_reset_seen = 0;
+    last_core_edge = 0.0;
+    last_sample_edge = 0.0;
+    last_reg_edge = 0.0;
+    for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
+      alternative_bin[cell_number] = -1;
+      alternative_used[cell_number] = 0;
+    end
+    for (int i = 0; i < 32; i++)
+      tag_results[i] = 0;
+
+    // Arguments
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 13.333;
+    void'($urandom(seed));
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 3;
+    model = new(lanes);
+    stimulus = new(model);
+    $display("test %s, seed %0d, %0d lanes, clk_core period %0.3f ns", test_name, seed, lanes, core_period);
+
+    tests = new();
+    tests.check_model();
+    fork
+      run_clock_core(uniform(0.0, core_period));
+      run_clock_sample(uniform(0.0, SAMPLE_PERIOD));
+      run_clock_reg(uniform(0.0, REG_PERIOD));
+      serve_registers();
+      serve_drains();
+    join_none
+    tests.start_up(test_name == "reset_minimum");
+    tests.run_test();
+    tests.wait_core(10);
+    if (!failed) begin
+      $display("%s: %0d records accepted, %0d results checked, %0d records lost, %0d register accesses",
+               test_name, accepted_total, taken_total, lost_total, register_accesses);
+      if (ambiguous_taken > 0)
+        $display("%s: %0d records read the settled bin from before the update of an earlier record of their cell",
+                 test_name, ambiguous_taken);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
+      watchdog_ns = 2.0e6;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: the run did not finish, %0d records to send, %0d results outstanding, %0d register accesses pending",
+                   offer_queue.size() + int'(offer_active), outstanding, requests_issued - requests_done));
+  end
+
+endmodule
