@@ -159,3 +159,101 @@ The pins of each port are spread over three edges. In R0, port 1 has
 right side 320 to 349 um below the top edge, and ``addr1[8:7]`` on the bottom
 edge. With the index order above, the tap bits land on the read edge and the
 bin bits on the side pins.
+
+Size
+----
+
+The instance count moves mostly with the number of lanes, and the plan
+allowed three or four. ``LANES`` was set once, at the first synthesis, to the
+value whose cell count came nearest 40,000 (run 01):
+
+======== ============ =============== ========
+LANES    Cells        Cell area       Macros
+======== ============ =============== ========
+4        58,311       0.530 mm2       8
+3        46,137       0.432 mm2       12
+======== ============ =============== ========
+
+A recount after the lane was reworked gave 51,444 and 41,722 cells, which
+leaves the choice unchanged. ``LANES`` is therefore 3. Lanes 0 and 1 own 11 cells and lane 2 owns 10, so an
+event takes 88 cycles and the trigger rate is capped near 850 kHz. Each
+coefficient bank holds 704 used words and needs two macros. The shape banks
+keep the pairing of lanes, so bank 0 (lanes 0 and 1) needs two macros and
+bank 1 (lane 2) uses only the first of its two.
+
+Floorplan
+---------
+
+The arrangement of three rows of three macros was planned for eight macros.
+Twelve macros take 3.41 mm2. With 0.47 mm2 of cells and scan flops at 45%
+starting utilization, the 1.5:1 core is about 2.59 x 1.73 mm. Four macros
+across need 2.73 mm, and four rows need 1.67 mm and leave 60 um for two strips
+and three channels that need at least 180 um. No arrangement in the plan's
+style fits, and ten macros (with the shape banks split by cell) still need
+four rows. The floorplan, the shape-bank arbitration and the throughput goal
+are therefore planned and reviewed again before any layout, and no floorplan
+is given here yet.
+
+The rules that any floorplan keeps are fixed already. Pins follow the
+requirements (trigger link on the west edge, results on the east, register
+port, clocks and scan on the south). Macros keep R0, MX, MY or R180 because
+their pins are on met4. The north and south strips carry the 70 port-0 wires
+of each macro in their row on met3 and are sized by track count. Channels
+between macros are at least 40 um and every strip at least 14 um, so that
+every row gets taps.
+
+Manufacturability rules
+-----------------------
+
+The tightened technology setup is derived from the installed kit at build
+time (``make tech``). It lists the padded masters (every full adder, every
+mux4 and every cell with six or more signal pins, 94 masters, plus the tie
+cell), which get one site of padding on each side before each legalisation.
+It fixes the met4 track grid (x = 0.46 + 0.92 n um) and the reserved tracks
+(n divisible by 4), which keep every met4 shape of the block 0.45 um or more
+from their centre line outside the SRAM footprints. Non-leaf clock nets are
+routed on met3 and met4 only. Run-time copies of the SRAM views drop the
+0.04 ns slew limit of the address and mask pins from the Liberty file (the
+constraints set the limit instead) and add an antenna gate area to every
+input pin of the LEF.
+
+Power grid
+----------
+
+Both supply nets have met4 straps centred midway between reserved tracks, at
+x = 0.46 + 1.84 + 3.68 k um, with a pitch that is a multiple of 7.36 um. A
+pitch that is an odd multiple of 3.68 um would put every strap of the second
+net on a reserved track. Straps may be at most 2.78 um wide to keep 0.45 um
+from both neighbouring centre lines. The met5 straps run across the block and
+are fed by the chip's ring at their west and east ends. With twelve SRAMs at
+5 mW and an estimated 30 mW of cells, the block draws about 50 mA at 1.8 V, and
+the limit of 2% is 36 mV per rail.
+
+Scan
+----
+
+Every flop is scanned in 8 chains whose lengths differ by at most one. In the
+``shift`` mode the tester drives one clock on all three clock pins, so chains
+may cross domains. A lock-up latch clocked by the launching domain is placed
+at every change of clock domain along a chain, so that a chain tolerates
+nearly half a shift period of skew between the clock pins. No chain ends on
+the first stage of a synchroniser. ``scan_out`` is gated by ``scan_mode`` so
+that it stays 0 in functional use. Scan is stitched in the layout flow and is
+not yet built.
+
+Budgets
+-------
+
+=========================================== ================================
+Item                                        Figure
+=========================================== ================================
+``clk_core`` period, setup uncertainty      13.333 ns, 0.40 ns (3%)
+``clk_sample``, ``clk_reg``, shift clock    0.75, 3.0 and 1.2 ns setup uncertainty
+Hold uncertainty                            0.05 ns on every clock
+OCV                                         5% on cells and nets, 10% on the SRAMs
+Longest bound on a crossing                 13.333 ns (one core period)
+SRAM read                                   0.4 to 0.55 ns after the falling edge
+Register-to-register logic after synthesis  at most about 9.5 ns, leaving room for wires, scan and OCV
+Event                                       at most 64 core cycles (goal), 88 with three lanes
+Core-domain skew                            at most 0.6 ns
+=========================================== ================================

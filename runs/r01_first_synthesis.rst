@@ -39,6 +39,29 @@ own multiplier and squarer, two radix-2 dividers, and the result queue. The
 rest of the block (input FIFO, pedestal flops, record queue control, dispatch,
 register file) is about 9,600 cells.
 
+Recount with the final lane
+---------------------------
+
+The lane was reworked after the count (Booth digits, kept prefix adders,
+three dividers) and shrank to about 10,400 cells. ``make count`` at commit
+47e0592 gives the figures below. The decision does not move, and it is not
+taken again.
+
+================================ ============ ============
+Figure                           LANES = 4    LANES = 3
+================================ ============ ============
+standard cells                   51,444       41,722
+flops                            11,763       9,689
+standard-cell area               0.504 mm2    0.411 mm2
+area with scan flops             0.577 mm2    0.472 mm2
+distance from 40,000 cells       11,444       1,722
+================================ ============ ============
+
+Note that the default ABC script of the synthesis turns wide adders into
+ripple chains at the slow corner (a 32-bit add took 13.1 ns alone). The lane
+protects its adders with kept prefix nodes, but other units are exposed, so a
+delay-oriented ABC script is still to be chosen before layout.
+
 Decision
 --------
 
@@ -48,7 +71,8 @@ R10):
 
 * Every coefficient bank needs two macros, and with the shape banks as built
   the block has 12 macros (3.41 mm2). At 45% starting utilization with
-  0.49 mm2 of cells and scan flops, the 1.5:1 core is about 2.60 x 1.73 mm.
+  0.47 mm2 of cells and scan flops (recount), the 1.5:1 core is about 2.59 x
+  1.73 mm.
   Four rows of macros (1.67 mm) leave 60 um for strips and channels, and four
   macros across (2.73 mm) do not fit, so no arrangement of the plan holds them.
   Ten macros, with the shape banks split by cell, still need four rows.
