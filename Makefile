@@ -147,14 +147,15 @@ SIGNOFF_CONFIG := signoff/lecce_pru.toml
 SIGNOFF_CORES ?= 8
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 early: $(SYNTH_OUT)
 	signoff run $(SIGNOFF_CONFIG) --early build/synth/lecce_pru.v -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Continuous integration
 ci: lint bench check-synth early
-	@echo "ci: passed"
+	@echo "ci: lint, bench, check-synth and early passed"
+	@echo "4 passed, 0 failed"
 
 clean:
 	rm -rf build/tech build/synth build/floorplan build/pdn build/place build/flow/checks

@@ -84,7 +84,8 @@
       "+test=settled +seed=13",
       "+test=registers +seed=17",
       "+test=reset_minimum +seed=19 +verilator+rand+reset+2 +verilator+seed+19",
-      "+test=reset_traffic +seed=23"
+      "+test=reset_traffic +seed=23",
+      "+test=arithmetic +seed=29"
     ],
     "timescale": "1ns/1ps"
   },

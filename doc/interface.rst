@@ -62,9 +62,9 @@ tag            105:101 event tag, returned in the result
 ============== ======= =====================================================
 
 The trigger buffer sends an event as 32 records in cell order. The block does
-not look for event boundaries, but two records of one cell among the last
-three records of one lane (see Ordering) are only possible after a reset has
-cut an event. Records are processed in the order in which they were accepted.
+not look for event boundaries, but a cell that returns to its lane within a
+few records (see Accesses that meet) is only possible after a reset has cut an
+event. Records are processed in the order in which they were accepted.
 
 Processing
 ----------
@@ -270,8 +270,11 @@ Register write while records are processed      The new value applies to the rec
 Record queue read right after a write           A record is read no earlier than the cycle after
                                                 both halves of its word were written, so it is
                                                 never torn.
-A cell twice among a lane's three cells in      The second may read the settled bin from before
-flight (only after a reset cut an event)        or after the first's update; either is allowed.
+A cell that returns to its lane before the      The later record may use the settled bin from
+lane has updated the bin of its earlier record  before or after that update; either is allowed.
+(only when records do not come as whole events  The settled bin is looked up when dispatch sends
+in cell order, for example after a reset cut    the record, which can be several records ahead of
+an event)                                       its first pass.
 =============================================== ==============================================
 
 Resets

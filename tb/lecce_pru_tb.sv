@@ -1824,6 +1824,375 @@ module lecce_pru_tb;
       check_model_register(shape_address(1, last_index), "shape word after the core reset");
     endtask
 
+    // Full-range arithmetic and close shape matches
+
+    // Cells 0 to 5 hold random words. Cells 6 to 11 filter on one anchor tap, with shapes that the samples
+    // are made to follow. The other cells send samples at their pedestal, which leave them in bin 0, so that
+    // every event holds all 32 cells in order. A cell that comes back sooner can read its settled bin before
+    // its previous record has updated it.
+    localparam int ARITHMETIC_CELLS = 12;
+    localparam int RANDOM_CELLS = 6;
+    localparam int ARITHMETIC_BATCHES = 8;
+    localparam int BATCH_EVENTS = 20;
+
+    int anchor_tap[CELLS][2];
+    int batch_clip[$];
+    int batch_width[$];
+    int batch_minimum[$];
+    int batch_bins[$];
+    logic [105:0] arithmetic_records[$];
+
+    function int random_between(int low, int high);
+      return low + int'($urandom_range(high - low));
+    endfunction
+
+    // Draw a signed 16-bit value, with both end values more often than chance
+    function int random_word();
+      case ($urandom_range(15))
+        0: return -32768;
+        1: return 32767;
+        default: return int'($signed(16'($urandom)));
+      endcase
+    endfunction
+
+    // Small spreads keep the first amplitude near the minimum and the scaled time near the odd multiples of SA1
+    function int random_spread();
+      int spreads[9];
+      spreads = '{1, 2, 4, 8, 16, 64, 256, 1024, 4095};
+      return spreads[$urandom_range(8)];
+    endfunction
+
+    function int random_width();
+      return $urandom_range(2) == 0 ? int'($urandom_range(15)) : int'($urandom_range(3));
+    endfunction
+
+    // A high minimum leaves few first amplitudes that select a bin, so it is drawn for one batch in four
+    function int random_minimum();
+      case ($urandom_range(7))
+        0: return random_between(9, 16383);
+        1: return random_between(16384, 65535);
+        default: return random_between(1, 8);
+      endcase
+    endfunction
+
+    function void randomize_cell(int cell_number);
+      int a[4];
+      int b[4];
+      int shape_sample[4];
+      for (int gain = 0; gain < 2; gain++)
+        for (int bin = 0; bin < 8; bin++) begin
+          for (int tap = 0; tap < 4; tap++) begin
+            a[tap] = random_word();
+            b[tap] = random_word();
+            shape_sample[tap] = random_word();
+          end
+          stimulus.set_filter(cell_number, gain, bin, a, b);
+          stimulus.set_shape(cell_number, gain, bin, shape_sample);
+        end
+    endfunction
+
+    // The anchor shape sample is set near 2^26 / a, so that floor(A*g / 2^14) gives back the anchor sample
+    function void match_cell(int cell_number);
+      int a[4];
+      int b[4];
+      int shape_sample[4];
+      int anchor;
+      int weight;
+      int reach;
+      for (int gain = 0; gain < 2; gain++) begin
+        anchor = $urandom_range(3);
+        anchor_tap[cell_number][gain] = anchor;
+        for (int bin = 0; bin < 8; bin++) begin
+          weight = random_between(2100, 32767) * ($urandom_range(1) == 1 ? -1 : 1);
+          reach = $urandom_range(2) == 0 ? 32767 : ($urandom_range(1) == 1 ? 8192 : 2048);
+          for (int tap = 0; tap < 4; tap++) begin
+            a[tap] = 0;
+            b[tap] = 0;
+            shape_sample[tap] = random_between(-reach, reach);
+          end
+          a[anchor] = weight;
+          b[anchor] = random_word();
+          shape_sample[anchor] = clamp((1 << 26) / weight + random_between(-24, 24), -32768, 32767);
+          stimulus.set_filter(cell_number, gain, bin, a, b);
+          stimulus.set_shape(cell_number, gain, bin, shape_sample);
+        end
+      end
+    endfunction
+
+    function int shape_of(int cell_number, int gain, int bin, int tap);
+      int lane;
+      int unsigned word;
+      lane = model.lane_of(cell_number);
+      word = stimulus.shape_image[model.shape_bank(lane)][model.shape_index(lane, model.local_of(cell_number), gain, bin, tap / 2)];
+      return tap % 2 == 1 ? int'($signed(word[31:16])) : int'($signed(word[15:0]));
+    endfunction
+
+    // Put the differences x on the given gain, or return 0 when a sample leaves its range
+    function bit arithmetic_record(int tag, int cell_number, int gain, int x[4], int clip, output logic [105:0] record);
+      int chosen[4];
+      int other[4];
+      for (int i = 0; i < 4; i++) begin
+        chosen[i] = planner.pedestal[cell_number][gain] + x[i];
+        if (chosen[i] < 0 || chosen[i] > 4095 || (gain == 0 && chosen[i] >= clip))
+          return 0;
+        other[i] = $urandom_range(4095);
+      end
+      if (gain == 0)
+        record = make_record(tag, cell_number, chosen, other);
+      else begin
+        other[$urandom_range(3)] = random_between(clip, 4095);
+        record = make_record(tag, cell_number, other, chosen);
+      end
+      return 1;
+    endfunction
+
+    // Keep the high gain, whose words are enough for the sums, to save loading time
+    function logic [105:0] random_arithmetic_record(int tag, int cell_number, int clip);
+      logic [105:0] record;
+      int spread;
+      int pedestal;
+      int x[4];
+      spread = random_spread();
+      pedestal = planner.pedestal[cell_number][0];
+      for (int i = 0; i < 4; i++)
+        x[i] = clamp(pedestal + random_between(-spread, spread), 0, clip - 1) - pedestal;
+      void'(arithmetic_record(tag, cell_number, 0, x, clip, record));
+      return record;
+    endfunction
+
+    function void coefficients_of(int cell_number, int bin, output longint a[4], output longint b[4]);
+      int lane;
+      int unsigned word;
+      lane = model.lane_of(cell_number);
+      for (int tap = 0; tap < 4; tap++) begin
+        word = stimulus.coefficient_image[lane][coefficient_index(model.local_of(cell_number), 0, bin, tap)];
+        a[tap] = longint'($signed(word[31:16]));
+        b[tap] = longint'($signed(word[15:0]));
+      end
+    endfunction
+
+    // Draw three high-gain samples and solve for the fourth, so that the weighted sum of the differences
+    // lands within the tolerance of the target and SA1 reaches its floor
+    function bit boundary_samples(int cell_number, longint a[4], longint weight[4], longint target, longint tolerance,
+                                  longint sum_floor, int clip, output int x[4]);
+      int low;
+      int high;
+      int spread;
+      int solved;
+      longint rest;
+      longint value;
+      longint sum_a;
+
+      low = -planner.pedestal[cell_number][0];
+      high = clip - 1 - planner.pedestal[cell_number][0];
+      solved = 0;
+      for (int tap = 1; tap < 4; tap++)
+        if ((weight[tap] < 0 ? -weight[tap] : weight[tap]) > (weight[solved] < 0 ? -weight[solved] : weight[solved]))
+          solved = tap;
+      if (weight[solved] == 0)
+        return 0;
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        spread = random_spread();
+        rest = target;
+        for (int tap = 0; tap < 4; tap++)
+          if (tap != solved) begin
+            x[tap] = clamp(random_between(-spread, spread), low, high);
+            rest -= weight[tap] * longint'(x[tap]);
+          end
+        value = rest / weight[solved];
+        if (value < longint'(low) || value > longint'(high))
+          continue;
+        x[solved] = int'(value);
+        rest -= weight[solved] * value;
+        sum_a = 0;
+        for (int tap = 0; tap < 4; tap++)
+          sum_a += a[tap] * longint'(x[tap]);
+        if ((rest < 0 ? -rest : rest) <= tolerance && sum_a >= sum_floor)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // Aim U near an odd multiple of SA1 that decides the next bin from the settled one
+    function logic [105:0] bin_boundary_record(int tag, int cell_number, int clip);
+      logic [105:0] record;
+      longint a[4];
+      longint b[4];
+      longint weight[4];
+      longint scale;
+      int bin;
+      int sign;
+      int multiple;
+      int reach;
+      int x[4];
+
+      // Draw the multiple evenly, then take a direction whose decision it is
+      bin = planner.settled[cell_number];
+      multiple = random_between(1, 7);
+      if (multiple <= 7 - bin && multiple <= bin)
+        sign = $urandom_range(1) == 1 ? -1 : 1;
+      else if (multiple <= 7 - bin)
+        sign = 1;
+      else if (multiple <= bin)
+        sign = -1;
+      else begin
+        sign = bin >= 4 ? -1 : 1;
+        multiple = random_between(1, bin >= 4 ? bin : 7 - bin);
+      end
+      multiple = 2 * multiple - 1;
+      scale = longint'(1) << planner.width;
+      coefficients_of(cell_number, bin, a, b);
+      for (int tap = 0; tap < 4; tap++)
+        weight[tap] = 2 * b[tap] - longint'(sign * multiple) * scale * a[tap];
+      reach = 1 << random_between(10, 16);
+      if (!boundary_samples(cell_number, a, weight, longint'(sign * random_between(-reach, reach)) * scale, scale * (reach / 2),
+                            4096 * longint'(planner.minimum), clip, x))
+        return random_arithmetic_record(tag, cell_number, clip);
+      void'(arithmetic_record(tag, cell_number, 0, x, clip, record));
+      return record;
+    endfunction
+
+    // Aim A1 within 16 of the minimum amplitude
+    function logic [105:0] minimum_boundary_record(int tag, int cell_number, int clip);
+      logic [105:0] record;
+      longint a[4];
+      longint b[4];
+      int x[4];
+
+      coefficients_of(cell_number, planner.settled[cell_number], a, b);
+      if (!boundary_samples(cell_number, a, a, 4096 * longint'(planner.minimum + random_between(-16, 16)), 4096 * 4,
+                            -(longint'(1) << 40), clip, x))
+        return random_arithmetic_record(tag, cell_number, clip);
+      void'(arithmetic_record(tag, cell_number, 0, x, clip, record));
+      return record;
+    endfunction
+
+    // Draw the anchor sample, then set the other samples on the shape of the bin and amplitude that it gives.
+    // A draw whose samples leave their range or whose quality reaches 65535 is repeated.
+    function logic [105:0] matched_record(int tag, int cell_number, int clip, output bit matched);
+      logic [105:0] record;
+      result_t planned;
+      bit update;
+      int next_bin;
+      int gain;
+      int anchor;
+      int spread;
+      int x[4];
+      longint amplitude;
+
+      matched = 0;
+      gain = $urandom_range(1);
+      anchor = anchor_tap[cell_number][gain];
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        spread = $urandom_range(3) == 0 ? 400 : 4095;
+        x = '{0, 0, 0, 0};
+        x[anchor] = random_between(-spread, spread);
+        if (!arithmetic_record(tag, cell_number, gain, x, clip, record))
+          continue;
+        planned = planner.filter(record, planner.settled[cell_number], update, next_bin);
+        amplitude = longint'($signed(planned.amplitude));
+        for (int tap = 0; tap < 4; tap++)
+          if (tap != anchor)
+            x[tap] = int'((amplitude * longint'(shape_of(cell_number, gain, next_bin, tap))) >>> 14) + random_between(-3, 3);
+        if (!arithmetic_record(tag, cell_number, gain, x, clip, record))
+          continue;
+        planned = planner.filter(record, planner.settled[cell_number], update, next_bin);
+        if (planned.quality != 16'hffff) begin
+          matched = 1;
+          return record;
+        end
+      end
+      return random_arithmetic_record(tag, cell_number, clip);
+    endfunction
+
+    task run_arithmetic_batch(int batch);
+      int first;
+      first = batch * BATCH_EVENTS * CELLS;
+      $display("arithmetic: batch %0d of %0d (clip %0d, bin width %0d, minimum %0d) at %0.1f ns", batch + 1,
+               ARITHMETIC_BATCHES, batch_clip[batch], batch_width[batch], batch_minimum[batch], $realtime);
+      configure(batch_clip[batch], batch_width[batch], batch_minimum[batch]);
+      for (int cell_number = 0; cell_number < ARITHMETIC_CELLS; cell_number++)
+        register_write(ADDR_SETTLED + 14'(cell_number), 32'(batch_bins[batch * ARITHMETIC_CELLS + cell_number]));
+      for (int i = first; i < first + BATCH_EVENTS * CELLS; i++)
+        send(arithmetic_records[i]);
+      drain("arithmetic batch");
+    endtask
+
+    task test_arithmetic();
+      logic [105:0] one[$];
+      logic [105:0] record;
+      bit matched;
+      int matched_count;
+      int valid_count;
+      int saturated_count;
+      int clip;
+      int tag;
+
+      // Fill the cells and their pedestals
+      for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
+        if (cell_number < RANDOM_CELLS)
+          randomize_cell(cell_number);
+        else if (cell_number < ARITHMETIC_CELLS)
+          match_cell(cell_number);
+        for (int gain = 0; gain < 2; gain++)
+          if (cell_number < RANDOM_CELLS)
+            stimulus.pedestal_image[cell_number][gain] = $urandom_range(2047);
+          else if (cell_number < ARITHMETIC_CELLS)
+            stimulus.pedestal_image[cell_number][gain] = random_between(1024, 3072);
+          else
+            stimulus.pedestal_image[cell_number][gain] = 0;
+      end
+
+      // Plan every batch, so that only the words read are loaded
+      plan_start();
+      matched_count = 0;
+      valid_count = 0;
+      saturated_count = 0;
+      for (int batch = 0; batch < ARITHMETIC_BATCHES; batch++) begin
+        clip = random_between(2048, 4095);
+        batch_clip.push_back(clip);
+        batch_width.push_back(random_width());
+        batch_minimum.push_back(random_minimum());
+        plan_settings(clip, batch_width[batch], batch_minimum[batch], 1);
+        for (int cell_number = 0; cell_number < ARITHMETIC_CELLS; cell_number++) begin
+          batch_bins.push_back($urandom_range(7));
+          planner.settled[cell_number] = batch_bins[$];
+        end
+        for (int i = 0; i < BATCH_EVENTS * CELLS; i++) begin
+          if (i % CELLS == 0)
+            tag = new_tag();
+          if (i % CELLS < RANDOM_CELLS) begin
+            case ($urandom_range(3))
+              0: record = random_arithmetic_record(tag, i % CELLS, clip);
+              1: record = minimum_boundary_record(tag, i % CELLS, clip);
+              default: record = bin_boundary_record(tag, i % CELLS, clip);
+            endcase
+          end
+          else if (i % CELLS < ARITHMETIC_CELLS) begin
+            record = matched_record(tag, i % CELLS, clip, matched);
+            matched_count += int'(matched);
+          end
+          else
+            record = level_record(tag, i % CELLS, 0, 0);
+          one.delete();
+          one.push_back(record);
+          plan_records(one);
+          valid_count += int'(last_planned.time_valid);
+          saturated_count += int'(last_planned.saturated);
+          arithmetic_records.push_back(record);
+        end
+      end
+      $display("arithmetic: %0d records planned, %0d valid times, %0d saturated amplitudes, %0d of %0d shape matches below quality 65535",
+               arithmetic_records.size(), valid_count, saturated_count, matched_count,
+               ARITHMETIC_BATCHES * BATCH_EVENTS * (ARITHMETIC_CELLS - RANDOM_CELLS));
+      load_planned("arithmetic");
+
+      for (int batch = 0; batch < ARITHMETIC_BATCHES; batch++)
+        run_arithmetic_batch(batch);
+      check_counters("arithmetic");
+      check_settled("arithmetic", 0, ARITHMETIC_CELLS - 1);
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
@@ -1834,6 +2203,7 @@ module lecce_pru_tb;
         "corners": test_corners();
         "settled": test_settled();
         "registers": test_registers();
+        "arithmetic": test_arithmetic();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask

@@ -21,7 +21,7 @@ for that reason.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) | run 01, commit 1bd7e3f |
+| Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,722 (51,444) after the lane rework | run 01, commits 1bd7e3f and 47e0592 |
 | Event time | at most 64 core cycles | 88.00 cycles (missed, three lanes) | bench `test=workload` |
 | Core clock | 75 MHz at ss, 1.60 V, 100 C | not measured, no layout | |
 | Outline and utilization | 1.5:1 at 45% | not built | |
@@ -29,7 +29,9 @@ for that reason.
 | Core-domain skew | 0.6 ns | not measured | |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Manufacturability rule check | zero in each count | not run | |
-| Testbench on RTL | all runs pass | 10 of 10 runs pass | `signoff run --only lock,design,bench` |
+| Testbench on RTL | all runs pass | 11 of 11 runs pass | `make bench`, commit 47e0592 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `signoff run --only coverage`, commit 47e0592 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | `make bench`, with the arithmetic run |
 
 Open items and their figures are listed in `signoff/pending`.
 
@@ -62,7 +64,7 @@ The test command is:
     make ci
 
 It lints the RTL for both lane counts, runs `signoff` on the lock, the design
-description, the testbench and the mutants, synthesises the block, holds the
+description, the testbench, coverage and the mutants, synthesises the block, holds the
 constraints to the synthesised netlist, and runs `signoff run --early` on it.
 Because layout is stopped, the flow through global placement is not part of
 it yet. Other targets:
@@ -73,6 +75,8 @@ it yet. Other targets:
 | `make synth` | synthesised netlist and cell report in `build/synth` |
 | `make count` | cell counts for three and four lanes |
 | `make lint` | Verilator lint for both lane counts |
-| `make bench` | `signoff` lock, design and bench checks |
+| `make bench` | `signoff` lock, design, bench, coverage and mutant checks |
+| `make early` | `signoff run --early` on the synthesised netlist |
+| `make check-synth` | both modes' constraints read on the synthesised netlist, with no unmatched name or unconstrained endpoint |
 
 `build/` is a working folder that `make` fills from committed files alone.
