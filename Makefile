@@ -40,7 +40,7 @@ FLOORPLAN_ODB := build/floorplan/1_floorplan.odb
 PDN_ODB := build/pdn/2_pdn.odb
 PLACE_ODB := build/place/3_place.odb
 
-.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place check-synth bench early ci clean FORCE
+.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place check-synth bench early fourstate ci clean FORCE
 all: place
 
 tech: $(TECH_OUT)
@@ -152,10 +152,14 @@ bench:
 early: $(SYNTH_OUT)
 	signoff run $(SIGNOFF_CONFIG) --early build/synth/lecce_pru.v -j $(SIGNOFF_CORES) --out build/signoff/early
 
+# Four-state reset check in Icarus
+fourstate:
+	scripts/fourstate.sh
+
 # Continuous integration
-ci: lint bench check-synth early
-	@echo "ci: lint, bench, check-synth and early passed"
-	@echo "4 passed, 0 failed"
+ci: lint fourstate bench check-synth early
+	@echo "ci: lint, fourstate, bench, check-synth and early passed"
+	@echo "5 passed, 0 failed"
 
 clean:
 	rm -rf build/tech build/synth build/floorplan build/pdn build/place build/flow/checks

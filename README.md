@@ -29,6 +29,7 @@ for that reason.
 | Core-domain skew | 0.6 ns | not measured | |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Manufacturability rule check | zero in each count | not run | |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate` |
 | Testbench on RTL | all runs pass | 11 of 11 runs pass | `make bench`, commit 47e0592 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `signoff run --only coverage`, commit 47e0592 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | `make bench`, with the arithmetic run |
@@ -63,7 +64,8 @@ The test command is:
 
     make ci
 
-It lints the RTL for both lane counts, runs `signoff` on the lock, the design
+It lints the RTL for both lane counts, runs a four-state Icarus simulation
+in which no control output may be unknown after reset, runs `signoff` on the lock, the design
 description, the testbench, coverage and the mutants, synthesises the block, holds the
 constraints to the synthesised netlist, and runs `signoff run --early` on it.
 Because layout is stopped, the flow through global placement is not part of
