@@ -40,3 +40,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out to 0"
+
+# Synthesised netlist; the routed database and GDS follow once the floorplan exists
+[files]
+synth = "build/synth/lecce_pru.v"
