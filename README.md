@@ -31,7 +31,7 @@ for that reason.
 | Manufacturability rule check | zero in each count | not run | |
 | No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate` |
 | Testbench on RTL | all runs pass | 11 of 11 runs pass | `make bench`, commit 47e0592 |
-| Gate-level simulation, synthesised netlist | every run, random starts and all ones | 11 of 11 runs pass (41,722 cells) | `signoff run --only gatesim,size`, commit after 981b6fa |
+| Gate-level simulation, synthesised netlist | every run, random starts and all ones | 11 of 11 runs pass (41,722 cells) | `signoff run --only gatesim,size`, commit 1a4f5cf |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `signoff run --only coverage`, commit 47e0592 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | `make bench`, with the arithmetic run |
 
