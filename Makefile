@@ -40,7 +40,7 @@ FLOORPLAN_ODB := build/floorplan/1_floorplan.odb
 PDN_ODB := build/pdn/2_pdn.odb
 PLACE_ODB := build/place/3_place.odb
 
-.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place check-synth bench early fourstate ci clean FORCE
+.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place check-synth check-floorplan bench early fourstate ci clean FORCE
 all: place
 
 tech: $(TECH_OUT)
@@ -128,7 +128,11 @@ check-place: $(if $(filter $(PLACE_ODB),$(CHECK_ODB)),$(PLACE_ODB)) $(TECH_OUT)
 	if [ $$status -ne 0 ]; then echo "check-place: FAILED on $(CHECK_ODB)"; fi; \
 	exit $$status
 
-ci-flow: check-place
+ci-flow: check-place check-floorplan
+
+# Floorplan and scan targets held to the placed database
+check-floorplan: $(if $(filter $(PLACE_ODB),$(CHECK_ODB)),$(PLACE_ODB)) $(TECH_OUT)
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/flow/checks/floorplan.log
 
 # Constraints held to the synthesised netlist
 build/synth/lecce_pru.odb: $(SYNTH_OUT) $(TECH_OUT)

@@ -46,17 +46,12 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d cells, %.0f um2 of standard cells, %d SRAMs" \
     [expr {[llength [$block getInsts]] - [llength $sram_insts]}] $cell_area [llength $sram_insts]]
 if {[llength $sram_insts] != 8} {
-    error "floorplan: expected 8 instances of $sram_master, found [llength $sram_insts]"
+    error "floorplan: the macro arrangement holds 8 instances of $sram_master (LANES = 4), the netlist has [llength $sram_insts]"
 }
 
 # Swap in scan flops
 set_dft_config -max_chains 8 -clock_mixing clock_mix
 scan_replace
-
-# Duplicate tie cells
-set tie_lib [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
-repair_tie_fanout -separation 5 $tie_lib/$tie_cell/LO
-repair_tie_fanout -separation 5 $tie_lib/$tie_cell/HI
 
 # Find the macros by role
 proc find_sram {pattern} {
@@ -106,12 +101,14 @@ puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, starting utilization 
     $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $utilization}]]
 
 # Check that the arrangement fits
+set halo_x [expr {6 * $site_width}]
+set halo_y $row_height
 set min_strip 14.0
 set min_channel 40.0
 set min_port0_strip 30.0
 set spare_x [expr {$core_width - 3 * $macro_width}]
 set spare_y [expr {$core_height - 3 * $macro_height}]
-set need_x [expr {2 * $min_strip + 2 * $min_channel}]
+set need_x [expr {2 * $min_strip + $halo_x + 2 * $min_channel}]
 set need_y [expr {2 * $min_port0_strip + 2 * $min_channel}]
 if {$spare_x < $need_x || $spare_y < $need_y} {
     error [format "floorplan: %.0f um2 of cells gives %.1f x %.1f um beside the macros, the arrangement needs %.1f x %.1f" \
@@ -134,9 +131,10 @@ source [file join $platform_dir make_tracks.tcl]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
 # Share the spare width
-# The east strip takes up to 30 um for the output formatter before the two
-# vertical channels share what is left.
-set west_strip $min_strip
+# The west strip keeps 14 um of row beside the halo for the taps, and the east
+# strip takes up to 30 um for the output formatter before the two vertical
+# channels share what is left.
+set west_strip [expr {$min_strip + $halo_x}]
 set east_strip [expr {min(30.0, $spare_x - 2 * $min_channel - $west_strip)}]
 
 proc snap_site {x direction} {
@@ -187,8 +185,6 @@ set placement [list \
     $shape(0) $column_x1 bottom R0 \
     $coef(1) $column_x2 bottom MY]
 
-set halo_x [expr {10 * $site_width}]
-set halo_y [expr {2 * $row_height}]
 foreach {inst x row orient} $placement {
     $inst setOrient $orient
     $inst setLocation [um $x] [um $row_y($row)]
@@ -279,18 +275,18 @@ proc met2_track {x} {
     return [expr {0.23 + 0.46 * round(($x - 0.23) / 0.46)}]
 }
 
-# West edge trigger link
+# Place the trigger link on the west edge
 set link_pins [concat [lreverse [port_bits tb_data*]] tb_valid tb_ready]
 set link_pins [linsert $link_pins 55 clk_sample rst_sample_n]
 set link_top [met3_track [expr {($row_y(middle) + $middle_y1) / 2.0 + 1.36 * [llength $link_pins] / 2.0}]]
 place_edge $link_pins west met3 $link_top -1.36
 
-# East edge result link
+# Place the result link on the east edge
 set result_pins [concat res_ready res_valid [lreverse [port_bits res_data*]]]
 set result_top [met3_track [expr {($row_y(middle) + $middle_y1) / 2.0 + 1.36 * [llength $result_pins] / 2.0}]]
 place_edge $result_pins east met3 $result_top -1.36
 
-# South edge scan inputs, register port, core clock, scan outputs
+# Place scan, register port and clocks on the south edge
 set scan_pins [concat scan_mode scan_en [port_bits scan_in*]]
 place_edge $scan_pins south met2 [met2_track [expr {$column_x0 + 120.0}]] 1.84
 
@@ -307,6 +303,11 @@ place_edge $response_pins south met2 [met2_track [expr {$reg_clock_x + 6.0}]] 0.
 place_edge [lreverse $request_pins] south met2 [met2_track [expr {$reg_clock_x - 3.0}]] -0.92
 
 place_edge [port_bits scan_out*] south met2 [met2_track [expr {$column_x2 + 200.0}]] 1.84
+
+# Duplicate tie cells
+set tie_lib [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+repair_tie_fanout -separation 5 $tie_lib/$tie_cell/LO
+repair_tie_fanout -separation 5 $tie_lib/$tie_cell/HI
 
 # Insert taps
 tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
@@ -354,6 +355,16 @@ foreach {x0 x1} [list $gap_x0 $column_x1 $gap_x1 $column_x2] {
         set blockage [odb::dbBlockage_create $block [um $x0] [um $y] [um $x1] [um [expr {$y + $mouth_depth}]]]
         $blockage setSoft
     }
+}
+
+# Keep the port-0 strips for wiring
+# Global placement fills at most half of each strip, which leaves the rows
+# beside the pins to the register port and pushes the register bridge into the
+# centre slot, where it belongs.
+foreach {y0 y1} [list $core_y0 $row_y(bottom) $top_y1 $core_y1] {
+    set blockage [odb::dbBlockage_create $block [um $core_x0] [um $y0] [um $core_x1] [um $y1]]
+    $blockage setSoft
+    $blockage setMaxDensity 50
 }
 
 # Save

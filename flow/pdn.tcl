@@ -22,7 +22,8 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # Strap centres sit midway between reserved tracks, at 2.30 + 14.72 k um from
 # the die origin. The pitch is a multiple of 7.36 um and the second net is half
 # a pitch on, so it also lands midway. The clock pins use the free positions
-# 7.36 um from each strap. The stripe offset counts to the first centre.
+# 7.36 um from each strap. At this pitch a 40 um channel less its halos still
+# holds a strap of each net. The stripe offset counts to the first centre.
 set strap_width 1.6
 set strap_pitch 29.44
 set midway [expr {$reserved_track_offset + $reserved_track_pitch * $reserved_track_step / 2.0}]
@@ -31,16 +32,18 @@ set first_centre [expr {$midway + $strap_pitch / 2.0 * ceil(($core_x0 + 3.0 - $m
 set strap_offset [expr {$first_centre - $core_x0}]
 
 # Size the met5 straps
-# Static drop at the block centre, fed from both ends, is I R L / (8 N w).
-# Eight SRAMs at 5 mW and about 50 mW of cells give 50 mA per rail, so
-# 3.2 um straps at a 54.4 um pitch (27 per net) keep met5 near 7 mV.
+# Static drop at the block centre, fed from both ends, is I Rs L / (8 N w).
+# Eight SRAMs at 5 mW and up to 90 mW of cells draw 70 mA per rail, so 3.2 um
+# straps at a 54.4 um pitch (28 per net over 2.29 mm) drop about 6 mV, a sixth
+# of the 36 mV allowed. met5 carries no signals, so the width costs nothing.
 set top_width 3.2
 set top_pitch 54.4
 
 # Build the grid
 # The met4/met5 ring gives the short rows of the west and east strips both
-# rails, and the met5 straps run out to the die edge as the block's pins.
-define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
+# rails. Its sides stand 3.68 um apart, so both land midway between reserved
+# tracks. The met5 straps run out to the west and east die edges.
+define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {met4 met5} -widths {1.6 1.6} -spacings {2.08 2.08} -core_offsets {0.58 0.58}
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer met4 -width $strap_width -pitch $strap_pitch \
@@ -55,6 +58,45 @@ define_pdn_grid -name sram_grid -macro -cells $sram_master -voltage_domains CORE
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen
+
+# Pin the strap ends
+# The chip's ring feeds the block only where the met5 straps meet the west and
+# east edges, so the pins cover the strap ends and nothing else. Left to
+# pdngen, every strap would become one long pin and IR analysis would feed it
+# along its whole length.
+set die [$block getDieArea]
+set met5 [[ord::get_db_tech] findLayer met5]
+foreach net {VPWR VGND} {
+    set supply [$block findNet $net]
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $supply $net]
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    $bterm setSigType [$supply getSigType]
+    $bterm setIoType INOUT
+    set ends 0
+    foreach swire [$supply getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $met5} {
+                continue
+            }
+            set length [$sbox getDY]
+            foreach {edge x0 x1} [list [$die xMin] [$die xMin] [expr {[$die xMin] + $length}] \
+                    [$die xMax] [expr {[$die xMax] - $length}] [$die xMax]] {
+                if {[$sbox xMin] <= $edge && [$sbox xMax] >= $edge} {
+                    set bpin [odb::dbBPin_create $bterm]
+                    odb::dbBox_create $bpin $met5 $x0 [$sbox yMin] $x1 [$sbox yMax]
+                    $bpin setPlacementStatus FIRM
+                    incr ends
+                }
+            }
+        }
+    }
+    puts "pdn: $net pinned at $ends met5 strap ends"
+}
 
 # Check both nets
 check_power_grid -net VPWR -floorplanning

@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source $rules_tcl
 
 set database $place_odb
-if {[info exists ::env(CHECK_DB)]} {
-    set database $::env(CHECK_DB)
+if {[info exists ::env(CHECK_ODB)]} {
+    set database $::env(CHECK_ODB)
 }
 puts "check_floorplan: reading $database"
 if {![file exists $database]} {
@@ -21,7 +21,7 @@ set dbu [$tech getDbUnitsPerMicron]
 set failures 0
 
 proc expect {condition message} {
-    if {$condition} {
+    if {[uplevel 1 [list expr $condition]]} {
         puts "check_floorplan: ok   $message"
     } else {
         puts "check_floorplan: FAIL $message"
@@ -33,7 +33,23 @@ proc to_um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-# Core aspect
+proc corners {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc within {inner outer} {
+    lassign $inner ix0 iy0 ix1 iy1
+    lassign $outer ox0 oy0 ox1 oy1
+    return [expr {$ix0 >= $ox0 && $iy0 >= $oy0 && $ix1 <= $ox1 && $iy1 <= $oy1}]
+}
+
+# Check the core aspect
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [to_um [$core dx]]
@@ -42,7 +58,7 @@ set aspect [expr {$core_width / $core_height}]
 expect {abs($aspect / 1.5 - 1.0) <= 0.01} \
     [format "core %.2f x %.2f um, aspect %.4f (1.5 within 1%%)" $core_width $core_height $aspect]
 
-# Starting utilization
+# Check the starting utilization
 # The synthesised netlist is read again, so a database left over from an
 # older netlist fails here rather than passing on its own figures.
 set macro_area 0.0
@@ -77,7 +93,7 @@ set recorded [odb::dbDoubleProperty_find $block floorplan_cell_area_um2]
 expect {$recorded ne "NULL" && abs([$recorded getValue] - $synth_area) <= 1.0} \
     "database was floorplanned from the current netlist"
 
-# Macro rows and orientations
+# Check macro rows and orientations
 proc find_sram {pattern} {
     set found {}
     foreach inst $::srams {
@@ -114,7 +130,7 @@ foreach {role pattern row orient} $plan {
     expect {[$inst getOrient] eq $orient} "$role [$inst getOrient] ($orient)"
     expect {[$inst getPlacementStatus] in {FIRM LOCKED}} "$role [$inst getPlacementStatus] (FIRM or LOCKED)"
     expect {$x % $grid == 0 && $y % $grid == 0} [format "%s at (%.3f, %.3f) on the %.3f um grid" $role [to_um $x] [to_um $y] [to_um $grid]]
-    expect {[$core contains [$box getBox]]} "$role inside the core"
+    expect {[within [corners $box] [corners $core]]} "$role inside the core"
 }
 if {[array size macro] != 8} {
     puts "check_floorplan: FAIL the macro roles could not all be found, $failures failures"
@@ -144,15 +160,13 @@ foreach {first second} {coef_2 shape_1 coef_2 coef_3 coef_2 derand_0 coef_2 dera
         coef_3 derand_0 coef_3 derand_1 coef_3 coef_0 coef_3 shape_0 coef_3 coef_1 \
         derand_0 derand_1 derand_0 coef_0 derand_0 shape_0 derand_0 coef_1 \
         derand_1 coef_0 derand_1 shape_0 derand_1 coef_1 coef_0 shape_0 coef_0 coef_1 shape_0 coef_1} {
-    set a [[$macro($first) getBBox] getBox]
-    set b [[$macro($second) getBBox] getBox]
-    if {[$a overlaps $b]} {
+    if {[overlap [corners [$macro($first) getBBox]] [corners [$macro($second) getBBox]]]} {
         expect 0 "$first overlaps $second"
     }
 }
 puts "check_floorplan: ok   no two macros overlap"
 
-# Strips, channels and pocket
+# Measure strips, channels and pocket
 set core_x0 [to_um [$core xMin]]
 set core_x1 [to_um [$core xMax]]
 set core_y0 [to_um [$core yMin]]
@@ -174,7 +188,7 @@ foreach {name width minimum} $widths {
     expect {$width >= $minimum - 1e-6} [format "%s %.2f um (at least %g)" $name $width $minimum]
 }
 
-# Halos and keep-outs
+# Check halos and keep-outs
 set min_halo_x 2.0
 set min_halo_y 2.0
 set halo_boxes {}
@@ -216,7 +230,7 @@ foreach inst [$block getInsts] {
 expect {$unplaced == 0} "$unplaced unplaced standard cells"
 expect {$intruders == 0} "$intruders standard cells inside a macro halo"
 
-# Pins
+# Check pin edges and layers
 set pin_plan {
     {tb_*} west met3
     {clk_sample} west met3
@@ -279,37 +293,68 @@ foreach bterm [$block getBTerms] {
 }
 expect {[llength $misplaced] == 0} "$pin_count signal pins on their planned edge and layer, off reserved tracks[expr {[llength $misplaced] ? ", wrong: [lrange $misplaced 0 9]" : ""}]"
 
-# Routing layers
+# Check the supply pins
+# The chip feeds the block at the met5 strap ends on the west and east edges
+# only, so a longer pin would let IR analysis feed a strap along its length.
+foreach net {VPWR VGND} {
+    set bterm [$block findBTerm $net]
+    set ends [dict create west 0 east 0 other 0]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set side other
+                if {[[$box getTechLayer] getName] eq "met5" && [$box getDX] <= 10 * $dbu} {
+                    if {[$box xMin] == [$die xMin]} {
+                        set side west
+                    } elseif {[$box xMax] == [$die xMax]} {
+                        set side east
+                    }
+                }
+                dict incr ends $side
+            }
+        }
+    }
+    expect {[dict get $ends west] > 0 && [dict get $ends east] > 0 && [dict get $ends other] == 0} \
+        "$net pins: [dict get $ends west] west and [dict get $ends east] east met5 strap ends, [dict get $ends other] elsewhere"
+}
+
+# Check routing layers
 set met4_level [[$tech findLayer met4] getRoutingLevel]
 expect {$min_signal_layer eq "met1" && $max_signal_layer eq "met4"} "flow signal layers $min_signal_layer to $max_signal_layer (met1 to met4)"
 expect {$min_clock_layer eq "met3" && $max_clock_layer eq "met4"} "flow clock trunk layers $min_clock_layer to $max_clock_layer (met3 to met4)"
 expect {$supply_layers eq {met4 met5}} "flow supply layers $supply_layers (met4 met5)"
 expect {[$block getMaxRoutingLayer] == $met4_level} "database top routing layer level [$block getMaxRoutingLayer] (met4 is $met4_level)"
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {[[$shape getTechLayer] getRoutingLevel] > $met4_level} {
-                incr high_wires
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} {
+            continue
+        }
+        if {[[$decoder getLayer] getRoutingLevel] > $met4_level} {
+            incr high_wires
         }
     }
 }
 expect {$high_wires == 0} "$high_wires signal wire shapes above met4"
 
-# Straps and reserved tracks
+# Check straps and reserved tracks
 set sram_boxes {}
 foreach inst $srams {
-    lappend sram_boxes [[$inst getBBox] getBox]
+    lappend sram_boxes [corners [$inst getBBox]]
 }
 
 proc inside_sram {rect} {
     foreach box $::sram_boxes {
-        if {[$box contains $rect]} {
+        if {[within $rect $box]} {
             return 1
         }
     }
@@ -325,15 +370,26 @@ foreach net [$block getNets] {
     }
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
-            set shapes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
-            foreach shape $shapes {
-                if {[$shape getTechLayer] ne $met4} {
-                    continue
+            set rects {}
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
                 }
+                lassign [$sbox getViaXY] vx vy
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq $met4} {
+                        lappend rects [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+                            [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+                    }
+                }
+            } elseif {[$sbox getTechLayer] eq $met4} {
+                lappend rects [corners $sbox]
+            }
+            foreach rect $rects {
                 incr strap_shapes
-                set rect [$shape getBox]
-                if {![inside_sram $rect] && [on_reserved_track [$rect xMin] [$rect xMax]]} {
-                    lappend close_shapes [format "%s %.3f-%.3f" [$net getName] [to_um [$rect xMin]] [to_um [$rect xMax]]]
+                if {![inside_sram $rect] && [on_reserved_track [lindex $rect 0] [lindex $rect 2]]} {
+                    lappend close_shapes [format "%s %.3f-%.3f" [$net getName] [to_um [lindex $rect 0]] [to_um [lindex $rect 2]]]
                 }
             }
         }
@@ -359,7 +415,7 @@ for {set x $reserved_offset} {$x < [$die xMax]} {incr x $reserved_pitch} {
     incr tracks
     set needed {}
     set start [$die yMin]
-    foreach box [lsort -integer -index 1 [lmap rect $sram_boxes {list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]}]] {
+    foreach box [lsort -integer -index 1 $sram_boxes] {
         lassign $box mx0 my0 mx1 my1
         if {$x > $mx0 && $x < $mx1} {
             lappend needed [list $start $my0]
@@ -395,7 +451,7 @@ for {set x $reserved_offset} {$x < [$die xMax]} {incr x $reserved_pitch} {
 expect {$tracks > 0 && [llength $open_tracks] == 0} \
     "$tracks reserved met4 tracks blocked outside the SRAMs[expr {[llength $open_tracks] ? ", open at x = [lrange $open_tracks 0 9]" : ""}]"
 
-# Scan flops
+# Count scan flops
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -412,7 +468,7 @@ set scan_ports [llength [concat [lsearch -all -glob [lmap b [$block getBTerms] {
     [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] scan_out*]]]
 expect {$scan_ports == 16} "$scan_ports scan chain ports (8 in, 8 out)"
 
-# Verdict
+# Give the verdict
 if {$failures > 0} {
     puts "check_floorplan: FAIL, $failures failed"
     exit 1
