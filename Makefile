@@ -132,6 +132,7 @@ ci-flow: check-place check-floorplan
 
 # Floorplan and scan targets held to the placed database
 check-floorplan: $(if $(filter $(PLACE_ODB),$(CHECK_ODB)),$(PLACE_ODB)) $(TECH_OUT)
+	@mkdir -p build/flow/checks
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/flow/checks/floorplan.log
 
 # Constraints held to the synthesised netlist

@@ -14,8 +14,11 @@ flat in sky130hd with our own Yosys and OpenROAD Tcl flow.
 lane count to three (run 01), which needs twelve SRAM macros and gives an
 88-cycle event. Neither fits the plan's floorplan or its 64-cycle goal, so
 the floorplan, the shape-bank arbitration and the throughput goal must be
-planned and reviewed again before any layout. No layout picture exists yet
-for that reason.
+planned and reviewed again before any layout. The picture shows the
+placement trial of the plan's eight-macro floorplan on the four-lane netlist
+(run 02), which is not the design but shows what the new plan must fix.
+
+<img src="runs/r02_place_trial.png" alt="Placement trial of the eight-macro floorplan" width="360">
 
 ## Targets and results
 
@@ -24,7 +27,7 @@ for that reason.
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,722 (51,444) after the lane rework | run 01, commits 1bd7e3f and 47e0592 |
 | Event time | at most 64 core cycles | 88.00 cycles (missed, three lanes) | bench `test=workload` |
 | Core clock | 75 MHz at ss, 1.60 V, 100 C | not measured, no layout | |
-| Outline and utilization | 1.5:1 at 45% | not built | |
+| Outline and utilization | 1.5:1 at 45% | not built for three lanes; the eight-macro trial reached 72% row use after placement | run 02 |
 | Static IR drop | 2% per rail | not measured | |
 | Core-domain skew | 0.6 ns | not measured | |
 | Idle standard-cell power | at most 15% of full load | not measured | |
@@ -78,6 +81,8 @@ it yet. Other targets:
 | `make synth` | synthesised netlist and cell report in `build/synth` |
 | `make count` | cell counts for three and four lanes |
 | `make lint` | Verilator lint for both lane counts |
+| `make place LANES=4` | placement trial of the eight-macro floorplan (run 02) |
+| `make fourstate` | four-state reset check in Icarus |
 | `make bench` | `signoff` lock, design, bench, coverage and mutant checks |
 | `make early` | `signoff run --early` on the synthesised netlist |
 | `make check-synth` | both modes' constraints read on the synthesised netlist, with no unmatched name or unconstrained endpoint |
