@@ -30,7 +30,8 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - high
      - An input pocket of about 180 um at the west end of the middle row,
        with derandomizer bank 0 moved east.
-     - Pocket density in the placement run record.
+     - Run 02 (trial on the eight-macro plan): pocket density 72%. To be
+       repeated on the new floorplan.
    * - R3
      - A negative or zero first-pass amplitude made every bin comparison
        pass and stored bin 7, and a zero amplitude divided by zero.
@@ -52,7 +53,8 @@ from a second reading of the plan. A row whose cover is still to run says so.
        a reserved track.
      - high
      - Both nets midway between reserved tracks, pitch a multiple of 7.36 um.
-     - Floorplan check in CI (no strap within 0.45 um of a reserved track).
+     - Floorplan check in run 02 (no strap within 0.45 um of a reserved
+       track). Not yet in CI, because layout waits for the new plan.
    * - R6
      - Waiting for a third cell stranded the last two results of a lane
        until the next event, and issuing a pair back to back started a second
@@ -80,7 +82,8 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - medium
      - Only the read capture and address register stay at the bank. The
        loop spreads along the channel and the back end sits in the centre.
-     - Channel densities in the placement run record.
+     - Run 02 (trial): channels A and B at 71 to 79%, which is too dense to
+       route on met1 to met4. Open for the new plan.
    * - R10
      - Three lanes need ten macros, which do not fit the floorplan, and 88
        cycles an event miss the goal of 64.
