@@ -58,6 +58,7 @@ module reg_bridge #(
         DECODE,
         BANK,
         READ,
+        SELECT,
         ACK
     } state_t;
 
@@ -102,6 +103,8 @@ module reg_bridge #(
     wire  [BANKS-1:0]     read_csb;
     wire  [BANK_BITS-1:0] read_addr [BANKS];
     wire  [31:0]          bank_dout [BANKS];
+    wire  [31:0]          captured [BANKS];
+    wire                  capture_clk;
     logic [BANKS-1:0]     conflict;
     wire                  held_back;
     logic [31:0]          bank_value;
@@ -206,6 +209,9 @@ module reg_bridge #(
                     end
                 end
                 READ: begin
+                    state_q <= SELECT;
+                end
+                SELECT: begin
                     state_q <= ACK;
                 end
                 ACK: begin
@@ -262,11 +268,31 @@ module reg_bridge #(
     assign bank_addr = bank_addr_q;
     assign bank_din  = bank_din_q;
 
+    // Capture port-0 data beside each bank. The macro gives it after the
+    // falling edge, and the half cycle left cannot reach the register file
+    // across the die, so the bank's own flops take it first.
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (state_q == READ),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_capture
+        logic [31:0] capture_q;
+
+        always_ff @(posedge capture_clk) begin
+            capture_q <= bank_dout[b];
+        end
+
+        assign captured[b] = capture_q;
+    end
+
     // Read
     always_comb begin
         bank_value = 32'd0;
         for (int b = 0; b < BANKS; b++)
-            if (bank_select_q[b]) bank_value = bank_value | bank_dout[b];
+            if (bank_select_q[b]) bank_value = bank_value | captured[b];
 
         read_value = 32'd0;
         if (pedestal_hit) begin
@@ -285,7 +311,7 @@ module reg_bridge #(
             endcase
         end
 
-        read_load = (decode && !access_write_q && !bank_hit) || (state_q == READ && !hold);
+        read_load = (decode && !access_write_q && !bank_hit) || (state_q == SELECT && !hold);
     end
 
     clock_gate u_read_gate (
@@ -296,7 +322,7 @@ module reg_bridge #(
     );
 
     always_ff @(posedge read_clk) begin
-        read_data_q <= state_q == READ ? bank_value : read_value;
+        read_data_q <= state_q == SELECT ? bank_value : read_value;
     end
 
     assign ack_toggle = ack_toggle_q;

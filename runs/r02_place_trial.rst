@@ -61,7 +61,11 @@ Findings for the new plan
   bring the rows to about 72%, which does not route on met1 to met4. The new
   outline needs more room in the channels.
 * Bank read data on port 0 needs a capture register beside each bank before
-  it travels to the register bridge.
+  it travels to the register bridge. The register bridge now captures each
+  bank's port-0 data in its own 32 flops at the edge after the macro's output
+  and selects it one cycle later, which adds one core cycle to a bank read and
+  leaves the half cycle to a path of one bank's length. Its placed timing is
+  still to be seen on the new floorplan.
 * The runtimes were 7 s for the floorplan, 7 s for the grid and 9 min 18 s
   for placement, with 0.93 GB peak memory.
 
