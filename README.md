@@ -33,10 +33,10 @@ placement trial of the plan's eight-macro floorplan on the four-lane netlist
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Manufacturability rule check | zero in each count | not run | |
 | No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate` |
-| Testbench on RTL | all runs pass | 11 of 11 runs pass | `make bench`, commit 47e0592 |
-| Gate-level simulation, synthesised netlist | every run, random starts and all ones | 11 of 11 runs pass (41,722 cells) | `signoff run --only gatesim,size`, commit 1a4f5cf |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `signoff run --only coverage`, commit 47e0592 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | `make bench`, with the arithmetic run |
+| Testbench on RTL | all runs pass | 11 of 11 runs pass | `make bench`, commit d8fe633 |
+| Gate-level simulation, synthesised netlist | every run, random starts and all ones | 11 of 11 runs pass on 41,634 cells; the final-netlist part has no netlist yet | `signoff run --only gatesim,size`, commit d8fe633 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `make bench`, commit d8fe633 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | `make bench`, commit d8fe633 |
 
 Open items and their figures are listed in `signoff/pending`.
 
