@@ -93,10 +93,9 @@ owns 10. Each lane has its own coefficient bank. A coefficient word holds a
 word for local cell l, gain g, bin n and tap t is at bank index
 ``l*64 + g*32 + n*4 + t``.
 
-The two shape banks hold the expected pulse shape. Shape bank ``lane / 2``
-serves lanes ``2k`` and ``2k+1`` (with three lanes, bank 1 serves lane 2
-alone). The word at shape index
-``(lane mod 2)*512 + l*32 + g*16 + n*2 + j`` holds the 16-bit signed shape
+The two shape banks hold the expected pulse shape, split by tap pair, and
+every lane reads both. The word at index ``c*16 + g*8 + n`` of shape bank j
+(j = 0 or 1) holds, for cell c, gain g and bin n, the 16-bit signed shape
 sample of tap 2j in bits 15:0 and of tap 2j+1 in bits 31:16. A shape sample is
 in units of 2^-14.
 
@@ -218,15 +217,17 @@ Address map
 Address             Content
 =================== ================================================================
 0x0000 to 0x0FFF    coefficient banks: lane in bits 11:10, bank index in bits 9:0
-0x1000 to 0x17FF    shape banks: bank in bit 10, shape index in bits 9:0
+0x1000 to 0x13FF    shape banks: bank j in bit 9, shape index in bits 8:0
 0x2000 to 0x203F    pedestals: cell in bits 5:1, gain in bit 0
 0x2040 to 0x205F    settled bins: cell in bits 4:0
 0x2060 to 0x2066    control and status registers
 =================== ================================================================
 
-Every bank holds 1024 words in two macros, and every bank address is mapped,
-including words that no lane reads. The coefficient range of lane 3 (0x0C00
-to 0x0FFF) is not mapped. A read of an address that is not mapped returns 0, and a write to it
+Each coefficient bank holds 1024 words in two macros and each shape bank 512
+words in one. Every bank address is mapped, including coefficient words that
+no lane reads. The coefficient range 0x0C00 to 0x0FFF and the shape range
+0x1400 to 0x17FF are not mapped. A read of an address that is not mapped
+returns 0, and a write to it
 is acknowledged and has no effect.
 
 Registers

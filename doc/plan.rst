@@ -4,8 +4,8 @@ Lecce-PRU plan
 Lecce-PRU is the dual-gain saturation recovery and pulse reconstruction unit
 of the calorimeter readout ASIC. It serves the chip's 32 cells. Records arrive
 from the trigger buffer at 40 MHz, are queued in a derandomizer, and run
-through a two-pass optimal filter on four lanes at 75 MHz. The block is built
-in sky130hd as one flat level named ``lecce_pru`` with eight
+through a two-pass optimal filter on three lanes at 75 MHz. The block is built
+in sky130hd as one flat level named ``lecce_pru`` with ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. What is seen at the ports is in
 the Lecce-PRU interface document. This document gives the inside: units,
 clocking, the lane schedule, memories, floorplan, power grid and budgets.
@@ -41,7 +41,7 @@ Data flow
        quality stage, time divider and result queue. One per lane.
    * - ``shape_port``
      - core
-     - Gives port 1 of one shape bank to its two lanes on alternate cycles.
+     - Gives port 1 of one shape bank to every lane in a fixed rotation.
    * - ``output_formatter``
      - core
      - Round robin over the lane result queues, skid buffer, result link.
@@ -62,12 +62,14 @@ Throughput
 A lane runs one tap per cycle, so a pass takes four cycles and a cell takes
 eight. Passes run in a fixed rotation of six four-cycle slots, the first
 passes of three cells followed by their second passes, so each cell's second
-pass starts 12 cycles after its first. Eight cells per lane take 64 cycles,
-which is the event time. At the 1 MHz trigger rate an event may take 75
-cycles, so the lanes keep 11 cycles (15%) in hand. The link itself delivers 32
-records in 800 ns, or 60 core cycles, which is faster than the lanes, so the
-record queue absorbs bursts. Its 512 words hold 16 events, against the
-requirement of about ten.
+pass starts 12 cycles after its first. With three lanes, lanes 0 and 1 own 11
+cells and lane 2 owns 10, so a 32-cell event takes 88 cycles (1.17 us) and the
+sustained trigger rate is capped at 75 MHz / 88, about 852 kHz. The
+requirement of 64 cycles (1 MHz) needs four lanes and is not met. This is the
+known cost of the lane count chosen at the first synthesis (see Size), and it
+stays listed as a miss. The link delivers 32 records in 800 ns, or 60 core
+cycles, so the record queue absorbs bursts. Its 512 words hold 16 events,
+against the requirement of about ten.
 
 Reload loop
 ~~~~~~~~~~~
@@ -95,12 +97,17 @@ against odd multiples of the amplitude and no divider sits in the loop.
 Back end
 ~~~~~~~~
 
-After the second pass each cell moves to the quality stage, which reads two
-shape words through its ``shape_port`` and accumulates the squared residuals
-one tap per cycle, and to the time divider, which must finish one quotient in
-the eight cycles that each cell occupies the lane. Dispatch sends a lane a
-record only while the lane's result queue has room for that record's result,
-so a lane never stalls inside a pass.
+After the second pass each cell moves to the quality stage, which needs the
+two shape words of its cell, gain and final bin (taps 0 and 1 from shape bank
+0, taps 2 and 3 from shape bank 1), and to the time divider, which must finish
+one quotient in the eight cycles that each cell occupies the lane. Each shape
+port gives the macro's read port to the lanes in a fixed rotation of
+``LANES`` cycles, and a lane reads both words of a cell, one from each bank,
+in the cycle of the rotation that it owns. Each lane needs two words every
+eight cycles, so the rotation has spare cycles and no lane waits for more
+than one round. Dispatch sends a lane a record only while the lane's result
+queue has room for that record's result, so a lane never stalls inside a
+pass.
 
 Clocking and resets
 -------------------
@@ -144,21 +151,32 @@ Memories
 Bank            Count Word                                   Index
 =============== ===== ====================================== ==============================================
 derandomizer    2     queue word, bits 31:0 and 63:32        circular pointer
-coefficients    4     ``a`` in 31:16, ``b`` in 15:0          {local cell 3, gain 1, bin 3, tap 2}
-shape           2     shape of taps 2j+1 and 2j              {lane of pair 1, local cell 3, gain 1, bin 3, j 1}
+coefficients    6     ``a`` in 31:16, ``b`` in 15:0          {local cell 4, gain 1, bin 3, tap 2}
+shape           2     shape of taps 2j+1 and 2j              {cell 5, gain 1, bin 3}, j selects the bank
 =============== ===== ====================================== ==============================================
+
+Each lane owns 11 or 10 cells, so its coefficient bank holds 704 or 640 words
+in two macros. The low macro holds local cells 0 to 7 and the high macro local
+cells 8 to 10. The shape banks are split by tap pair rather than by lane: bank
+j holds the words of taps 2j and 2j+1 for all 32 cells, which is exactly 512
+words, and serves every lane. The block therefore has ten macros, and every
+macro holds words that a lane reads.
 
 Port 1 (read only) serves the datapath and port 0 serves the register port or
 the record writes. Both ports are clocked by ``clk_core``. The macro gives read
 data about 0.4 to 0.55 ns after the falling edge (typical view only), so the
 data is captured by flops beside the macro at the next rising edge, with about
-6 ns of the half cycle left for the wire and setup after a 10% derate.
+6 ns of the half cycle left for the wire and setup after a 10% derate. A lane
+captures both macros of its bank and selects the half in the next cycle, so
+the selection is outside the half cycle.
 
 The pins of each port are spread over three edges. In R0, port 1 has
 ``dout1``, ``clk1`` and ``addr1[1:0]`` on the top edge, ``addr1[6:2]`` on the
 right side 320 to 349 um below the top edge, and ``addr1[8:7]`` on the bottom
-edge. With the index order above, the tap bits land on the read edge and the
-bin bits on the side pins.
+edge. Port 0 has ``din0``, ``dout0``, ``wmask0`` and ``addr0[1:0]`` (70 pins)
+on the bottom edge and the rest of its address and controls on the left side.
+With the index order above, the tap bits land on the read edge and the bin
+bits on the side pins.
 
 Size
 ----
@@ -171,36 +189,80 @@ value whose cell count came nearest 40,000 (run 01):
 LANES    Cells        Cell area       Macros
 ======== ============ =============== ========
 4        58,311       0.530 mm2       8
-3        46,137       0.432 mm2       12
+3        46,137       0.432 mm2       10
 ======== ============ =============== ========
 
 A recount after the lane was reworked gave 51,444 and 41,722 cells, which
-leaves the choice unchanged. ``LANES`` is therefore 3. Lanes 0 and 1 own 11 cells and lane 2 owns 10, so an
-event takes 88 cycles and the trigger rate is capped near 850 kHz. Each
-coefficient bank holds 704 used words and needs two macros. The shape banks
-keep the pairing of lanes, so bank 0 (lanes 0 and 1) needs two macros and
-bank 1 (lane 2) uses only the first of its two.
+leaves the choice unchanged. ``LANES`` is therefore 3.
 
 Floorplan
 ---------
 
-The arrangement of three rows of three macros was planned for eight macros.
-Twelve macros take 3.41 mm2. With 0.47 mm2 of cells and scan flops at 45%
-starting utilization, the 1.5:1 core is about 2.59 x 1.73 mm. Four macros
-across need 2.73 mm, and four rows need 1.67 mm and leave 60 um for two strips
-and three channels that need at least 180 um. No arrangement in the plan's
-style fits, and ten macros (with the shape banks split by cell) still need
-four rows. The floorplan, the shape-bank arbitration and the throughput goal
-are therefore planned and reviewed again before any layout, and no floorplan
-is given here yet.
+The starting utilization is the synthesised standard-cell area, with the scan
+flops that replace the plain ones, over the core area less the macro area. At
+45% the free area is 2.22 times the cell area. With about 0.48 mm2 of cells
+the free area is about 1.06 mm2, and with the ten macros (2.85 mm2) the core is
+about 3.9 mm2. The core is a 1.5:1 rectangle standing upright, about 1.61 mm
+wide and 2.42 mm tall. Lying flat it would be 2.42 x 1.61 mm, where three
+macros across (2.05 mm) leave only three rows, and ten macros need four. Upright,
+two columns use 1,366 um of the width and leave about 247 um, and five rows use
+2,083 um of the height and leave about 337 um.
 
-The rules that any floorplan keeps are fixed already. Pins follow the
-requirements (trigger link on the west edge, results on the east, register
-port, clocks and scan on the south). Macros keep R0, MX, MY or R180 because
-their pins are on met4. The north and south strips carry the 70 port-0 wires
-of each macro in their row on met3 and are sized by track count. Channels
-between macros are at least 40 um and every strip at least 14 um, so that
-every row gets taps.
+::
+
+    north strip: port-0 wiring of row 1
+    [ coef 2 low, MX ]                 centre       [ coef 1 low, R180 ]    read edges down
+    channel A: lane 2 loop (west)  |  lane back ends  |  lane 1 loop (east)
+    [ coef 2 high, R0 ]                column       [ coef 1 high, MY ]     read edges up
+    channel B: port-0 wiring of row 2, dispatch at the centre
+    [ pocket ] [ derand low, R0 ]       gap         [ derand high, MY ]     read edges up
+    channel B': record writes, port-0 wiring of row 4
+    [ coef 0 low, MX ]                 centre       [ shape 0, R180 ]       read edges down
+    channel C: lane 0 loop (west)  |  reg bridge  |  shape ports (east)
+    [ coef 0 high, R0 ]                column       [ shape 1, MY ]         read edges up
+    south strip: register port, clocks, scan, port-0 wiring of row 5
+    east strip: output formatter and result registers
+
+Each lane's two macros are stacked in one column with their read edges facing
+the channel between them, and the right column is mirrored so that every
+port-1 address side faces the centre column. The read capture flops and the
+address register of each macro therefore sit where its read edge meets the
+centre column, and the rest of the lane loop (operand registers, MAC, bin
+select) spreads along the channel and into the centre column. The quality
+stage, dividers and result queue of each lane sit in the centre column beside
+its loop, lanes 1 and 2 in the north half and lane 0 in the south half. The
+shape banks face channel C on the east side, where their two ports sit. Lane
+0's loop shares the channel, and the shape words for lanes 1 and 2 travel up
+the centre column through a register stage.
+
+The derandomizer halves sit in the middle row with their read edges facing
+channel B and their address sides facing a gap of about 60 um, where dispatch
+reads them. Derandomizer low is moved about 145 um east, which leaves an input
+pocket of about 160 x 417 um (67,000 um2) at the west end of the row beside
+the trigger-link pins. The link register, the record FIFO and the gain select
+(about 35,000 um2 with scan flops) fill about half of it. The record writes
+leave the pocket into channel B' along the bottom edges of the derandomizer.
+
+The spare width is shared as follows: a west strip of 14 um so that every
+row gets a tap, an east strip of 30 um for the output formatter and the result
+registers beside the result pins, and the centre column of about 200 um. The
+spare height is shared as follows: north and south strips of 35 um, channels B
+and B' of 62 um each, and channels A and C of about 70 um each. A strip or
+channel that carries port-0 wiring is sized by horizontal track count. The
+wiring of one macro's port-0 edge is about 77 wires at its busiest (the
+shared write address and data and the read data of that bank), which needs
+about 27 um on met1 and met3 together. Channels B and B' carry two such edges
+or one edge and a read edge, so they are about twice as wide as the strips.
+Every macro top edge sits 0.8 um above a multiple of 6.9 um, the offset at
+which these SRAMs routed without overflow, and every macro gets a halo of six
+sites and one row.
+
+Pins follow the requirements: the trigger link on the west edge beside the
+pocket, the results on the east edge beside channels B and B', and the
+register port, clocks and scan on the south edge. Macros keep R0, MX, MY or
+R180, never a quarter turn, because their pins are on met4. The channel mouths
+where the centre column meets channels A to C carry soft blockages, so global
+placement does not pack the crossings where the channels' wiring turns.
 
 Manufacturability rules
 -----------------------
@@ -225,8 +287,8 @@ x = 0.46 + 1.84 + 3.68 k um, with a pitch that is a multiple of 7.36 um. A
 pitch that is an odd multiple of 3.68 um would put every strap of the second
 net on a reserved track. Straps may be at most 2.78 um wide to keep 0.45 um
 from both neighbouring centre lines. The met5 straps run across the block and
-are fed by the chip's ring at their west and east ends. With twelve SRAMs at
-5 mW and an estimated 30 mW of cells, the block draws about 50 mA at 1.8 V, and
+are fed by the chip's ring at their west and east ends. With ten SRAMs at
+5 mW and an estimated 30 mW of cells, the block draws about 45 mA at 1.8 V, and
 the limit of 2% is 36 mV per rail.
 
 Scan
@@ -254,6 +316,6 @@ OCV                                         5% on cells and nets, 10% on the SRA
 Longest bound on a crossing                 13.333 ns (one core period)
 SRAM read                                   0.4 to 0.55 ns after the falling edge
 Register-to-register logic after synthesis  at most about 9.5 ns, leaving room for wires, scan and OCV
-Event                                       at most 64 core cycles (goal), 88 with three lanes
+Event                                       at most 64 core cycles (requirement), 88 with three lanes
 Core-domain skew                            at most 0.6 ns
 =========================================== ================================
