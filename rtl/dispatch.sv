@@ -40,6 +40,15 @@ module dispatch #(
     wire  [58:0] head;
     wire         buffer_pop;
 
+    // Index stage
+    logic                 index_valid_q;
+    logic [47:0]          index_samples_q;
+    logic [4:0]           index_cell_q;
+    logic [4:0]           index_tag_q;
+    logic                 index_gain_q;
+    wire                  index_clk;
+    wire                  index_advance;
+
     // Pedestal stage
     logic                 stage_valid_q;
     logic [47:0]          stage_samples_q;
@@ -95,34 +104,56 @@ module dispatch #(
 
     assign head = buffer_data[buffer_read_q];
 
+    // Register the pedestal index with its record, to give the selection
+    // from the distant pedestal registers a full cycle.
+    assign stage_advance = stage_valid_q & (~out_valid_q[stage_lane_q] | rec_ready[stage_lane_q]);
+    assign index_advance = index_valid_q & (~stage_valid_q | stage_advance);
+    assign buffer_pop    = (buffer_count_q != 3'd0) & (~index_valid_q | index_advance);
+
+    clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (buffer_pop),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+        index_samples_q <= head[47:0];
+        index_cell_q    <= head[52:48];
+        index_tag_q     <= head[57:53];
+        index_gain_q    <= head[58];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) index_valid_q <= 1'b0;
+        else        index_valid_q <= buffer_pop | (index_valid_q & ~index_advance);
+    end
+
     // Select the pedestal
     for (genvar p = 0; p < 64; p++) begin : g_pedestal
         assign pedestal_table[p] = pedestals[12*p +: 12];
     end
 
-    assign stage_advance = stage_valid_q & (~out_valid_q[stage_lane_q] | rec_ready[stage_lane_q]);
-    assign buffer_pop    = (buffer_count_q != 3'd0) & (~stage_valid_q | stage_advance);
-
     clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (buffer_pop),
+        .enable      (index_advance),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin
-        stage_samples_q  <= head[47:0];
-        stage_cell_q     <= head[52:48];
-        stage_tag_q      <= head[57:53];
-        stage_gain_q     <= head[58];
-        stage_lane_q     <= LANE_BITS'(head[52:48] % 5'(LANES));
-        stage_local_q    <= CELL_BITS'(head[52:48] / 5'(LANES));
-        stage_pedestal_q <= pedestal_table[{head[52:48], head[58]}];
+        stage_samples_q  <= index_samples_q;
+        stage_cell_q     <= index_cell_q;
+        stage_tag_q      <= index_tag_q;
+        stage_gain_q     <= index_gain_q;
+        stage_lane_q     <= LANE_BITS'(index_cell_q % 5'(LANES));
+        stage_local_q    <= CELL_BITS'(index_cell_q / 5'(LANES));
+        stage_pedestal_q <= pedestal_table[{index_cell_q, index_gain_q}];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) stage_valid_q <= 1'b0;
-        else        stage_valid_q <= buffer_pop | (stage_valid_q & ~stage_advance);
+        else        stage_valid_q <= index_advance | (stage_valid_q & ~stage_advance);
     end
 
     // Subtract the pedestal
