@@ -82,8 +82,9 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_sample] -to [ge
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
 
 # Core to sample crossing
-# Bound the Gray read pointer and the reset handshake to one core period, so the pointer settles within a code step.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
+# Bound the Gray read pointer and the reset handshake to 12 ns, one core period less the 0.6 ns skew allowed between its bits' launch clocks and a margin,
+# because the read pointer can step every core cycle and two steps must never be in flight together.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sample]
 # Drop hold from core to sample, because the clocks are asynchronous and every path ends on a synchroniser.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]
 
