@@ -28,6 +28,19 @@ proc to_um {value} {
 }
 
 # Measure the synthesised cell area
+set synth_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set synth_area [expr {$synth_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+}
+
+# Swap in scan flops
+set_dft_config -max_chains 8 -clock_mixing clock_mix
+scan_replace
+
+# Measure the cell area with the scan flops in
 set cell_area 0.0
 set macro_area 0.0
 set sram_insts {}
@@ -43,15 +56,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-puts [format "floorplan: %d cells, %.0f um2 of standard cells, %d SRAMs" \
+puts [format "floorplan: %d cells, %.0f um2 of standard cells with scan flops, %d SRAMs" \
     [expr {[llength [$block getInsts]] - [llength $sram_insts]}] $cell_area [llength $sram_insts]]
-if {[llength $sram_insts] != 8} {
-    error "floorplan: the macro arrangement holds 8 instances of $sram_master (LANES = 4), the netlist has [llength $sram_insts]"
+if {[llength $sram_insts] != 10} {
+    error "floorplan: the arrangement holds 10 instances of $sram_master (LANES = 3), the netlist has [llength $sram_insts]"
 }
-
-# Swap in scan flops
-set_dft_config -max_chains 8 -clock_mixing clock_mix
-scan_replace
 
 # Find the macros by role
 proc find_sram {pattern} {
@@ -69,11 +78,13 @@ proc find_sram {pattern} {
 
 set derand_low [find_sram {u_derandomizer\..*u_sram_low\.}]
 set derand_high [find_sram {u_derandomizer\..*u_sram_high\.}]
-foreach lane {0 1 2 3} {
-    set coef($lane) [find_sram "g_lane\\\[$lane\\\]\\..*u_coef_bank\\."]
+foreach lane {0 1 2} {
+    foreach half {0 1} {
+        set coef($lane,$half) [find_sram "g_lane\\\[$lane\\\]\\..*u_coef_bank\\..*g_macro\\\[$half\\\]\\."]
+    }
 }
-foreach pair {0 1} {
-    set shape($pair) [find_sram "g_shape\\\[$pair\\\]\\..*u_shape_bank\\."]
+foreach bank {0 1} {
+    set shape($bank) [find_sram "g_shape\\\[$bank\\\]\\..*u_shape_bank\\."]
 }
 
 set sram [$db findMaster $sram_master]
@@ -89,27 +100,31 @@ set site_width [to_um [$site_object getWidth]]
 set row_height [to_um [$site_object getHeight]]
 
 # Size the core
-# The core is a 1.5:1 rectangle at 45% starting utilization, rounded so that
-# its width is 0.92 um past a multiple of 3.68 um. With the 7.36 um margin this
-# puts both sides of the met4 ring midway between reserved tracks.
+# The core is a 1.5:1 rectangle at 45% starting utilization, standing upright
+# so that two columns of five macros fit. Its width is rounded to 0.92 um past
+# a multiple of 3.68 um, which with the 7.36 um margin puts both sides of the
+# met4 ring midway between reserved tracks.
 set core_target [expr {$cell_area / 0.45 + $macro_area}]
-set core_height [expr {sqrt($core_target / 1.5)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {0.92 + 3.68 * round((1.5 * $core_height - 0.92) / 3.68)}]
+set core_width [expr {sqrt($core_target / 1.5)}]
+set core_width [expr {0.92 + 3.68 * round(($core_width - 0.92) / 3.68)}]
+set core_height [expr {round(1.5 * $core_width / $row_height) * $row_height}]
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, starting utilization %.1f%%" \
-    $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $utilization}]]
+    $core_width $core_height [expr {$core_height / $core_width}] [expr {100 * $utilization}]]
 
 # Check that the arrangement fits
 set halo_x [expr {6 * $site_width}]
 set halo_y $row_height
-set min_strip 14.0
+set west_strip [expr {14.0 + $halo_x}]
+set east_strip 30.0
+set north_strip 30.0
+set south_strip 40.0
+set port0_channel 62.0
 set min_channel 40.0
-set min_port0_strip 30.0
-set spare_x [expr {$core_width - 3 * $macro_width}]
-set spare_y [expr {$core_height - 3 * $macro_height}]
-set need_x [expr {2 * $min_strip + $halo_x + 2 * $min_channel}]
-set need_y [expr {2 * $min_port0_strip + 2 * $min_channel}]
+set spare_x [expr {$core_width - 2 * $macro_width}]
+set spare_y [expr {$core_height - 5 * $macro_height}]
+set need_x [expr {$west_strip + $east_strip + 3 * $min_channel}]
+set need_y [expr {$north_strip + $south_strip + 2 * $port0_channel + 2 * $min_channel}]
 if {$spare_x < $need_x || $spare_y < $need_y} {
     error [format "floorplan: %.0f um2 of cells gives %.1f x %.1f um beside the macros, the arrangement needs %.1f x %.1f" \
         $cell_area $spare_x $spare_y $need_x $need_y]
@@ -130,31 +145,37 @@ initialize_floorplan -site $site \
 source [file join $platform_dir make_tracks.tcl]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
-# Share the spare width
-# The west strip keeps 14 um of row beside the halo for the taps, and the east
-# strip takes up to 30 um for the output formatter before the two vertical
-# channels share what is left.
-set west_strip [expr {$min_strip + $halo_x}]
-set east_strip [expr {min(30.0, $spare_x - 2 * $min_channel - $west_strip)}]
-
-proc snap_site {x direction} {
-    set sites [expr {($x - $::core_x0) / $::site_width}]
+# Snap a macro origin to its met4 phase
+# The macro's met4 pins sit on a 0.68 um grid, off the 0.92 um tracks. With
+# the origin of an R0 or MX macro 2.73 um past a reserved track (2.25 um for
+# MY or R180), modulo 3.68 um, the fewest pins lie within reach of a reserved
+# track's keep-out.
+proc snap_phase {x orient direction} {
+    set phase [expr {$orient in {R0 MX} ? 2.73 : 2.25}]
+    set pitch [expr {$::reserved_track_pitch * $::reserved_track_step}]
+    set steps [expr {($x - $::reserved_track_offset - $phase) / $pitch}]
     switch $direction {
-        up {set sites [expr {ceil($sites - 1e-6)}]}
-        down {set sites [expr {floor($sites + 1e-6)}]}
-        default {set sites [expr {round($sites)}]}
+        up {set steps [expr {ceil($steps - 1e-6)}]}
+        down {set steps [expr {floor($steps + 1e-6)}]}
+        default {set steps [expr {round($steps)}]}
     }
-    return [expr {$::core_x0 + $sites * $::site_width}]
+    return [expr {$::reserved_track_offset + $phase + $steps * $pitch}]
 }
 
-set column_x0 [snap_site [expr {$core_x0 + $west_strip}] up]
-set column_x2 [snap_site [expr {$core_x1 - $east_strip - $macro_width}] down]
-set column_x1 [snap_site [expr {($column_x0 + $column_x2) / 2.0}] nearest]
-set pocket_x1 [snap_site [expr {$core_x0 + 180.0}] nearest]
+# Share the spare width
+# The west strip keeps 14 um of row beside the halo for the taps, the east
+# strip holds the result registers, and the centre column takes the rest. In
+# the north row derandomizer low moves east to open the input pocket and
+# leaves a gap of about 60 um to derandomizer high.
+set west_x [snap_phase [expr {$core_x0 + $west_strip}] R0 up]
+set east_x [snap_phase [expr {$core_x1 - $east_strip - $macro_width}] MY down]
+set pocket_x [snap_phase [expr {$east_x - 60.0 - $macro_width}] MX down]
 
 # Share the spare height
 # Macro top edges sit 0.8 um above a multiple of 6.9 um, the pitch at which
-# these SRAMs routed without overflow.
+# these SRAMs routed without overflow. The strips and channels A and B' are
+# sized by track count, and channels B and C, which hold the lane loops,
+# share the rest.
 proc snap_top {y direction} {
     set steps [expr {($y - 0.8) / 6.9}]
     switch $direction {
@@ -165,25 +186,33 @@ proc snap_top {y direction} {
     return [expr {0.8 + 6.9 * $steps}]
 }
 
-set bottom_top [snap_top [expr {$core_y0 + $min_port0_strip + $macro_height}] up]
-set top_top [snap_top [expr {$core_y1 - $min_port0_strip}] down]
-set middle_top [snap_top [expr {($bottom_top + $top_top) / 2.0}] nearest]
-set row_y(bottom) [expr {$bottom_top - $macro_height}]
-set row_y(middle) [expr {$middle_top - $macro_height}]
-set row_y(top) [expr {$top_top - $macro_height}]
+set top(5) [snap_top [expr {$core_y0 + $south_strip + $macro_height}] up]
+set top(1) [snap_top [expr {$core_y1 - $north_strip}] down]
+set loop_channel [expr {($top(1) - $top(5) - 4 * $macro_height - 2 * $port0_channel) / 2.0}]
+set top(4) [snap_top [expr {$top(5) + $loop_channel + $macro_height}] nearest]
+set top(3) [snap_top [expr {$top(4) + $port0_channel + $macro_height}] nearest]
+set top(2) [snap_top [expr {$top(3) + $loop_channel + $macro_height}] nearest]
+foreach row {1 2 3 4 5} {
+    set row_y($row) [expr {$top($row) - $macro_height}]
+}
 
 # Place the macros
-# Read ports face the lane channels and every address side faces an inner
-# channel. Quarter turns are never used because the pins are on met4.
+# The derandomizer takes the north row, so that nothing has to cross the gap
+# beside the input pocket. Each lane's two macros stack in one column with
+# their read edges facing the channel between them. The east column is
+# mirrored so that every port-1 address side faces the centre column.
+# Quarter turns are never used because the pins are on met4.
 set placement [list \
-    $coef(2) $column_x0 top MX \
-    $shape(1) $column_x1 top MX \
-    $coef(3) $column_x2 top R180 \
-    $derand_low $pocket_x1 middle R0 \
-    $derand_high $column_x2 middle MY \
-    $coef(0) $column_x0 bottom R0 \
-    $shape(0) $column_x1 bottom R0 \
-    $coef(1) $column_x2 bottom MY]
+    $derand_low $pocket_x 1 MX \
+    $derand_high $east_x 1 R180 \
+    $coef(2,0) $west_x 2 MX \
+    $coef(1,0) $east_x 2 R180 \
+    $coef(2,1) $west_x 3 R0 \
+    $coef(1,1) $east_x 3 MY \
+    $coef(0,0) $west_x 4 MX \
+    $shape(0) $east_x 4 R180 \
+    $coef(0,1) $west_x 5 R0 \
+    $shape(1) $east_x 5 MY]
 
 foreach {inst x row orient} $placement {
     $inst setOrient $orient
@@ -194,44 +223,39 @@ foreach {inst x row orient} $placement {
 }
 
 # Record the region outlines
-set column_x3 [expr {$column_x2 + $macro_width}]
-set gap_x0 [expr {$column_x0 + $macro_width}]
-set gap_x1 [expr {$column_x1 + $macro_width}]
-set bottom_y1 [expr {$row_y(bottom) + $macro_height}]
-set middle_y1 [expr {$row_y(middle) + $macro_height}]
-set top_y1 [expr {$row_y(top) + $macro_height}]
+set west_x1 [expr {$west_x + $macro_width}]
+set pocket_x1 [expr {$pocket_x + $macro_width}]
 set regions [list \
-    north_strip $core_x0 $top_y1 $core_x1 $core_y1 \
-    south_strip $core_x0 $core_y0 $core_x1 $row_y(bottom) \
-    channel_a_lane2 $core_x0 $middle_y1 $gap_x0 $row_y(top) \
-    channel_a_shape1 $gap_x0 $middle_y1 $gap_x1 $row_y(top) \
-    channel_a_lane3 $gap_x1 $middle_y1 $core_x1 $row_y(top) \
-    channel_b_lane0 $core_x0 $bottom_y1 $gap_x0 $row_y(middle) \
-    channel_b_shape0 $gap_x0 $bottom_y1 $gap_x1 $row_y(middle) \
-    channel_b_lane1 $gap_x1 $bottom_y1 $core_x1 $row_y(middle) \
-    west_strip_top $core_x0 $row_y(top) $column_x0 $top_y1 \
-    west_strip_bottom $core_x0 $row_y(bottom) $column_x0 $bottom_y1 \
-    gap_top_west $gap_x0 $row_y(top) $column_x1 $top_y1 \
-    gap_top_east $gap_x1 $row_y(top) $column_x2 $top_y1 \
-    gap_bottom_west $gap_x0 $row_y(bottom) $column_x1 $bottom_y1 \
-    gap_bottom_east $gap_x1 $row_y(bottom) $column_x2 $bottom_y1 \
-    pocket $core_x0 $row_y(middle) $pocket_x1 $middle_y1 \
-    centre [expr {$pocket_x1 + $macro_width}] $row_y(middle) $column_x2 $middle_y1 \
-    east_strip $column_x3 $row_y(bottom) $core_x1 $top_y1]
+    north_strip $core_x0 $top(1) $core_x1 $core_y1 \
+    channel_a $core_x0 $top(2) $core_x1 $row_y(1) \
+    channel_b $core_x0 $top(3) $core_x1 $row_y(2) \
+    channel_b2 $core_x0 $top(4) $core_x1 $row_y(3) \
+    channel_c $core_x0 $top(5) $core_x1 $row_y(4) \
+    south_strip $core_x0 $core_y0 $core_x1 $row_y(5) \
+    pocket $core_x0 $row_y(1) $pocket_x $top(1) \
+    derand_gap $pocket_x1 $row_y(1) $east_x $top(1) \
+    centre_row2 $west_x1 $row_y(2) $east_x $top(2) \
+    centre_row3 $west_x1 $row_y(3) $east_x $top(3) \
+    centre_row4 $west_x1 $row_y(4) $east_x $top(4) \
+    centre_row5 $west_x1 $row_y(5) $east_x $top(5) \
+    west_strip $core_x0 $row_y(5) $west_x $top(2) \
+    east_strip [expr {$east_x + $macro_width}] $row_y(5) $core_x1 $top(1)]
 odb::dbStringProperty_create $block floorplan_regions $regions
 odb::dbDoubleProperty_create $block floorplan_cell_area_um2 $cell_area
+odb::dbDoubleProperty_create $block floorplan_synth_area_um2 $synth_area
 
 set report [open [file join $floorplan_dir floorplan.rpt] w]
 puts $report "# Generated by flow/floorplan.tcl"
 puts $report [format "core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um" \
     $core_width $core_height $core_x0 $core_y0 $die_x1 $die_y1]
-puts $report [format "synthesised cell area %.0f um2, macro area %.0f um2, starting utilization %.2f%%" \
+puts $report [format "cell area with scan flops %.0f um2, macro area %.0f um2, starting utilization %.2f%%" \
     $cell_area $macro_area [expr {100 * $utilization}]]
 foreach {name x0 y0 x1 y1} $regions {
     puts $report [format "%-18s %8.2f %8.2f %8.2f %8.2f  %7.2f x %7.2f um" \
         $name $x0 $y0 $x1 $y1 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 close $report
+puts [exec cat [file join $floorplan_dir floorplan.rpt]]
 
 # Place the pins
 # Clock pins go on met4 tracks midway between reserved tracks and between
@@ -275,34 +299,39 @@ proc met2_track {x} {
     return [expr {0.23 + 0.46 * round(($x - 0.23) / 0.46)}]
 }
 
-# Place the trigger link on the west edge
+# Place the trigger link on the west edge beside the pocket
+set pocket_middle [expr {($row_y(1) + $top(1)) / 2.0}]
 set link_pins [concat [lreverse [port_bits tb_data*]] tb_valid tb_ready]
 set link_pins [linsert $link_pins 55 clk_sample rst_sample_n]
-set link_top [met3_track [expr {($row_y(middle) + $middle_y1) / 2.0 + 1.36 * [llength $link_pins] / 2.0}]]
+set link_top [met3_track [expr {$pocket_middle + 1.36 * [llength $link_pins] / 2.0}]]
 place_edge $link_pins west met3 $link_top -1.36
 
-# Place the result link on the east edge
+# Place the result link on the east edge beside channel B'
+set result_middle [expr {($top(4) + $row_y(3)) / 2.0}]
 set result_pins [concat res_ready res_valid [lreverse [port_bits res_data*]]]
-set result_top [met3_track [expr {($row_y(middle) + $middle_y1) / 2.0 + 1.36 * [llength $result_pins] / 2.0}]]
-place_edge $result_pins east met3 $result_top -1.36
+set result_top [met3_track [expr {$result_middle + 0.68 * [llength $result_pins] / 2.0}]]
+place_edge $result_pins east met3 $result_top -0.68
 
 # Place scan, register port and clocks on the south edge
-set scan_pins [concat scan_mode scan_en [port_bits scan_in*]]
-place_edge $scan_pins south met2 [met2_track [expr {$column_x0 + 120.0}]] 1.84
-
-set clock_x [clock_track [expr {($gap_x1 + $column_x2) / 2.0}]]
+# The core clock enters below the centre column, whose trunk runs north
+# through the block. The register port sits west of it, below the register
+# bridge, and the scan inputs and outputs sit under the two macro columns.
+set centre_x [expr {($west_x1 + $east_x) / 2.0}]
+set clock_x [clock_track $centre_x]
 place_pin -pin_name clk_core -layer met4 -location [list $clock_x 0.5] -pin_size {0.3 1.0}
 place_edge rst_core_n south met2 [met2_track [expr {$clock_x + 3.0}]] 0.92
 
 set request_pins [concat rp_req rp_write [port_bits rp_addr*] [port_bits rp_wdata*]]
 set response_pins [concat rp_ack [port_bits rp_rdata*]]
-set reg_clock_x [clock_track [expr {$clock_x - 60.0 - 0.92 * [llength $response_pins]}]]
+set reg_clock_x [clock_track [expr {$clock_x - 40.0}]]
 place_pin -pin_name clk_reg -layer met4 -location [list $reg_clock_x 0.5] -pin_size {0.3 1.0}
 place_edge rst_reg_n south met2 [met2_track [expr {$reg_clock_x + 3.0}]] 0.92
-place_edge $response_pins south met2 [met2_track [expr {$reg_clock_x + 6.0}]] 0.92
-place_edge [lreverse $request_pins] south met2 [met2_track [expr {$reg_clock_x - 3.0}]] -0.92
+place_edge [lreverse $response_pins] south met2 [met2_track [expr {$reg_clock_x - 3.0}]] -0.92
+place_edge $request_pins south met2 [met2_track [expr {$clock_x + 6.0}]] 0.92
 
-place_edge [port_bits scan_out*] south met2 [met2_track [expr {$column_x2 + 200.0}]] 1.84
+set scan_pins [concat scan_mode scan_en [port_bits scan_in*]]
+place_edge $scan_pins south met2 [met2_track [expr {$west_x + $macro_width / 2.0}]] 1.84
+place_edge [port_bits scan_out*] south met2 [met2_track [expr {$east_x + $macro_width / 2.0}]] 1.84
 
 # Duplicate tie cells
 set tie_lib [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
@@ -346,22 +375,11 @@ for {set x $reserved_track_offset} {$x < $die_x1} {set x [expr {$x + $reserved_p
 }
 puts "floorplan: $obstructions met4 obstructions on reserved tracks"
 
-# Keep logic out of the channel mouths
-# Soft blockages hold back global placement only, so repair buffers and
-# legalisation can still use the sites.
-set mouth_depth 20.0
-foreach {x0 x1} [list $gap_x0 $column_x1 $gap_x1 $column_x2] {
-    foreach y [list $row_y(top) [expr {$top_y1 - $mouth_depth}] $row_y(bottom) [expr {$bottom_y1 - $mouth_depth}]] {
-        set blockage [odb::dbBlockage_create $block [um $x0] [um $y] [um $x1] [um [expr {$y + $mouth_depth}]]]
-        $blockage setSoft
-    }
-}
-
-# Keep the port-0 strips for wiring
-# Global placement fills at most half of each strip, which leaves the rows
-# beside the pins to the register port and pushes the register bridge into the
-# centre slot, where it belongs.
-foreach {y0 y1} [list $core_y0 $row_y(bottom) $top_y1 $core_y1] {
+# Keep the port-0 strips and channels for wiring
+# Global placement fills at most half of each, which leaves room for the
+# port-0 wires beside the pins and pushes the register bridge into the centre
+# column.
+foreach {y0 y1} [list $core_y0 $row_y(5) $top(1) $core_y1 $top(2) $row_y(1) $top(4) $row_y(3)] {
     set blockage [odb::dbBlockage_create $block [um $core_x0] [um $y0] [um $core_x1] [um $y1]]
     $blockage setSoft
     $blockage setMaxDensity 50

@@ -38,10 +38,14 @@ puts "place: cells fill [format %.1f [expr {100.0 * $cell_area / $row_area}]]% o
 
 source $padding_tcl
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
+write_db [file join $place_dir 3_1_global.odb]
 
 # Buffer ports and repair
+# A fanout limit makes the repair build trees for the reset and enable nets,
+# which it otherwise buffers as one long chain of slew repeaters.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+set_max_fanout 16 [current_design]
 repair_design
 
 # Legalise

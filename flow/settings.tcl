@@ -2,7 +2,11 @@
 
 set design lecce_pru
 set project_root [file normalize [file join [file dirname [info script]] ..]]
-set build_dir [file join $project_root build]
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir [file normalize $::env(BUILD_DIR)]
+} else {
+    set build_dir [file join $project_root build]
+}
 
 if {[info exists ::env(THREADS)]} {
     set threads $::env(THREADS)

@@ -54,13 +54,15 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [to_um [$core dx]]
 set core_height [to_um [$core dy]]
-set aspect [expr {$core_width / $core_height}]
+set aspect [expr {$core_height / $core_width}]
 expect {abs($aspect / 1.5 - 1.0) <= 0.01} \
-    [format "core %.2f x %.2f um, aspect %.4f (1.5 within 1%%)" $core_width $core_height $aspect]
+    [format "core %.2f x %.2f um, height over width %.4f (1.5 within 1%%)" $core_width $core_height $aspect]
 
 # Check the starting utilization
 # The synthesised netlist is read again, so a database left over from an
-# older netlist fails here rather than passing on its own figures.
+# older netlist fails here rather than passing on its own figures. The
+# utilization counts the scan flops that replace the plain ones, as the
+# floorplan measured them.
 set macro_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
@@ -85,13 +87,19 @@ while {[gets $handle line] >= 0} {
     }
 }
 close $handle
-set utilization [expr {100.0 * $synth_area / ($core_width * $core_height - $macro_area)}]
-expect {abs($utilization - 45.0) <= 1.0} \
-    [format "starting utilization %.2f%% (%.0f um2 of cells in %s, 45%% within 1 point)" \
-        $utilization $synth_area [file tail $synth_netlist]]
+set recorded_synth [odb::dbDoubleProperty_find $block floorplan_synth_area_um2]
+expect {$recorded_synth ne "NULL" && abs([$recorded_synth getValue] - $synth_area) <= 1.0} \
+    [format "database was floorplanned from the current netlist (%.0f um2 of cells in %s)" $synth_area [file tail $synth_netlist]]
 set recorded [odb::dbDoubleProperty_find $block floorplan_cell_area_um2]
-expect {$recorded ne "NULL" && abs([$recorded getValue] - $synth_area) <= 1.0} \
-    "database was floorplanned from the current netlist"
+if {$recorded eq "NULL"} {
+    expect 0 "the floorplan recorded its cell area with scan flops"
+    set scan_area 0.0
+} else {
+    set scan_area [$recorded getValue]
+}
+set utilization [expr {100.0 * $scan_area / ($core_width * $core_height - $macro_area)}]
+expect {abs($utilization - 45.0) <= 1.0} \
+    [format "starting utilization %.2f%% (%.0f um2 of cells with scan flops, 45%% within 1 point)" $utilization $scan_area]
 
 # Check macro rows and orientations
 proc find_sram {pattern} {
@@ -104,19 +112,21 @@ proc find_sram {pattern} {
     return $found
 }
 
-expect {[llength $srams] == 8} "[llength $srams] SRAMs of $sram_master (8)"
+expect {[llength $srams] == 10} "[llength $srams] SRAMs of $sram_master (10)"
 set plan {
-    coef_2 {g_lane\[2\]\..*u_coef_bank\.} top MX
-    shape_1 {g_shape\[1\]\..*u_shape_bank\.} top MX
-    coef_3 {g_lane\[3\]\..*u_coef_bank\.} top R180
-    derand_0 {u_derandomizer\..*u_sram_low\.} middle R0
-    derand_1 {u_derandomizer\..*u_sram_high\.} middle MY
-    coef_0 {g_lane\[0\]\..*u_coef_bank\.} bottom R0
-    shape_0 {g_shape\[0\]\..*u_shape_bank\.} bottom R0
-    coef_1 {g_lane\[1\]\..*u_coef_bank\.} bottom MY
+    derand_low {u_derandomizer\..*u_sram_low\.} pocket 1 MX
+    derand_high {u_derandomizer\..*u_sram_high\.} east 1 R180
+    coef_2_low {g_lane\[2\]\..*u_coef_bank\..*g_macro\[0\]\.} west 2 MX
+    coef_1_low {g_lane\[1\]\..*u_coef_bank\..*g_macro\[0\]\.} east 2 R180
+    coef_2_high {g_lane\[2\]\..*u_coef_bank\..*g_macro\[1\]\.} west 3 R0
+    coef_1_high {g_lane\[1\]\..*u_coef_bank\..*g_macro\[1\]\.} east 3 MY
+    coef_0_low {g_lane\[0\]\..*u_coef_bank\..*g_macro\[0\]\.} west 4 MX
+    shape_0 {g_shape\[0\]\..*u_shape_bank\.} east 4 R180
+    coef_0_high {g_lane\[0\]\..*u_coef_bank\..*g_macro\[1\]\.} west 5 R0
+    shape_1 {g_shape\[1\]\..*u_shape_bank\.} east 5 MY
 }
 set grid [$tech getManufacturingGrid]
-foreach {role pattern row orient} $plan {
+foreach {role pattern column row orient} $plan {
     set found [find_sram $pattern]
     if {[llength $found] != 1} {
         expect 0 "$role matches [llength $found] SRAMs"
@@ -132,7 +142,7 @@ foreach {role pattern row orient} $plan {
     expect {$x % $grid == 0 && $y % $grid == 0} [format "%s at (%.3f, %.3f) on the %.3f um grid" $role [to_um $x] [to_um $y] [to_um $grid]]
     expect {[within [corners $box] [corners $core]]} "$role inside the core"
 }
-if {[array size macro] != 8} {
+if {[array size macro] != 10} {
     puts "check_floorplan: FAIL the macro roles could not all be found, $failures failures"
     exit 1
 }
@@ -142,29 +152,48 @@ proc edge {role side} {
     return [to_um [$box $side]]
 }
 
-foreach {left right} {coef_2 shape_1 shape_1 coef_3 derand_0 derand_1 coef_0 shape_0 shape_0 coef_1} {
+set rows {
+    1 {derand_low derand_high}
+    2 {coef_2_low coef_1_low}
+    3 {coef_2_high coef_1_high}
+    4 {coef_0_low shape_0}
+    5 {coef_0_high shape_1}
+}
+foreach {row roles} $rows {
+    lassign $roles left right
     expect {[edge $left xMax] < [edge $right xMin]} "$left west of $right"
+    expect {[edge $left yMin] == [edge $right yMin]} "row $row aligned at y = [edge $left yMin]"
 }
-foreach {row roles} {top {coef_2 shape_1 coef_3} middle {derand_0 derand_1} bottom {coef_0 shape_0 coef_1}} {
-    set bottoms {}
-    foreach role $roles {
-        lappend bottoms [edge $role yMin]
-    }
-    expect {[llength [lsort -unique $bottoms]] == 1} "$row row aligned at y = [lindex $bottoms 0]"
+foreach {upper lower} {derand_low coef_2_low coef_2_low coef_2_high coef_2_high coef_0_low coef_0_low coef_0_high} {
+    expect {[edge $upper yMin] > [edge $lower yMax]} "$upper north of $lower"
 }
-expect {[edge derand_0 yMin] > [edge coef_0 yMax] && [edge coef_2 yMin] > [edge derand_0 yMax]} \
-    "rows ordered bottom, middle, top"
+foreach role {coef_2_high coef_0_low coef_0_high} {
+    expect {[edge $role xMin] == [edge coef_2_low xMin]} "$role in the west column"
+}
+foreach role {derand_high coef_1_high shape_0 shape_1} {
+    expect {[edge $role xMin] == [edge coef_1_low xMin]} "$role in the east column"
+}
 
-foreach {first second} {coef_2 shape_1 coef_2 coef_3 coef_2 derand_0 coef_2 derand_1 coef_2 coef_0 coef_2 shape_0 coef_2 coef_1 \
-        shape_1 coef_3 shape_1 derand_0 shape_1 derand_1 shape_1 coef_0 shape_1 shape_0 shape_1 coef_1 \
-        coef_3 derand_0 coef_3 derand_1 coef_3 coef_0 coef_3 shape_0 coef_3 coef_1 \
-        derand_0 derand_1 derand_0 coef_0 derand_0 shape_0 derand_0 coef_1 \
-        derand_1 coef_0 derand_1 shape_0 derand_1 coef_1 coef_0 shape_0 coef_0 coef_1 shape_0 coef_1} {
-    if {[overlap [corners [$macro($first) getBBox]] [corners [$macro($second) getBBox]]]} {
-        expect 0 "$first overlaps $second"
+# Check the met4 phase of each macro origin
+# R0 and MX origins sit 2.73 um and MY and R180 origins 2.25 um past a
+# reserved track, modulo 3.68 um, as the floorplan places them.
+set phase_pitch [expr {round($reserved_track_pitch * $reserved_track_step * $dbu)}]
+foreach {role pattern column row orient} $plan {
+    set x [[$macro($role) getBBox] xMin]
+    set phase [expr {($x - round($reserved_track_offset * $dbu)) % $phase_pitch}]
+    set wanted [expr {round(($orient in {R0 MX} ? 2.73 : 2.25) * $dbu)}]
+    expect {$phase == $wanted} [format "%s origin %.3f um past a reserved track (%.2f)" $role [to_um $phase] [to_um $wanted]]
+}
+set overlaps 0
+foreach first [array names macro] {
+    foreach second [array names macro] {
+        if {$first < $second && [overlap [corners [$macro($first) getBBox]] [corners [$macro($second) getBBox]]]} {
+            expect 0 "$first overlaps $second"
+            incr overlaps
+        }
     }
 }
-puts "check_floorplan: ok   no two macros overlap"
+expect {$overlaps == 0} "no two macros overlap"
 
 # Measure strips, channels and pocket
 set core_x0 [to_um [$core xMin]]
@@ -172,18 +201,17 @@ set core_x1 [to_um [$core xMax]]
 set core_y0 [to_um [$core yMin]]
 set core_y1 [to_um [$core yMax]]
 set widths [list \
-    "west strip" [expr {[edge coef_0 xMin] - $core_x0}] 14 \
-    "east strip" [expr {$core_x1 - [edge coef_1 xMax]}] 14 \
-    "west channel, bottom row" [expr {[edge shape_0 xMin] - [edge coef_0 xMax]}] 40 \
-    "east channel, bottom row" [expr {[edge coef_1 xMin] - [edge shape_0 xMax]}] 40 \
-    "west channel, top row" [expr {[edge shape_1 xMin] - [edge coef_2 xMax]}] 40 \
-    "east channel, top row" [expr {[edge coef_3 xMin] - [edge shape_1 xMax]}] 40 \
-    "south strip" [expr {[edge coef_0 yMin] - $core_y0}] 30 \
-    "north strip" [expr {$core_y1 - [edge coef_2 yMax]}] 30 \
-    "channel B" [expr {[edge derand_0 yMin] - [edge coef_0 yMax]}] 40 \
-    "channel A" [expr {[edge coef_2 yMin] - [edge derand_0 yMax]}] 40 \
-    "input pocket" [expr {[edge derand_0 xMin] - $core_x0}] 170 \
-    "centre slot" [expr {[edge derand_1 xMin] - [edge derand_0 xMax]}] 400]
+    "west strip" [expr {[edge coef_0_low xMin] - $core_x0}] 14 \
+    "east strip" [expr {$core_x1 - [edge shape_0 xMax]}] 14 \
+    "centre column" [expr {[edge shape_0 xMin] - [edge coef_0_low xMax]}] 40 \
+    "derandomizer gap" [expr {[edge derand_high xMin] - [edge derand_low xMax]}] 40 \
+    "input pocket" [expr {[edge derand_low xMin] - $core_x0}] 150 \
+    "north strip" [expr {$core_y1 - [edge derand_low yMax]}] 30 \
+    "channel A" [expr {[edge derand_low yMin] - [edge coef_2_low yMax]}] 40 \
+    "channel B" [expr {[edge coef_2_low yMin] - [edge coef_2_high yMax]}] 40 \
+    "channel B'" [expr {[edge coef_2_high yMin] - [edge coef_0_low yMax]}] 40 \
+    "channel C" [expr {[edge coef_0_low yMin] - [edge coef_0_high yMax]}] 40 \
+    "south strip" [expr {[edge coef_0_high yMin] - $core_y0}] 30]
 foreach {name width minimum} $widths {
     expect {$width >= $minimum - 1e-6} [format "%s %.2f um (at least %g)" $name $width $minimum]
 }
@@ -192,7 +220,7 @@ foreach {name width minimum} $widths {
 set min_halo_x 2.0
 set min_halo_y 2.0
 set halo_boxes {}
-foreach {role pattern row orient} $plan {
+foreach {role pattern column row orient} $plan {
     set halo [$macro($role) getHalo]
     if {$halo eq "NULL"} {
         expect 0 "$role has a halo"
