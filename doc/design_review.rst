@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements by reviewers who had no part in
 it, with concrete failing cases worked through step by step. The table keeps
 each fault, its fix and the test or run that shows the fix. Rows S1 to S3 come
-from a second reading of the plan. A row whose cover is still to run says so.
+from a second reading of the plan. Rows T1 to T17 come from the review of the
+plan for three lanes (ten macros, upright core, shape banks split by tap
+pair). A row whose cover is still to run says so.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +32,8 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - high
      - An input pocket of about 180 um at the west end of the middle row,
        with derandomizer bank 0 moved east.
-     - Run 02 (trial on the eight-macro plan): pocket density 72%. To be
-       repeated on the new floorplan.
+     - Density of the pocket in run 03 (the pocket now sits at the west end
+       of the north row).
    * - R3
      - A negative or zero first-pass amplitude made every bin comparison
        pass and stored bin 7, and a zero amplitude divided by zero.
@@ -82,16 +84,16 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - medium
      - Only the read capture and address register stay at the bank. The
        loop spreads along the channel and the back end sits in the centre.
-     - Run 02 (trial): channels A and B at 71 to 79%, which is too dense to
-       route on met1 to met4. Open for the new plan.
+     - Channel and centre-column densities and the global route of run 03.
    * - R10
      - Three lanes need ten macros, which do not fit the floorplan, and 88
        cycles an event miss the goal of 64.
      - medium
-     - Three lanes stay in the RTL for the size count only. A choice of
-       three lanes at the first synthesis reopens the plan.
-     - Run 01. Three lanes came nearer 40,000 cells, so the plan is open
-       again and layout waits for it.
+     - Three lanes came nearer 40,000 cells at the first synthesis, so the
+       plan was made again: an upright core with two columns of five macros,
+       shape banks split by tap pair, and the 88-cycle event listed as a miss.
+       The new plan was reviewed (rows T1 to T17).
+     - Run 01 (counts). Run 03 (placement of the new floorplan).
    * - R11
      - A register-port write to a settled bin could meet the lane's update
        with no stated outcome.
@@ -127,3 +129,133 @@ from a second reading of the plan. A row whose cover is still to run says so.
      - The second-pass amplitude is checked against the minimum as well, and
        the minimum register never holds 0.
      - Bench run ``test=corners`` (second amplitude below the minimum).
+   * - T1
+     - The derandomizer row left a gap of about 55 um between its halves, and
+       at least 217 wires (shape words, records for lane 0, the register bus
+       to the north macros) had to cross that row through it, against about
+       147 met2 and met4 tracks.
+     - high
+     - The derandomizer takes the north row, so the centre column runs
+       unbroken from channel A to the south strip and nothing crosses the
+       gap.
+     - Global route of the first full placement (run 03).
+   * - T2
+     - Lanes 1 and 2 in the north half came to 58 to 82% of the region's free
+       area, well above the 45% start.
+     - high
+     - The centre column is one continuous region that the three lanes share,
+       and the placement reports the density of every strip, channel and
+       column segment.
+     - Density table of run 03.
+   * - T3
+     - The three 64-bit result words had to cross the east column to an
+       output formatter in the east strip, 132 wires against about 98 spare
+       tracks.
+     - medium
+     - The lanes' result selection sits in the centre column, and one result
+       bus reaches the east strip through channel B'.
+     - Global route of run 03.
+   * - T4
+     - Soft blockages at the channel mouths covered the corners where each
+       macro's capture flops and address register must sit.
+     - medium
+     - No blockage at the mouths. Only the strips and channels that carry
+       port-0 wiring get a 50% density limit.
+     - Placed timing of the capture and address paths (run 03).
+   * - T5
+     - The south strip could not give the port-0 wires of row 5 enough met3
+       tracks with the register-port cells beside them.
+     - medium
+     - The south strip is 45 um and its cells stay below the centre column.
+     - Global-route congestion of the south strip (run 03).
+   * - T6
+     - At an arbitrary x position, 26 to 47 met4 pins of each macro fall
+       within the keep-out of a reserved track and can only be reached by a
+       via inside the pin.
+     - medium
+     - Macro origins at a fixed phase to the reserved tracks (2.73 um for R0
+       and MX, 2.25 um for MY and R180, modulo 3.68 um). The floorplan check
+       holds every macro to it.
+     - Floorplan check in CI. Pin-access trial (not yet run).
+   * - T7
+     - The half-cycle budget for the SRAM read capture was stated as about 6
+       ns, which ignored the uncertainty and the skew.
+     - low
+     - 5.66 ns after the derate and uncertainty, less the clock skew between
+       the macro and its capture flops.
+     - Placed timing of the capture paths (run 03).
+   * - T8
+     - The 6.9 um rule for macro top edges keeps no fixed relation to the
+       met3 tracks, so side pins of some rows sit off track.
+     - low
+     - No change. The rule came from routed SRAM rows on this kit, and the
+       side pins are few.
+     - Pin-access trial (not yet run).
+   * - T9
+     - The IR limit was taken at 1.8 V and left no share for other levels.
+     - low
+     - 2% of 1.60 V (32 mV) per rail. The block is one flat level and takes
+       the whole limit.
+     - Static IR drop at sign-off (not yet run).
+   * - T10
+     - The result-queue depth was not stated, and above 10 entries a cell's
+       next record could be dispatched with a settled bin that its previous
+       record has not yet updated.
+     - medium
+     - The queue holds 8 results, and the plan derives the bound (at least 6
+       for throughput, at most 10 for the settled-bin order).
+     - Bench run ``test=workload`` (every result of 40 back-to-back events
+       checked).
+   * - T11
+     - One divider per lane could not take the second passes of a triple,
+       which end four cycles apart.
+     - medium
+     - Each slot has its own divider.
+     - Bench run ``test=workload``.
+   * - T12
+     - The hold-back rule compared bank words, but a read and a write meet
+       per macro. Both macros of a coefficient bank share the 9-bit address,
+       and a port-1 read left enabled in an empty slot meets writes to its
+       stale address.
+     - medium
+     - Only the addressed macro is read, an empty slot reads nothing, and the
+       hold-back compares the macro address of the macro that reads.
+     - Bench run ``test=registers`` (loads during traffic). The kit's SRAM
+       model prints a warning on a read and write of one address, which the
+       bench does not yet turn into a failure.
+   * - T13
+     - A core reset asserted within the setup window of a bank write could
+       leave ``csb0`` low with a half-cleared address and write a word that
+       was never addressed.
+     - medium
+     - The port-0 address, data and mask flops carry no reset, and ``csb0``
+       and ``web0`` take the reset at a clock edge.
+     - Not yet tested (core reset in every phase of a bank write, then a full
+       bank compare).
+   * - T14
+     - The port-0 read path from a macro in the north strip to the register
+       bridge in channel C had no capture point.
+     - low
+     - Each macro's port-0 read data is captured beside the macro, and the
+       bank is selected in the next cycle.
+     - Placed timing of the port-0 read paths (run 03).
+   * - T15
+     - The Gray read pointer can step every core cycle, and with 0.6 ns of
+       skew two steps could be in flight at one sample edge under a 13.333 ns
+       bound.
+     - low
+     - The core-to-sample crossing is bounded at 12 ns.
+     - Early sign-off (exceptions) and placed timing.
+   * - T16
+     - The sustained rate at the required 1 MHz was not stated.
+     - low
+     - The plan gives the fill time at 1 MHz, the 852 kHz cap and about 790
+       kHz for equal dead time with random triggers.
+     - Bench run ``test=workload`` (records arrive at the link rate,
+       ``tb_ready`` throttles, every result checked).
+   * - T17
+     - A register read of a settled bin or a counter in the cycle of its
+       update had no stated outcome.
+     - low
+     - The specification gives the outcome (old or new value, free).
+     - Specification only. No bench run reads across an update.

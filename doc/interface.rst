@@ -265,6 +265,9 @@ a lane in the same ``clk_core`` cycle
 Settled-bin write by the register port between  The lane's later update replaces the written
 a cell's first pass and the lane's update       value. Which of the two a read returns depends
                                                 on timing and is free.
+Register-port read of a settled bin or a        The read returns the old or the new value, which
+counter in the cycle that a lane or the counter is free.
+updates it
 Register write while records are processed      The new value applies to the records read from
 (pedestal, clip, bin width, minimum)            the queue after the write. The boundary is free
                                                 to within the records in flight.

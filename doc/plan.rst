@@ -71,6 +71,12 @@ stays listed as a miss. The link delivers 32 records in 800 ns, or 60 core
 cycles, so the record queue absorbs bursts. Its 512 words hold 16 events,
 against the requirement of about ten.
 
+At a steady 1 MHz trigger rate each event leaves about 4.7 records behind, so
+the queue fills after about 108 events and ``tb_ready`` then holds the link to
+852 kHz. No record is lost or reordered, because the link waits. With random
+(Poisson) triggers the queue is full for 1.6% of triggers at about 790 kHz,
+the same dead time that four lanes with a ten-event queue would reach at 1 MHz.
+
 Reload loop
 ~~~~~~~~~~~
 
@@ -105,9 +111,15 @@ port gives the macro's read port to the lanes in a fixed rotation of
 ``LANES`` cycles, and a lane reads both words of a cell, one from each bank,
 in the cycle of the rotation that it owns. Each lane needs two words every
 eight cycles, so the rotation has spare cycles and no lane waits for more
-than one round. Dispatch sends a lane a record only while the lane's result
-queue has room for that record's result, so a lane never stalls inside a
-pass.
+than one round. Each of the three slots has its own divider,
+because the second passes of a triple end four cycles apart. Dispatch sends a
+lane a record only while the lane's result queue has room for that record's
+result, so a lane never stalls inside a pass. The queue holds 8 results. With
+at most 8 results owed, a cell's next record (11 records later in a whole
+event) is never sent while its previous record still waits for its first
+pass, so the settled bin that dispatch looks up is always the updated one.
+A queue of 6 would already keep the lanes busy, and one of more than 10 would
+break the settled-bin order.
 
 Clocking and resets
 -------------------
@@ -165,10 +177,21 @@ macro holds words that a lane reads.
 Port 1 (read only) serves the datapath and port 0 serves the register port or
 the record writes. Both ports are clocked by ``clk_core``. The macro gives read
 data about 0.4 to 0.55 ns after the falling edge (typical view only), so the
-data is captured by flops beside the macro at the next rising edge, with about
-6 ns of the half cycle left for the wire and setup after a 10% derate. A lane
-captures both macros of its bank and selects the half in the next cycle, so
-the selection is outside the half cycle.
+data is captured by flops beside the macro at the next rising edge. After the
+10% derate and the 0.40 ns uncertainty, 5.66 ns of the half cycle are left for
+the wire, the setup and the skew between the macro's clock pin and the
+capture flop. A lane captures both macros of its bank and selects the half in
+the next cycle, so the selection is outside the half cycle. Only the addressed
+macro of a bank is read (its ``csb1`` follows the half bit), and an empty slot
+reads nothing. The register bridge captures each macro's port-0 read data
+beside the macro in the same way and selects the bank in the next cycle.
+
+A register-port write to port 0 is held back one cycle when the same macro
+reads the same macro address on port 1 in that cycle, since the macro gives
+undefined data for a read and a write of one address at one edge. The
+port-0 address, data and mask flops carry no reset, and ``csb0`` and ``web0``
+are cleared by a reset that is taken at a clock edge, so a core reset that
+falls close to an edge never leaves a half-changed write on the pins.
 
 The pins of each port are spread over three edges. In R0, port 1 has
 ``dout1``, ``clk1`` and ``addr1[1:0]`` on the top edge, ``addr1[6:2]`` on the
@@ -200,69 +223,92 @@ Floorplan
 
 The starting utilization is the synthesised standard-cell area, with the scan
 flops that replace the plain ones, over the core area less the macro area. At
-45% the free area is 2.22 times the cell area. With about 0.48 mm2 of cells
-the free area is about 1.06 mm2, and with the ten macros (2.85 mm2) the core is
-about 3.9 mm2. The core is a 1.5:1 rectangle standing upright, about 1.61 mm
-wide and 2.42 mm tall. Lying flat it would be 2.42 x 1.61 mm, where three
-macros across (2.05 mm) leave only three rows, and ten macros need four. Upright,
-two columns use 1,366 um of the width and leave about 247 um, and five rows use
-2,083 um of the height and leave about 337 um.
+45% the free area is 2.22 times the cell area. The netlist of 41,634 cells
+has 0.482 mm2 of cells with scan flops, so the free area is 1.07 mm2, and
+with the ten macros (2.85 mm2) the core is 3.92 mm2. The core is a 1.5:1
+rectangle standing upright, 1.616 mm wide and 2.424 mm tall. Lying flat it
+would be 2.42 x 1.62 mm, where three macros across (2.05 mm) leave room for
+only three rows, and ten macros need four. Upright, two columns use 1,366 um
+of the width and leave 250 um, and five rows use 2,083 um of the height and
+leave 341 um.
 
 ::
 
-    north strip: port-0 wiring of row 1
+    north strip: record writes (port 0 of both derandomizer halves)
+    [ pocket ] [ derand low, MX ]      gap         [ derand high, R180 ]   read edges down
+    channel A: dispatch at the centre, port-0 wiring of row 2
     [ coef 2 low, MX ]                 centre       [ coef 1 low, R180 ]    read edges down
-    channel A: lane 2 loop (west)  |  lane back ends  |  lane 1 loop (east)
+    channel B: lane 2 loop (west)  |  lane back ends  |  lane 1 loop (east)
     [ coef 2 high, R0 ]                column       [ coef 1 high, MY ]     read edges up
-    channel B: port-0 wiring of row 2, dispatch at the centre
-    [ pocket ] [ derand low, R0 ]       gap         [ derand high, MY ]     read edges up
-    channel B': record writes, port-0 wiring of row 4
-    [ coef 0 low, MX ]                 centre       [ shape 0, R180 ]       read edges down
+    channel B': port-0 wiring of rows 3 and 4
+    [ coef 0 low, MX ]                              [ shape 0, R180 ]       read edges down
     channel C: lane 0 loop (west)  |  reg bridge  |  shape ports (east)
-    [ coef 0 high, R0 ]                column       [ shape 1, MY ]         read edges up
+    [ coef 0 high, R0 ]                             [ shape 1, MY ]         read edges up
     south strip: register port, clocks, scan, port-0 wiring of row 5
-    east strip: output formatter and result registers
+    east strip: result registers beside the result pins
 
-Each lane's two macros are stacked in one column with their read edges facing
-the channel between them, and the right column is mirrored so that every
-port-1 address side faces the centre column. The read capture flops and the
-address register of each macro therefore sit where its read edge meets the
-centre column, and the rest of the lane loop (operand registers, MAC, bin
-select) spreads along the channel and into the centre column. The quality
-stage, dividers and result queue of each lane sit in the centre column beside
-its loop, lanes 1 and 2 in the north half and lane 0 in the south half. The
-shape banks face channel C on the east side, where their two ports sit. Lane
-0's loop shares the channel, and the shape words for lanes 1 and 2 travel up
-the centre column through a register stage.
+Each lane's two macros stack in one column with their read edges facing the
+channel between them, and the east column is mirrored so that every port-1
+address side faces the centre column. The read capture flops and the address
+register of each macro therefore sit where its read edge meets the centre
+column, and the rest of the lane loop (operand registers, MAC, bin select)
+spreads along the channel and into the centre column. The quality stage,
+dividers and result queue of each lane sit in the centre column beside its
+loop, lanes 1 and 2 around channel B and lane 0 around channel C. The shape
+banks face channel C on the east side, where their two ports sit, and the
+shape words for lanes 1 and 2 travel up the centre column through a register
+stage.
 
-The derandomizer halves sit in the middle row with their read edges facing
-channel B and their address sides facing a gap of about 60 um, where dispatch
-reads them. Derandomizer low is moved about 145 um east, which leaves an input
-pocket of about 160 x 417 um (67,000 um2) at the west end of the row beside
-the trigger-link pins. The link register, the record FIFO and the gain select
-(about 35,000 um2 with scan flops) fill about half of it. The record writes
-leave the pocket into channel B' along the bottom edges of the derandomizer.
+The derandomizer takes the north row, with its read edges facing channel A
+and its address sides facing a gap of about 60 um. Dispatch reads both halves
+there and sends records down the centre column, which runs unbroken from
+channel A to the south strip. Derandomizer low is moved about 136 um east,
+which leaves an input pocket of 154 x 417 um (64,000 um2) at the west end of
+the row beside the trigger-link pins. The link register, the record FIFO and
+the gain select (about 37,000 um2 with scan flops) fill about 58% of it. The
+record writes leave the pocket along the north strip, where both halves have
+their port-0 data pins. Nothing else crosses the north row, so the narrow gap
+carries no through traffic.
 
-The spare width is shared as follows: a west strip of 14 um so that every
-row gets a tap, an east strip of 30 um for the output formatter and the result
-registers beside the result pins, and the centre column of about 200 um. The
-spare height is shared as follows: north and south strips of 35 um, channels B
-and B' of 62 um each, and channels A and C of about 70 um each. A strip or
-channel that carries port-0 wiring is sized by horizontal track count. The
-wiring of one macro's port-0 edge is about 77 wires at its busiest (the
-shared write address and data and the read data of that bank), which needs
-about 27 um on met1 and met3 together. Channels B and B' carry two such edges
-or one edge and a read edge, so they are about twice as wide as the strips.
-Every macro top edge sits 0.8 um above a multiple of 6.9 um, the offset at
-which these SRAMs routed without overflow, and every macro gets a halo of six
-sites and one row.
+The spare width is shared as follows: a west strip of 14 um beside the halos
+so that every row gets a tap, an east strip of 30 um for the result
+registers, and the centre column of about 200 um. The result words leave the
+lanes in the centre column and reach the east strip through channel B'. The
+spare height is shared as follows, with every macro top edge 0.8 um above a
+multiple of 6.9 um, the offset at which these SRAMs routed without overflow:
+
+=================== ======== ===================================================
+Strip or channel    Height   Content
+=================== ======== ===================================================
+north strip         37 um    record writes to port 0 of the derandomizer
+channel A           66 um    derandomizer reads, dispatch, port-0 wiring of row 2
+channel B           66 um    loops of lanes 2 and 1
+channel B'          60 um    port-0 wiring of rows 3 and 4, result words
+channel C           66 um    loop of lane 0, shape ports
+south strip         45 um    register port, clocks, scan, port-0 wiring of row 5
+=================== ======== ===================================================
+
+A strip or channel that carries port-0 wiring is sized by horizontal track
+count. One macro's port-0 wiring is about 77 wires at its busiest cut (the
+shared write address and data and the read data of that macro), which needs
+about 27 um of met1 and met3 where no cells sit, or 52 um of met3 alone.
+Cells in the south strip are kept to the span below the centre column, so
+that the port-0 wires of row 5 have met1 and met3 beside the macros.
+
+The macros' met4 pins sit on a 0.68 um grid, off the 0.92 um met4 tracks, so
+the x position of each macro decides how many pins fall within the keep-out
+of a reserved track. The origin of an R0 or MX macro is placed 2.73 um past a
+reserved track and that of an MY or R180 macro 2.25 um past one (modulo
+3.68 um), which leaves the fewest pins to be reached from met3 inside the
+footprint. Every macro gets a halo of six sites and one row.
 
 Pins follow the requirements: the trigger link on the west edge beside the
-pocket, the results on the east edge beside channels B and B', and the
-register port, clocks and scan on the south edge. Macros keep R0, MX, MY or
-R180, never a quarter turn, because their pins are on met4. The channel mouths
-where the centre column meets channels A to C carry soft blockages, so global
-placement does not pack the crossings where the channels' wiring turns.
+pocket, the results on the east edge beside channel B', and the register
+port, clocks and scan on the south edge, where ``clk_core`` enters below the
+centre column. Macros keep R0, MX, MY or R180, never a quarter turn, because
+their pins are on met4. The strips and channels that carry port-0 wiring are
+filled to at most 50% by global placement, which leaves room for the wires
+beside the pins.
 
 Manufacturability rules
 -----------------------
@@ -288,8 +334,10 @@ pitch that is an odd multiple of 3.68 um would put every strap of the second
 net on a reserved track. Straps may be at most 2.78 um wide to keep 0.45 um
 from both neighbouring centre lines. The met5 straps run across the block and
 are fed by the chip's ring at their west and east ends. With ten SRAMs at
-5 mW and an estimated 30 mW of cells, the block draws about 45 mA at 1.8 V, and
-the limit of 2% is 36 mV per rail.
+5 mW and an estimated 30 mW of cells, the block draws about 50 mA at 1.60 V,
+the supply of the slow corner, and the limit of 2% is 32 mV per rail. The
+block is one flat level, so it takes the whole limit. The chip's ring and bumps
+that feed it are budgeted by the chip.
 
 Scan
 ----
