@@ -4,11 +4,10 @@
 
 module filter_lane #(
     parameter int LANES = 4,
-    parameter int LANE  = 0,
     localparam int CELLS_PER_LANE = (32 + LANES - 1) / LANES,
     localparam int CELL_BITS      = $clog2(CELLS_PER_LANE),
     localparam int COEF_BITS      = CELL_BITS + 6,
-    localparam int SHAPE_BITS     = 1 + CELL_BITS + 5
+    localparam int COEF_MACROS    = 2**COEF_BITS / 512
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -35,13 +34,13 @@ module filter_lane #(
     // Coefficient bank, port 1
     output logic                  coef_csb,
     output logic [COEF_BITS-1:0]  coef_addr,
-    input  wire  [31:0]           coef_dout,
+    input  wire  [32*COEF_MACROS-1:0] coef_dout,
 
     // Shape port
-    input  wire                   shape_turn,
+    input  wire                   shape_grant,
     output logic                  shape_csb,
-    output logic [SHAPE_BITS-1:0] shape_addr,
-    input  wire  [31:0]           shape_data,
+    output logic [8:0]            shape_addr,
+    input  wire  [63:0]           shape_data,
 
     // Results
     output logic                  result_valid,
@@ -53,7 +52,11 @@ module filter_lane #(
     // slot filled under sustained input, whatever the phases of the lanes
     localparam int RECORD_DEPTH = 2;
     localparam int QUEUE_DEPTH  = 8;
-    localparam bit SIDE         = LANE % 2 == 1;
+
+    initial begin
+        if (LANES > 4)
+            $error("the shape read window covers a rotation of at most four lanes");
+    end
 
     // The frame position is the cycle within the rotation of six four-cycle
     // blocks, first passes of slots 0 to 2 then second passes of slots 0 to 2.
@@ -314,12 +317,15 @@ module filter_lane #(
         end
     end
 
-    // Carry tap tags along the read: second pass, slot and tap
+    // Carry tap tags along the read: second pass, slot and tap, and the
+    // macro that holds the word
     logic       read_valid;
     logic [4:0] address_tag;
     logic [4:0] read_tag;
+    logic       read_high;
     logic       operand_valid;
     logic [4:0] operand_tag;
+    logic       operand_high;
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -327,26 +333,35 @@ module filter_lane #(
             address_tag   <= '0;
             read_valid    <= 1'b0;
             read_tag      <= '0;
+            read_high     <= 1'b0;
             operand_valid <= 1'b0;
             operand_tag   <= '0;
+            operand_high  <= 1'b0;
         end else begin
             coef_csb      <= ~address_read;
             address_tag   <= {address_second, address_slot, tap};
             read_valid    <= ~coef_csb;
             read_tag      <= address_tag;
+            read_high     <= COEF_MACROS > 1 && coef_addr[COEF_BITS-1];
             operand_valid <= read_valid;
             operand_tag   <= read_tag;
+            operand_high  <= read_high;
         end
     end
 
-    // Capture the read data beside the macro. Both registers load every
-    // cycle, and coef_csb and the tags say which contents are reads.
+    // Capture the read data beside each macro and select the half in the
+    // next cycle, in front of the operand register. The registers load
+    // every cycle, and coef_csb and the tags say which contents are reads.
+    logic [31:0] coef_capture [COEF_MACROS];
     logic [31:0] coef_word;
 
     always_ff @(posedge lane_clk) begin
         coef_addr <= {address_local, address_gain, address_bin, tap};
-        coef_word <= coef_dout;
+        for (int m = 0; m < COEF_MACROS; m++)
+            coef_capture[m] <= coef_dout[32*m +: 32];
     end
+
+    assign coef_word = operand_high ? coef_capture[COEF_MACROS-1] : coef_capture[0];
 
     // Multiply and accumulate
     logic [30:0] sum_a;
@@ -419,54 +434,40 @@ module filter_lane #(
         sb_bin  <= select_bin;
     end
 
-    // Shape reads for the quality stage. Word 0 of a slot is read in the
-    // owned cycle of frame positions 4s+14 and 4s+15, word 1 in that of
-    // 4s+16 and 4s+17, so each word lands just after the previous cell has
-    // used its own.
-    logic       shape_request;
-    logic       shape_request_high;
+    // Shape reads for the quality stage. A read decided at frame position
+    // p fills the staging register at the end of p+5. For slot s that must
+    // happen at the end of one of positions 4s+15 (the previous cell's
+    // quality start) to 4s+18 (the cycle before its own), so slot s decides
+    // in positions 4s+10 to 4s+13, when its second bin is known. Four
+    // positions hold a granted cycle for a rotation of up to four lanes in
+    // any phase, and only the first granted one reads.
+    logic [4:0] frame_position;
+    logic [3:0] shape_position;
+    logic       shape_window;
     logic [1:0] shape_slot;
-    logic       shape_word;
-    logic [2:0] shape_pending;
-    logic [2:0] shape_pending_high;
+    logic       shape_request;
+    logic [3:0] shape_pending;
 
-    always_comb begin
-        shape_request_high = 1'b0;
-        shape_slot         = address_slot;
-        if (block >= 3'd3 && (tap == 2'd1 || tap == 2'd2)) begin
-            shape_request = 1'b1;
-            shape_slot    = 2'(block - 3'd3);
-        end else if (block >= 3'd3 && tap == 2'd3) begin
-            shape_request      = 1'b1;
-            shape_request_high = 1'b1;
-            shape_slot         = 2'(block - 3'd3);
-        end else if (tap == 2'd0 && (block >= 3'd4 || block == 3'd0)) begin
-            shape_request      = 1'b1;
-            shape_request_high = 1'b1;
-            shape_slot         = block == 3'd0 ? 2'd2 : 2'(block - 3'd4);
-        end else begin
-            shape_request = 1'b0;
-        end
-        shape_request = shape_request && shape_turn != SIDE && slot_busy[shape_slot];
-    end
+    assign frame_position = {block, tap};
+    assign shape_position = 4'(frame_position - 5'd10);
+    assign shape_window   = frame_position >= 5'd10 && frame_position <= 5'd21;
+    assign shape_slot     = shape_window ? shape_position[3:2] : 2'd0;
+    assign shape_request  = shape_window && shape_grant && slot_busy[shape_slot] &&
+                            3'(shape_position[1:0]) < 3'(LANES);
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            shape_csb          <= 1'b1;
-            shape_word         <= 1'b0;
-            shape_pending      <= '0;
-            shape_pending_high <= '0;
+            shape_csb     <= 1'b1;
+            shape_pending <= '0;
         end else begin
-            shape_csb          <= ~shape_request;
-            shape_word         <= shape_request_high;
-            shape_pending      <= {shape_pending[1:0], ~shape_csb};
-            shape_pending_high <= {shape_pending_high[1:0], shape_word};
+            shape_csb     <= ~shape_request;
+            shape_pending <= {shape_pending[2:0], ~shape_csb};
         end
     end
 
     always_ff @(posedge lane_clk) begin
-        shape_addr <= {SIDE, slot_local[shape_slot], slot_gain[shape_slot],
-                       slot_second_bin[shape_slot], shape_request_high};
+        if (shape_request)
+            shape_addr <= {slot_cell[shape_slot], slot_gain[shape_slot], slot_second_bin[shape_slot]};
     end
 
     // Form the second-pass amplitude field
@@ -496,8 +497,7 @@ module filter_lane #(
         .clk             (lane_clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
-        .shape_load_low  (shape_pending[2] & ~shape_pending_high[2]),
-        .shape_load_high (shape_pending[2] & shape_pending_high[2]),
+        .shape_load      (shape_pending[3]),
         .shape_data      (shape_data),
         .start           (second_done),
         .amplitude       (amplitude_field),

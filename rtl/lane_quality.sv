@@ -7,10 +7,9 @@ module lane_quality (
     input  wire         rst_n,
     input  wire         scan_en,
 
-    // Shape words of the next cell, taps 1 and 0 then taps 3 and 2
-    input  wire         shape_load_low,
-    input  wire         shape_load_high,
-    input  wire [31:0]  shape_data,
+    // Shape words of the next cell, taps 3 to 0 from bit 63 down
+    input  wire         shape_load,
+    input  wire [63:0]  shape_data,
 
     // Cell start, with the samples held for four cycles from it
     input  wire         start,
@@ -48,32 +47,23 @@ module lane_quality (
         return ((first & second) | (first & third) | (second & third)) << 1;
     endfunction
 
-    // Shape words, each behind its own clock gate
-    wire         shape_low_clk;
-    wire         shape_high_clk;
-    logic [31:0] shape_low;
-    logic [31:0] shape_high;
+    // Stage the shape words of the next cell. Tap 0 is taken from the
+    // staging register in the start cycle, and taps 1 to 3 move to their
+    // own register at the start, so the next cell's words may arrive while
+    // this cell runs.
+    wire          shape_clk;
+    logic [63:0]  shape_next;
+    logic [63:16] shape_words;
 
-    clock_gate u_shape_low_gate (
+    clock_gate u_shape_gate (
         .clk         (clk),
-        .enable      (shape_load_low),
+        .enable      (shape_load),
         .test_enable (scan_en),
-        .gated_clk   (shape_low_clk)
+        .gated_clk   (shape_clk)
     );
 
-    clock_gate u_shape_high_gate (
-        .clk         (clk),
-        .enable      (shape_load_high),
-        .test_enable (scan_en),
-        .gated_clk   (shape_high_clk)
-    );
-
-    always_ff @(posedge shape_low_clk) begin
-        shape_low <= shape_data;
-    end
-
-    always_ff @(posedge shape_high_clk) begin
-        shape_high <= shape_data;
+    always_ff @(posedge shape_clk) begin
+        shape_next <= shape_data;
     end
 
     // Tap sequence: four sample loads from the start cycle
@@ -117,7 +107,7 @@ module lane_quality (
 
     // Operand registers: the amplitude is held for the cell's four taps as
     // Booth digits, which takes the recoding out of the multiply stage
-    wire         amplitude_clk;
+    wire         start_clk;
     wire  [7:0]  next_one;
     wire  [7:0]  next_two;
     wire  [7:0]  next_negative;
@@ -136,26 +126,27 @@ module lane_quality (
         .digit_negative (next_negative)
     );
 
-    clock_gate u_amplitude_gate (
+    clock_gate u_start_gate (
         .clk         (clk),
         .enable      (start),
         .test_enable (scan_en),
-        .gated_clk   (amplitude_clk)
+        .gated_clk   (start_clk)
     );
 
-    always_ff @(posedge amplitude_clk) begin
+    always_ff @(posedge start_clk) begin
         digit_one      <= next_one;
         digit_two      <= next_two;
         digit_negative <= next_negative;
+        shape_words    <= shape_next[63:16];
     end
 
     always_ff @(posedge clk) begin
         operand_x <= samples[13*next_tap +: 13];
         case (next_tap)
-            2'd0:    operand_shape <= shape_low[15:0];
-            2'd1:    operand_shape <= shape_low[31:16];
-            2'd2:    operand_shape <= shape_high[15:0];
-            default: operand_shape <= shape_high[31:16];
+            2'd0:    operand_shape <= shape_next[15:0];
+            2'd1:    operand_shape <= shape_words[31:16];
+            2'd2:    operand_shape <= shape_words[47:32];
+            default: operand_shape <= shape_words[63:48];
         endcase
     end
 

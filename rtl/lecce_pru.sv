@@ -38,7 +38,7 @@ module lecce_pru #(
     localparam int CELLS_PER_LANE = (32 + LANES - 1) / LANES;
     localparam int CELL_BITS      = $clog2(CELLS_PER_LANE);
     localparam int COEF_BITS      = CELL_BITS + 6;
-    localparam int SHAPE_BITS     = 1 + CELL_BITS + 5;
+    localparam int COEF_MACROS    = 2**COEF_BITS / 512;
     localparam int SHAPE_BANKS    = 2;
 
     wire sample_rst_n;
@@ -83,11 +83,11 @@ module lecce_pru #(
     wire                       result_taken;
     wire [LANES-1:0]           coef_csb;
     wire [LANES*COEF_BITS-1:0] coef_addr;
-    wire [LANES*32-1:0]        coef_dout;
-    wire [LANES-1:0]           shape_turn;
+    wire [LANES*COEF_MACROS*32-1:0] coef_dout;
+    wire [LANES-1:0]           shape_grant;
     wire [LANES-1:0]           shape_csb;
-    wire [LANES*SHAPE_BITS-1:0] shape_addr;
-    wire [LANES*32-1:0]        shape_data;
+    wire [LANES*9-1:0]         shape_addr;
+    wire [63:0]                shape_data;
 
     // Bank port 0
     wire [LANES-1:0]           coef_p0_csb;
@@ -95,10 +95,11 @@ module lecce_pru #(
     wire                       bank_p0_web;
     wire [COEF_BITS-1:0]       bank_p0_addr;
     wire [31:0]                bank_p0_din;
-    wire [LANES*32-1:0]        coef_p0_dout;
+    wire [LANES*COEF_MACROS*32-1:0] coef_p0_dout;
     wire [SHAPE_BANKS*32-1:0]  shape_p0_dout;
-    wire [SHAPE_BANKS-1:0]     shape_read_csb;
-    wire [SHAPE_BANKS*SHAPE_BITS-1:0] shape_read_addr;
+    wire                       shape_read_csb;
+    wire [8:0]                 shape_read_addr;
+    wire [SHAPE_BANKS*32-1:0]  shape_read_dout;
 
     // Register crossing
     wire        request_toggle;
@@ -198,7 +199,7 @@ module lecce_pru #(
 
     // Filter lanes
     for (genvar i = 0; i < LANES; i++) begin : g_lane
-        filter_lane #(.LANES(LANES), .LANE(i)) u_lane (
+        filter_lane #(.LANES(LANES)) u_lane (
             .clk          (clk_core),
             .rst_n        (core_rst_n),
             .scan_en      (scan_en),
@@ -216,11 +217,11 @@ module lecce_pru #(
             .sb_bin       (sb_bin[3*i +: 3]),
             .coef_csb     (coef_csb[i]),
             .coef_addr    (coef_addr[COEF_BITS*i +: COEF_BITS]),
-            .coef_dout    (coef_dout[32*i +: 32]),
-            .shape_turn   (shape_turn[i]),
+            .coef_dout    (coef_dout[COEF_MACROS*32*i +: COEF_MACROS*32]),
+            .shape_grant  (shape_grant[i]),
             .shape_csb    (shape_csb[i]),
-            .shape_addr   (shape_addr[SHAPE_BITS*i +: SHAPE_BITS]),
-            .shape_data   (shape_data[32*i +: 32]),
+            .shape_addr   (shape_addr[9*i +: 9]),
+            .shape_data   (shape_data),
             .result_valid (result_valid[i]),
             .result_word  (result_word[64*i +: 64]),
             .result_pop   (result_pop[i])
@@ -233,63 +234,39 @@ module lecce_pru #(
             .p0_wmask (4'hf),
             .p0_addr  (bank_p0_addr),
             .p0_din   (bank_p0_din),
-            .p0_dout  (coef_p0_dout[32*i +: 32]),
+            .p0_dout  (coef_p0_dout[COEF_MACROS*32*i +: COEF_MACROS*32]),
             .p1_csb   (coef_csb[i]),
             .p1_addr  (coef_addr[COEF_BITS*i +: COEF_BITS]),
-            .p1_dout  (coef_dout[32*i +: 32])
+            .p1_dout  (coef_dout[COEF_MACROS*32*i +: COEF_MACROS*32])
         );
     end
 
-    // Shape banks, each serving lanes 2k and 2k+1
-    for (genvar k = 0; k < SHAPE_BANKS; k++) begin : g_shape
-        localparam int SIDE0 = 2 * k;
-        localparam int SIDE1 = 2 * k + 1;
+    // Shape banks, split by tap pair and read by every lane in turn
+    shape_port #(.LANES(LANES)) u_shape_port (
+        .clk        (clk_core),
+        .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
+        .grant      (shape_grant),
+        .lane_csb   (shape_csb),
+        .lane_addr  (shape_addr),
+        .shape_data (shape_data),
+        .sram_csb   (shape_read_csb),
+        .sram_addr  (shape_read_addr),
+        .sram_dout  (shape_read_dout)
+    );
 
-        wire                  turn;
-        wire                  side1_csb;
-        wire [SHAPE_BITS-1:0] side1_addr;
-        wire [31:0]           bank_dout;
-
-        if (SIDE1 < LANES) begin : g_pair
-            assign side1_csb  = shape_csb[SIDE1];
-            assign side1_addr = shape_addr[SHAPE_BITS*SIDE1 +: SHAPE_BITS];
-            assign shape_turn[SIDE1] = turn;
-        end else begin : g_single
-            assign side1_csb  = 1'b1;
-            assign side1_addr = '0;
-        end
-
-        assign shape_turn[SIDE0] = turn;
-
-        shape_port #(.LANES(LANES)) u_shape_port (
-            .clk        (clk_core),
-            .rst_n      (core_rst_n),
-            .turn       (turn),
-            .side0_csb  (shape_csb[SIDE0]),
-            .side0_addr (shape_addr[SHAPE_BITS*SIDE0 +: SHAPE_BITS]),
-            .side1_csb  (side1_csb),
-            .side1_addr (side1_addr),
-            .shape_data (shape_data[32*SIDE0 +: 32]),
-            .sram_csb   (shape_read_csb[k]),
-            .sram_addr  (shape_read_addr[SHAPE_BITS*k +: SHAPE_BITS]),
-            .sram_dout  (bank_dout)
-        );
-
-        if (SIDE1 < LANES) begin : g_data
-            assign shape_data[32*SIDE1 +: 32] = shape_data[32*SIDE0 +: 32];
-        end
-
-        sram_bank #(.WORDS(2**SHAPE_BITS)) u_shape_bank (
+    for (genvar j = 0; j < SHAPE_BANKS; j++) begin : g_shape
+        sram_bank #(.WORDS(512)) u_shape_bank (
             .clk      (clk_core),
-            .p0_csb   (shape_p0_csb[k]),
+            .p0_csb   (shape_p0_csb[j]),
             .p0_web   (bank_p0_web),
             .p0_wmask (4'hf),
-            .p0_addr  (bank_p0_addr),
+            .p0_addr  (bank_p0_addr[8:0]),
             .p0_din   (bank_p0_din),
-            .p0_dout  (shape_p0_dout[32*k +: 32]),
-            .p1_csb   (shape_read_csb[k]),
-            .p1_addr  (shape_read_addr[SHAPE_BITS*k +: SHAPE_BITS]),
-            .p1_dout  (bank_dout)
+            .p0_dout  (shape_p0_dout[32*j +: 32]),
+            .p1_csb   (shape_read_csb),
+            .p1_addr  (shape_read_addr),
+            .p1_dout  (shape_read_dout[32*j +: 32])
         );
     end
 

@@ -1,53 +1,98 @@
-// Shape bank read port for two lanes
+// Shape bank read port
 
 `default_nettype none
 
 module shape_port #(
-    parameter int LANES = 4,
-    localparam int CELLS_PER_LANE = (32 + LANES - 1) / LANES,
-    localparam int SHAPE_BITS     = 1 + $clog2(CELLS_PER_LANE) + 5
+    parameter int LANES = 3
 ) (
-    input  wire                   clk,
-    input  wire                   rst_n,
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
 
-    output logic                  turn,
-    input  wire                   side0_csb,
-    input  wire  [SHAPE_BITS-1:0] side0_addr,
-    input  wire                   side1_csb,
-    input  wire  [SHAPE_BITS-1:0] side1_addr,
-    output logic [31:0]           shape_data,
+    // Lanes, where grant[i] says that lane i owns the next cycle
+    output logic [LANES-1:0]    grant,
+    input  wire  [LANES-1:0]    lane_csb,
+    input  wire  [LANES*9-1:0]  lane_addr,
+    output logic [63:0]         shape_data,
 
-    output logic                  sram_csb,
-    output logic [SHAPE_BITS-1:0] sram_addr,
-    input  wire  [31:0]           sram_dout
+    // Port 1 of both shape banks, bank 1 in the upper half of sram_dout
+    output logic                sram_csb,
+    output logic [8:0]          sram_addr,
+    input  wire  [63:0]         sram_dout
 );
 
-    // A request made in cycle t is on the macro pins in t+1, read in t+2
-    // and held in shape_data from t+3 until the next read is captured
-    logic                  request;
-    logic [SHAPE_BITS-1:0] request_addr;
-    logic                  capture;
+    // A request in cycle t is on the macro pins in t+1, captured beside
+    // the macros at the end of t+2 and offered to the lanes in t+4
+    logic [LANES-1:0] owner;
+    logic             request;
+    logic [8:0]       request_addr;
+    logic             reading;
+    logic             captured;
+    logic [63:0]      capture_words;
 
-    assign request      = turn ? ~side1_csb : ~side0_csb;
-    assign request_addr = turn ? side1_addr : side0_addr;
+    // Select the owner of this cycle, the lane granted in the last one
+    always_comb begin
+        request      = 1'b0;
+        request_addr = '0;
+        for (int i = 0; i < LANES; i++) begin
+            owner[i]     = grant[(i + 1) % LANES];
+            request      = request | (owner[i] & ~lane_csb[i]);
+            request_addr = request_addr | (lane_addr[9*i +: 9] & {9{owner[i] & ~lane_csb[i]}});
+        end
+    end
 
+    // Rotate the grant
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            turn     <= 1'b0;
+            grant    <= LANES'(1);
             sram_csb <= 1'b1;
-            capture  <= 1'b0;
+            reading  <= 1'b0;
+            captured <= 1'b0;
         end else begin
-            turn     <= ~turn;
+            grant    <= LANES'({grant, grant[LANES-1]});
             sram_csb <= ~request;
-            capture  <= ~sram_csb;
+            reading  <= ~sram_csb;
+            captured <= reading;
         end
     end
 
     always_ff @(posedge clk) begin
         if (request)
             sram_addr <= request_addr;
-        if (capture)
-            shape_data <= sram_dout;
+    end
+
+    // Capture each macro's data beside it
+    for (genvar j = 0; j < 2; j++) begin : g_capture
+        wire         capture_clk;
+        logic [31:0] capture_q;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (reading),
+            .test_enable (scan_en),
+            .gated_clk   (capture_clk)
+        );
+
+        always_ff @(posedge capture_clk) begin
+            capture_q <= sram_dout[32*j +: 32];
+        end
+
+        assign capture_words[32*j +: 32] = capture_q;
+    end
+
+    // Register the words again, which gives the run up the centre column
+    // a whole cycle
+    wire output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (captured),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        shape_data <= capture_words;
     end
 
 endmodule

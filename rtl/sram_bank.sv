@@ -4,26 +4,24 @@
 
 module sram_bank #(
     parameter int WORDS = 512,
-    localparam int ADDR_BITS = $clog2(WORDS)
+    localparam int ADDR_BITS = $clog2(WORDS),
+    localparam int MACROS    = WORDS / 512
 ) (
     input  wire                 clk,
 
+    // Both ports give the data of each macro, for capture beside it
     input  wire                 p0_csb,
     input  wire                 p0_web,
     input  wire [3:0]           p0_wmask,
     input  wire [ADDR_BITS-1:0] p0_addr,
     input  wire [31:0]          p0_din,
-    output wire [31:0]          p0_dout,
+    output wire [MACROS*32-1:0] p0_dout,
 
     input  wire                 p1_csb,
     input  wire [ADDR_BITS-1:0] p1_addr,
-    output wire [31:0]          p1_dout
+    output wire [MACROS*32-1:0] p1_dout
 );
 
-    localparam int MACROS = WORDS / 512;
-
-    wire [31:0] p0_data [MACROS];
-    wire [31:0] p1_data [MACROS];
     wire [MACROS-1:0] p0_select;
     wire [MACROS-1:0] p1_select;
 
@@ -36,23 +34,9 @@ module sram_bank #(
     if (MACROS == 1) begin : g_one
         assign p0_select = 1'b1;
         assign p1_select = 1'b1;
-        assign p0_dout   = p0_data[0];
-        assign p1_dout   = p1_data[0];
     end else begin : g_two
-        logic p0_high_q;
-        logic p1_high_q;
-
         assign p0_select = {p0_addr[9], ~p0_addr[9]};
         assign p1_select = {p1_addr[9], ~p1_addr[9]};
-
-        // Keep the half being read for the output mux
-        always_ff @(posedge clk) begin
-            if (!p0_csb) p0_high_q <= p0_addr[9];
-            if (!p1_csb) p1_high_q <= p1_addr[9];
-        end
-
-        assign p0_dout = p0_high_q ? p0_data[1] : p0_data[0];
-        assign p1_dout = p1_high_q ? p1_data[1] : p1_data[0];
     end
 
     for (genvar j = 0; j < MACROS; j++) begin : g_macro
@@ -63,10 +47,10 @@ module sram_bank #(
             .p0_wmask (p0_wmask),
             .p0_addr  (p0_addr[8:0]),
             .p0_din   (p0_din),
-            .p0_dout  (p0_data[j]),
+            .p0_dout  (p0_dout[32*j +: 32]),
             .p1_csb   (p1_csb | ~p1_select[j]),
             .p1_addr  (p1_addr[8:0]),
-            .p1_dout  (p1_data[j])
+            .p1_dout  (p1_dout[32*j +: 32])
         );
     end
 
