@@ -5,7 +5,8 @@
 module reg_bridge #(
     parameter int LANES = 4,
     localparam int CELLS_PER_LANE = (32 + LANES - 1) / LANES,
-    localparam int BANK_BITS = $clog2(CELLS_PER_LANE) + 6
+    localparam int BANK_BITS = $clog2(CELLS_PER_LANE) + 6,
+    localparam int COEF_MACROS = 2**BANK_BITS / 512
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
@@ -42,22 +43,25 @@ module reg_bridge #(
     output wire                       bank_web,
     output wire [BANK_BITS-1:0]       bank_addr,
     output wire [31:0]                bank_din,
-    input  wire [LANES*32-1:0]        coef_dout,
+    input  wire [LANES*COEF_MACROS*32-1:0] coef_dout,
     input  wire [63:0]                shape_dout,
 
     input  wire [LANES-1:0]           coef_read_csb,
     input  wire [LANES*BANK_BITS-1:0] coef_read_addr,
-    input  wire [1:0]                 shape_read_csb,
-    input  wire [2*BANK_BITS-1:0]     shape_read_addr
+    input  wire                       shape_read_csb,
+    input  wire [8:0]                 shape_read_addr
 );
 
-    localparam int BANKS = LANES + 2;
+    localparam int BANKS  = LANES + 2;
+    localparam int MACROS = LANES * COEF_MACROS + 2;
+    localparam int GROUPS = LANES + 1;
 
     typedef enum logic [2:0] {
         IDLE,
         DECODE,
         BANK,
         READ,
+        PICK,
         SELECT,
         ACK
     } state_t;
@@ -82,9 +86,9 @@ module reg_bridge #(
     wire         decode;
 
     // Address decode
-    wire [1:0]   coef_lane   = access_addr_q[11:10];
-    wire         shape_index = access_addr_q[10];
-    wire         index_high  = access_addr_q[9];
+    wire [1:0]   coef_lane  = access_addr_q[11:10];
+    wire         index_high = access_addr_q[9];
+    wire         shape_bank = access_addr_q[9];
     logic        coef_hit;
     logic        shape_hit;
     logic        bank_hit;
@@ -92,21 +96,24 @@ module reg_bridge #(
     logic        bin_hit;
     logic        control_hit;
     logic [BANKS-1:0] bank_target;
+    logic [MACROS-1:0] macro_target;
 
     // Banks
     logic [BANKS-1:0]     bank_csb_q;
-    logic [BANKS-1:0]     bank_select_q;
     logic                 bank_web_q;
     logic [BANK_BITS-1:0] bank_addr_q;
     logic [31:0]          bank_din_q;
+    logic [MACROS-1:0]    macro_select_q;
     wire                  bank_clk;
-    wire  [BANKS-1:0]     read_csb;
-    wire  [BANK_BITS-1:0] read_addr [BANKS];
-    wire  [31:0]          bank_dout [BANKS];
-    wire  [31:0]          captured [BANKS];
-    wire                  capture_clk;
     logic [BANKS-1:0]     conflict;
     wire                  held_back;
+
+    // Bank reads, captured per macro and then picked per group
+    wire  [31:0]          macro_dout [MACROS];
+    wire  [31:0]          captured [MACROS];
+    wire  [31:0]          group_word [GROUPS];
+    wire                  capture_clk;
+    wire                  pick_clk;
     logic [31:0]          bank_value;
 
     // Registers
@@ -163,7 +170,7 @@ module reg_bridge #(
     // Decode the address
     always_comb begin
         coef_hit     = access_addr_q[13:12] == 2'b00 && int'(coef_lane) < LANES && (LANES != 4 || !index_high);
-        shape_hit    = access_addr_q[13:11] == 3'b010 && (LANES != 4 || !index_high);
+        shape_hit    = access_addr_q[13:10] == 4'b0100;
         bank_hit     = coef_hit | shape_hit;
         pedestal_hit = access_addr_q[13:6] == 8'h80;
         bin_hit      = access_addr_q[13:5] == 9'h102;
@@ -173,7 +180,15 @@ module reg_bridge #(
         for (int b = 0; b < LANES; b++)
             if (coef_hit && int'(coef_lane) == b) bank_target[b] = 1'b1;
         for (int k = 0; k < 2; k++)
-            if (shape_hit && int'(shape_index) == k) bank_target[LANES+k] = 1'b1;
+            if (shape_hit && int'(shape_bank) == k) bank_target[LANES+k] = 1'b1;
+
+        macro_target = '0;
+        for (int b = 0; b < LANES; b++)
+            for (int m = 0; m < COEF_MACROS; m++)
+                if (bank_target[b] && (COEF_MACROS == 1 || int'(index_high) == m))
+                    macro_target[COEF_MACROS*b + m] = 1'b1;
+        for (int k = 0; k < 2; k++)
+            macro_target[LANES*COEF_MACROS + k] = bank_target[LANES+k];
     end
 
     assign pedestal_write = decode & access_write_q & pedestal_hit;
@@ -183,32 +198,28 @@ module reg_bridge #(
     // Step the access
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state_q    <= IDLE;
-            bank_csb_q <= '1;
+            state_q <= IDLE;
         end else if (hold) begin
-            state_q    <= IDLE;
-            bank_csb_q <= '1;
+            state_q <= IDLE;
         end else begin
             case (state_q)
                 IDLE: begin
                     if (start) state_q <= DECODE;
                 end
                 DECODE: begin
-                    if (bank_hit) begin
-                        state_q    <= BANK;
-                        bank_csb_q <= ~bank_target;
-                    end else begin
-                        state_q <= ACK;
-                    end
+                    if (bank_hit) state_q <= BANK;
+                    else          state_q <= ACK;
                 end
                 BANK: begin
                     if (!held_back) begin
-                        bank_csb_q <= '1;
                         if (access_write_q) state_q <= ACK;
                         else                state_q <= READ;
                     end
                 end
                 READ: begin
+                    state_q <= PICK;
+                end
+                PICK: begin
                     state_q <= SELECT;
                 end
                 SELECT: begin
@@ -229,7 +240,24 @@ module reg_bridge #(
         else if (state_q == ACK && !hold)     ack_toggle_q <= ~ack_toggle_q;
     end
 
-    // Load the bank port
+    // Drive the port-0 chip selects and write enable. They take the reset
+    // at a clock edge, never asynchronously, so that a core reset asserted
+    // close to an edge cannot cut a write short on the macro pins. The state
+    // is cleared at once, so no write starts in the cycle of the assertion.
+    always_ff @(posedge clk) begin
+        if (!rst_n || hold) begin
+            bank_csb_q <= '1;
+            bank_web_q <= 1'b1;
+        end else if (decode && bank_hit) begin
+            bank_csb_q <= ~bank_target;
+            bank_web_q <= ~access_write_q;
+        end else if (state_q == BANK && !held_back) begin
+            bank_csb_q <= '1;
+            bank_web_q <= 1'b1;
+        end
+    end
+
+    // Load the port-0 address and data, which take no reset
     clock_gate u_bank_gate (
         .clk         (clk),
         .enable      (decode & bank_hit),
@@ -238,29 +266,27 @@ module reg_bridge #(
     );
 
     always_ff @(posedge bank_clk) begin
-        bank_web_q    <= ~access_write_q;
-        bank_addr_q   <= access_addr_q[BANK_BITS-1:0];
-        bank_din_q    <= access_wdata_q;
-        bank_select_q <= bank_target;
+        bank_addr_q    <= access_addr_q[BANK_BITS-1:0];
+        bank_din_q     <= access_wdata_q;
+        macro_select_q <= macro_target;
     end
 
     // Hold back a write to the word that port 1 reads in the same cycle.
     // The chip select is gated after its flop, because the port-1 address
-    // of this cycle is known only from the reader's own flops.
+    // of this cycle is known only from the reader's own flops. The compare
+    // of a coefficient bank includes the half bit, so it meets only a read
+    // of the same macro. Both shape banks take their port-1 address from
+    // the shape port, and bit 9 of a shape access picks the bank, so only
+    // bits 8:0 are compared.
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
         if (b < LANES) begin : g_coef
-            assign read_csb[b]  = coef_read_csb[b];
-            assign read_addr[b] = coef_read_addr[BANK_BITS*b +: BANK_BITS];
-            assign bank_dout[b] = coef_dout[32*b +: 32];
+            assign conflict[b]  = !bank_web_q && !coef_read_csb[b] &&
+                                  coef_read_addr[BANK_BITS*b +: BANK_BITS] == bank_addr_q;
             assign coef_csb[b]  = bank_csb_q[b] | conflict[b];
         end else begin : g_shape
-            assign read_csb[b]  = shape_read_csb[b-LANES];
-            assign read_addr[b] = shape_read_addr[BANK_BITS*(b-LANES) +: BANK_BITS];
-            assign bank_dout[b] = shape_dout[32*(b-LANES) +: 32];
+            assign conflict[b]  = !bank_web_q && !shape_read_csb && shape_read_addr == bank_addr_q[8:0];
             assign shape_csb[b-LANES] = bank_csb_q[b] | conflict[b];
         end
-
-        assign conflict[b] = !bank_web_q && !read_csb[b] && read_addr[b] == bank_addr_q;
     end
 
     assign held_back = |(~bank_csb_q & conflict);
@@ -268,9 +294,17 @@ module reg_bridge #(
     assign bank_addr = bank_addr_q;
     assign bank_din  = bank_din_q;
 
-    // Capture port-0 data beside each bank. The macro gives it after the
+    // Capture port-0 data beside each macro. The macro gives it after the
     // falling edge, and the half cycle left cannot reach the register file
-    // across the die, so the bank's own flops take it first.
+    // across the die, so every macro has its own capture register.
+    for (genvar i = 0; i < LANES * COEF_MACROS; i++) begin : g_coef_dout
+        assign macro_dout[i] = coef_dout[32*i +: 32];
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_shape_dout
+        assign macro_dout[LANES*COEF_MACROS + k] = shape_dout[32*k +: 32];
+    end
+
     clock_gate u_capture_gate (
         .clk         (clk),
         .enable      (state_q == READ),
@@ -278,21 +312,51 @@ module reg_bridge #(
         .gated_clk   (capture_clk)
     );
 
-    for (genvar b = 0; b < BANKS; b++) begin : g_capture
+    for (genvar i = 0; i < MACROS; i++) begin : g_capture
         logic [31:0] capture_q;
 
         always_ff @(posedge capture_clk) begin
-            capture_q <= bank_dout[b];
+            capture_q <= macro_dout[i];
         end
 
-        assign captured[b] = capture_q;
+        assign captured[i] = capture_q;
+    end
+
+    // Pick the addressed macro of each group (a coefficient bank or the
+    // shape pair) one cycle after the capture. A group that was not
+    // addressed loads 0, so the last stage is a plain OR of the group words.
+    clock_gate u_pick_gate (
+        .clk         (clk),
+        .enable      (state_q == PICK),
+        .test_enable (scan_en),
+        .gated_clk   (pick_clk)
+    );
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        localparam int FIRST = g * COEF_MACROS;
+        localparam int PARTS = g < LANES ? COEF_MACROS : 2;
+
+        logic [31:0] pick;
+        logic [31:0] word_q;
+
+        always_comb begin
+            pick = 32'd0;
+            for (int m = 0; m < PARTS; m++)
+                if (macro_select_q[FIRST+m]) pick = pick | captured[FIRST+m];
+        end
+
+        always_ff @(posedge pick_clk) begin
+            word_q <= pick;
+        end
+
+        assign group_word[g] = word_q;
     end
 
     // Read
     always_comb begin
         bank_value = 32'd0;
-        for (int b = 0; b < BANKS; b++)
-            if (bank_select_q[b]) bank_value = bank_value | captured[b];
+        for (int g = 0; g < GROUPS; g++)
+            bank_value = bank_value | group_word[g];
 
         read_value = 32'd0;
         if (pedestal_hit) begin
