@@ -5,6 +5,7 @@ package lecce_pru_model;
   localparam int MAX_LANES = 4;
   localparam int CELLS = 32;
   localparam int BANK_WORDS = 1024;
+  localparam int SHAPE_WORDS = 512;
 
   // Register addresses
   localparam logic [13:0] ADDR_PEDESTAL = 14'h2000;
@@ -58,8 +59,12 @@ package lecce_pru_model;
     return 14'((lane << 10) | index);
   endfunction
 
+  function automatic int shape_index(int cell_number, int gain, int bin);
+    return cell_number*16 + gain*8 + bin;
+  endfunction
+
   function automatic logic [13:0] shape_address(int bank, int index);
-    return 14'(32'h1000 | (bank << 10) | index);
+    return 14'(32'h1000 | (bank << 9) | index);
   endfunction
 
   // Bin offset in the exact integer form
@@ -87,14 +92,14 @@ package lecce_pru_model;
 
   class pru_model;
 
-    // Four lanes use 512-word banks and a shape base of 256, three lanes 1024-word banks and a base of 512
+    // Four lanes use 512-word coefficient banks, three lanes 1024-word banks
     int lanes;
 
     // Banks and what has been loaded into them
     int unsigned coefficient[MAX_LANES][BANK_WORDS];
-    int unsigned shape[2][BANK_WORDS];
+    int unsigned shape[2][SHAPE_WORDS];
     bit coefficient_loaded[MAX_LANES][BANK_WORDS];
-    bit shape_loaded[2][BANK_WORDS];
+    bit shape_loaded[2][SHAPE_WORDS];
 
     // Core registers
     int pedestal[CELLS][2];
@@ -109,7 +114,7 @@ package lecce_pru_model;
 
     // Words read since the model was made
     bit coefficient_touched[MAX_LANES][BANK_WORDS];
-    bit shape_touched[2][BANK_WORDS];
+    bit shape_touched[2][SHAPE_WORDS];
 
     function new(int lane_count);
       lanes = lane_count;
@@ -120,7 +125,7 @@ package lecce_pru_model;
           coefficient_touched[lane][i] = 0;
         end
       for (int bank = 0; bank < 2; bank++)
-        for (int i = 0; i < BANK_WORDS; i++) begin
+        for (int i = 0; i < SHAPE_WORDS; i++) begin
           shape[bank][i] = 0;
           shape_loaded[bank][i] = 0;
           shape_touched[bank][i] = 0;
@@ -148,14 +153,6 @@ package lecce_pru_model;
 
     function int local_of(int cell_number);
       return cell_number / lanes;
-    endfunction
-
-    function int shape_bank(int lane);
-      return lane / 2;
-    endfunction
-
-    function int shape_index(int lane, int local_cell, int gain, int bin, int pair);
-      return (lane % 2)*(lanes == 4 ? 256 : 512) + local_cell*32 + gain*16 + bin*2 + pair;
     endfunction
 
     function int record_lane(logic [105:0] record);
@@ -274,10 +271,10 @@ package lecce_pru_model;
       end
 
       // Quality against the stored shape
-      for (int pair = 0; pair < 2; pair++) begin
-        word = read_shape(shape_bank(lane), shape_index(lane, local_cell, int'(gain), bin, pair));
-        shape_sample[2*pair] = int'($signed(word[15:0]));
-        shape_sample[2*pair + 1] = int'($signed(word[31:16]));
+      for (int bank = 0; bank < 2; bank++) begin
+        word = read_shape(bank, shape_index(cell_number, int'(gain), bin));
+        shape_sample[2*bank] = int'($signed(word[15:0]));
+        shape_sample[2*bank + 1] = int'($signed(word[31:16]));
       end
       square_sum = 0;
       for (int i = 0; i < 4; i++) begin
@@ -304,24 +301,22 @@ package lecce_pru_model;
       if (address < 14'h1000)
         return lanes == 4 ? !address[9] : int'(address[11:10]) < lanes;
       if (address < 14'h1800)
-        return lanes == 4 ? !address[9] : 1'b1;
+        return address < 14'h1400;
       if (address >= ADDR_PEDESTAL && address < ADDR_CLIP)
         return 1;
       return address inside {ADDR_CLIP, ADDR_WIDTH, ADDR_MINIMUM, ADDR_RECORDS, ADDR_RESULTS, ADDR_OCCUPANCY};
     endfunction
 
     function void write_register(logic [13:0] address, logic [31:0] data);
-      int index;
-      index = int'(address[9:0]);
       if (!register_mapped(address))
         return;
       if (address < 14'h1000) begin
-        coefficient[address[11:10]][index] = data;
-        coefficient_loaded[address[11:10]][index] = 1;
+        coefficient[address[11:10]][address[9:0]] = data;
+        coefficient_loaded[address[11:10]][address[9:0]] = 1;
       end
       else if (address < 14'h1800) begin
-        shape[address[10]][index] = data;
-        shape_loaded[address[10]][index] = 1;
+        shape[address[9]][address[8:0]] = data;
+        shape_loaded[address[9]][address[8:0]] = 1;
       end
       else if (address < ADDR_SETTLED)
         pedestal[address[5:1]][address[0]] = int'(data[11:0]);
@@ -337,14 +332,12 @@ package lecce_pru_model;
 
     // Expected read data, except for the counters, which the caller knows
     function logic [31:0] read_register(logic [13:0] address);
-      int index;
-      index = int'(address[9:0]);
       if (!register_mapped(address))
         return 0;
       if (address < 14'h1000)
-        return coefficient[address[11:10]][index];
+        return coefficient[address[11:10]][address[9:0]];
       if (address < 14'h1800)
-        return shape[address[10]][index];
+        return shape[address[9]][address[8:0]];
       if (address < ADDR_SETTLED)
         return 32'(pedestal[address[5:1]][address[0]]);
       if (address < ADDR_CLIP)

@@ -46,7 +46,7 @@ package lecce_pru_pulses;
 
     pru_model layout;
     int unsigned coefficient_image[MAX_LANES][BANK_WORDS];
-    int unsigned shape_image[2][BANK_WORDS];
+    int unsigned shape_image[2][SHAPE_WORDS];
     int pedestal_image[CELLS][2];
     int noise;
 
@@ -112,11 +112,9 @@ package lecce_pru_pulses;
     endfunction
 
     function void set_shape(int cell_number, int gain, int bin, int shape_sample[4]);
-      int lane;
-      lane = layout.lane_of(cell_number);
-      for (int pair = 0; pair < 2; pair++)
-        shape_image[layout.shape_bank(lane)][layout.shape_index(lane, layout.local_of(cell_number), gain, bin, pair)] =
-          {shape_sample[2*pair + 1][15:0], shape_sample[2*pair][15:0]};
+      for (int bank = 0; bank < 2; bank++)
+        shape_image[bank][shape_index(cell_number, gain, bin)] =
+          {shape_sample[2*bank + 1][15:0], shape_sample[2*bank][15:0]};
     endfunction
 
     // Record of a pulse that starts at a given time, in samples

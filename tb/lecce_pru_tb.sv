@@ -182,6 +182,7 @@ module lecce_pru_tb;
     int serial;
     int group;
     int previous;
+    int shape_floor[2];
   } expected_t;
 
   expected_t lane_queue[MAX_LANES][$];
@@ -202,6 +203,15 @@ module lecce_pru_tb;
   bit alternative_used[CELLS];
   int ambiguous_taken;
 
+  // Shape words rewritten while their cells run. Version v of a raced word holds value v mod 2.
+  bit shape_racing[CELLS];
+  int shape_race_index[CELLS];
+  int unsigned shape_race_value[CELLS][2][2];
+  int shape_race_started[CELLS][2];
+  int shape_race_done[CELLS][2];
+  int shape_race_seen[CELLS][2];
+  int shape_race_steps;
+
   function automatic void accept(logic [105:0] record);
     expected_t entry;
     int lane;
@@ -217,6 +227,8 @@ module lecce_pru_tb;
     entry.serial = next_serial++;
     entry.group = 0;
     entry.previous = -1;
+    for (int bank = 0; bank < 2; bank++)
+      entry.shape_floor[bank] = shape_racing[cell_number] ? shape_race_done[cell_number][bank] : 0;
     foreach (lane_history[lane][i])
       if (serial_cell[lane_history[lane][i]] == cell_number && !serial_done[lane_history[lane][i]])
         entry.previous = lane_history[lane][i];
@@ -260,6 +272,55 @@ module lecce_pru_tb;
         if (lane_queue[lane][i].group != 0)
           count++;
     return count;
+  endfunction
+
+  // Match a result of a raced cell against the versions of its two shape words that it may have read. A word
+  // written before the record was accepted must be seen, and versions never go back within the cell.
+  function automatic bit shape_race_match(expected_t head, int first_bin, result_t observed, inout result_t expected);
+    int cell_number;
+    int index;
+    int unsigned kept[2];
+    int version[2];
+    int lowest[2];
+    bit update;
+    int next_bin;
+    bit matched;
+    result_t trial;
+
+    cell_number = record_cell(head.record);
+    index = shape_race_index[cell_number];
+    for (int bank = 0; bank < 2; bank++) begin
+      kept[bank] = model.shape[bank][index];
+      lowest[bank] = head.shape_floor[bank] > shape_race_seen[cell_number][bank]
+                     ? head.shape_floor[bank] : shape_race_seen[cell_number][bank];
+    end
+
+    // Try the lowest versions first, then one step up on either word
+    matched = 0;
+    for (int step = 0; step < 4 && !matched; step++) begin
+      version[0] = lowest[0] + (step & 1);
+      version[1] = lowest[1] + (step >> 1);
+      if (version[0] > shape_race_started[cell_number][0] || version[1] > shape_race_started[cell_number][1])
+        continue;
+      for (int bank = 0; bank < 2; bank++)
+        model.shape[bank][index] = shape_race_value[cell_number][bank][version[bank] % 2];
+      trial = model.filter(head.record, first_bin, update, next_bin);
+      if (step == 0)
+        expected = trial;
+      if (trial == observed) begin
+        matched = 1;
+        expected = trial;
+        for (int bank = 0; bank < 2; bank++) begin
+          if (version[bank] > shape_race_seen[cell_number][bank])
+            shape_race_steps++;
+          shape_race_seen[cell_number][bank] = version[bank];
+        end
+      end
+    end
+
+    for (int bank = 0; bank < 2; bank++)
+      model.shape[bank][index] = kept[bank];
+    return matched;
   endfunction
 
   // Event completion times
@@ -328,6 +389,11 @@ module lecce_pru_tb;
         alternative_used[cell_number] = 1;
       end
     end
+    if (shape_racing[cell_number] && !shape_race_match(head, first_bin, observed, expected))
+      $display("shape race: cell %0d tag %0d matches no legal version of its shape words (floor %0d/%0d, seen %0d/%0d, written %0d/%0d)",
+               cell_number, record_tag(head.record), head.shape_floor[0], head.shape_floor[1],
+               shape_race_seen[cell_number][0], shape_race_seen[cell_number][1],
+               shape_race_started[cell_number][0], shape_race_started[cell_number][1]);
     if (model.missing_words > 0) begin
       fail($sformatf("testbench did not load the %s read for cell %0d", model.missing_note, cell_number));
       return;
@@ -750,7 +816,7 @@ module lecce_pru_tb;
         for (int i = 0; i < BANK_WORDS; i++)
           planner.coefficient_loaded[lane][i] = 1;
       for (int bank = 0; bank < 2; bank++)
-        for (int i = 0; i < BANK_WORDS; i++)
+        for (int i = 0; i < SHAPE_WORDS; i++)
           planner.shape_loaded[bank][i] = 1;
       planner.settled = model.settled;
       for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
@@ -790,9 +856,9 @@ module lecce_pru_tb;
           words++;
         end
       end
-      for (int slot = 0; slot < 2 * BANK_WORDS; slot++) begin
-        bank = slot / BANK_WORDS;
-        index = slot % BANK_WORDS;
+      for (int slot = 0; slot < 2 * SHAPE_WORDS; slot++) begin
+        bank = slot / SHAPE_WORDS;
+        index = slot % SHAPE_WORDS;
         if (planner.shape_touched[bank][index]
             && !(model.shape_loaded[bank][index] && model.shape[bank][index] == stimulus.shape_image[bank][index])) begin
           register_write(shape_address(bank, index), stimulus.shape_image[bank][index]);
@@ -869,12 +935,12 @@ module lecce_pru_tb;
       sample.coefficient[1][77] = {16'sd1000, 16'sd0};
       sample.coefficient[1][78] = {16'sd1000, 16'sd0};
       sample.coefficient[1][79] = {16'sd500, 16'sd0};
-      sample.shape[0][292] = {16'sd16000, 16'sd4000};
-      sample.shape[0][293] = {16'sd4000, 16'sd12000};
-      sample.shape_loaded[0][292] = 1;
-      sample.shape_loaded[0][293] = 1;
-      sample.shape_loaded[0][294] = 1;
-      sample.shape_loaded[0][295] = 1;
+      sample.shape[0][82] = {16'sd16000, 16'sd4000};
+      sample.shape[1][82] = {16'sd4000, 16'sd12000};
+      for (int bank = 0; bank < 2; bank++) begin
+        sample.shape_loaded[bank][82] = 1;
+        sample.shape_loaded[bank][83] = 1;
+      end
       high = '{500, 800, 700, 500};
       low = '{0, 0, 0, 0};
 
@@ -912,13 +978,25 @@ module lecce_pru_tb;
 
       // Cell layout of both lane counts
       three_lanes = new(3);
-      if (three_lanes.lane_of(31) != 1 || coefficient_index(three_lanes.local_of(31), 1, 7, 3) != 703
-          || three_lanes.shape_index(1, three_lanes.local_of(31), 1, 7, 1) != 863
-          || three_lanes.shape_bank(three_lanes.lane_of(5)) != 1)
+      if (three_lanes.lane_of(31) != 1 || coefficient_index(three_lanes.local_of(31), 1, 7, 3) != 703)
         fail("model self-check of the three-lane layout");
-      if (sample.lane_of(31) != 3 || sample.shape_index(3, sample.local_of(31), 1, 7, 1) != 511
-          || sample.shape_bank(3) != 1)
+      if (sample.lane_of(31) != 3 || coefficient_index(sample.local_of(31), 1, 7, 3) != 511)
         fail("model self-check of the four-lane layout");
+
+      // Shape layout, the same for both lane counts
+      if (shape_index(31, 1, 7) != 511 || shape_index(5, 0, 2) != 82 || shape_address(1, 511) != 14'h13ff
+          || shape_address(0, 82) != 14'h1052 || shape_address(1, 82) != 14'h1252)
+        fail("model self-check of the shape layout");
+      foreach (sample.shape_touched[bank, i])
+        if (sample.shape_touched[bank][i] != (i inside {82, 83}))
+          fail($sformatf("model self-check read shape bank %0d index %0d", bank, i));
+      three_lanes.write_register(14'h1252, 32'h1234_5678);
+      three_lanes.write_register(14'h1452, 32'hdead_beef);
+      three_lanes.write_register(14'h1652, 32'hdead_beef);
+      if (three_lanes.read_register(14'h1252) != 32'h1234_5678 || three_lanes.read_register(14'h1052) != 0
+          || three_lanes.read_register(14'h1452) != 0 || three_lanes.read_register(14'h1652) != 0
+          || three_lanes.shape[1][82] != 32'h1234_5678 || three_lanes.shape_loaded[0][82])
+        fail("model self-check of the shape register range");
     endtask
 
     // Start-up
@@ -1328,10 +1406,12 @@ module lecce_pru_tb;
       fork
         while (!background_stop) begin
           int lane;
+          int bank;
           int index;
           logic [13:0] address;
           lane = $urandom_range(lanes - 1);
           index = $urandom_range(BANK_WORDS - 1);
+          bank = $urandom_range(1);
           if ($urandom_range(1) == 1) begin
             address = coefficient_address(lane, index);
             if (!planner.coefficient_touched[lane][index]) begin
@@ -1342,13 +1422,14 @@ module lecce_pru_tb;
               register_write(address, stimulus.coefficient_image[lane][index]);
           end
           else begin
-            address = shape_address(lane % 2, index);
-            if (!planner.shape_touched[lane % 2][index]) begin
+            index = index % SHAPE_WORDS;
+            address = shape_address(bank, index);
+            if (!planner.shape_touched[bank][index]) begin
               register_write(address, $urandom);
               check_model_register(address, "backpressure: shape loaded beside traffic");
             end
             else
-              register_write(address, stimulus.shape_image[lane % 2][index]);
+              register_write(address, stimulus.shape_image[bank][index]);
           end
         end
       join_none
@@ -1626,8 +1707,7 @@ module lecce_pru_tb;
         tap = slot % 4;
         planner.coefficient_touched[model.lane_of(cell_number)][coefficient_index(model.local_of(cell_number), 0, bin, tap)] = 1;
         if (tap < 2)
-          planner.shape_touched[model.shape_bank(model.lane_of(cell_number))]
-                               [model.shape_index(model.lane_of(cell_number), model.local_of(cell_number), 0, bin, tap)] = 1;
+          planner.shape_touched[tap][shape_index(cell_number, 0, bin)] = 1;
         pedestal_used[cell_number][0] = 1;
       end
       configure(4000, 0, 20);
@@ -1727,11 +1807,14 @@ module lecce_pru_tb;
       end
       register_write(shape_address(0, 5), 32'h0bad_1000);
       register_write(shape_address(1, 5), 32'h0bad_1001);
-      register_write(shape_address(0, 'h205), 32'h0bad_1200);
-      register_write(shape_address(1, 'h205), 32'h0bad_1201);
-      unmapped = '{14'h1800, 14'h1fff, 14'h2063, 14'h2067, 14'h207f, 14'h2100, 14'h3fff};
+      register_write(shape_address(0, 'h105), 32'h0bad_1100);
+      register_write(shape_address(1, 'h105), 32'h0bad_1101);
+
+      // The upper shape range aliases every shape word above on address bit 10
+      unmapped = '{14'h1400, 14'h1405, 14'h1505, 14'h1605, 14'h1705, 14'h17ff,
+                   14'h1800, 14'h1fff, 14'h2063, 14'h2067, 14'h207f, 14'h2100, 14'h3fff};
       if (lanes == 4)
-        unmapped = {unmapped, 14'h0205, 14'h0605, 14'h0a05, 14'h0e05, 14'h1205, 14'h1605};
+        unmapped = {unmapped, 14'h0205, 14'h0605, 14'h0a05, 14'h0e05};
       foreach (unmapped[i])
         register_write(unmapped[i], 32'hdead_beef);
       foreach (unmapped[i])
@@ -1748,8 +1831,8 @@ module lecce_pru_tb;
       end
       check_model_register(shape_address(0, 5), "shape word beside an unmapped address");
       check_model_register(shape_address(1, 5), "shape word beside an unmapped address");
-      check_model_register(shape_address(0, 'h205), "shape word beside an unmapped address");
-      check_model_register(shape_address(1, 'h205), "shape word beside an unmapped address");
+      check_model_register(shape_address(0, 'h105), "shape word beside an unmapped address");
+      check_model_register(shape_address(1, 'h105), "shape word beside an unmapped address");
       check_model_register(ADDR_CLIP, "clip after unmapped writes");
 
       // Bank words on walking address bits
@@ -1762,17 +1845,20 @@ module lecce_pru_tb;
       for (int lane = 0; lane < lanes; lane++)
         foreach (walking[i])
           bank_words.push_back(coefficient_address(lane, walking[i]));
+      walking = '{0};
+      for (int bit_index = 0; (1 << bit_index) < SHAPE_WORDS; bit_index++)
+        walking.push_back(1 << bit_index);
       for (int bank = 0; bank < 2; bank++)
         foreach (walking[i])
           bank_words.push_back(shape_address(bank, walking[i]));
       foreach (bank_words[i])
         register_write(bank_words[i], $urandom);
       register_write(coefficient_address(lanes - 1, last_index), 32'hffff_ffff);
-      register_write(shape_address(1, last_index), 32'h8000_0001);
+      register_write(shape_address(1, SHAPE_WORDS - 1), 32'h8000_0001);
       foreach (bank_words[i])
         check_model_register(bank_words[i], "bank word");
       check_model_register(coefficient_address(lanes - 1, last_index), "last coefficient word");
-      check_model_register(shape_address(1, last_index), "last shape word");
+      check_model_register(shape_address(1, SHAPE_WORDS - 1), "last shape word");
 
       // Counters over a short stream
       $display("registers: counters at %0.1f ns", $realtime);
@@ -1790,10 +1876,17 @@ module lecce_pru_tb;
       plan_settings(4095, 4, 1, 0);
       plan_records(records);
       load_planned("registers");
+
+      // Read back the shape words that the stream reads
+      for (int slot = 0; slot < 2 * SHAPE_WORDS; slot++)
+        if (planner.shape_touched[slot / SHAPE_WORDS][slot % SHAPE_WORDS])
+          check_model_register(shape_address(slot / SHAPE_WORDS, slot % SHAPE_WORDS), "shape word loaded for the stream");
       foreach (records[i])
         send(records[i]);
       drain("counter stream");
       check_counters("counter stream");
+      shape_race();
+      check_counters("shape race");
 
       // Register reset clears rp_rdata only
       register_check(ADDR_CLIP, 32'd4095, "clip before the register reset");
@@ -1821,7 +1914,127 @@ module lecce_pru_tb;
       register_check(ADDR_RECORDS, 32'd0, "records counter after the core reset");
       register_check(ADDR_RESULTS, 32'd0, "results counter after the core reset");
       check_model_register(coefficient_address(lanes - 1, last_index), "coefficient word after the core reset");
-      check_model_register(shape_address(1, last_index), "shape word after the core reset");
+      check_model_register(shape_address(1, SHAPE_WORDS - 1), "shape word after the core reset");
+    endtask
+
+    // Shape words rewritten while the lanes read them
+
+    localparam int RACE_BIN = 5;
+    localparam int RACE_RECORDS = 1200;
+
+    task shape_race();
+      logic [105:0] records[$];
+      int cells[$];
+      int distinct;
+      int writes;
+      int cell_number;
+      int bank;
+      int unsigned image;
+      int shape_sample[2];
+      int delta[2];
+      result_t outcome[4];
+      bit update;
+      int next_bin;
+
+      // One cell in each lane, on a fixed bin. The minimum of 40000 keeps every bin where it is, so that the
+      // shape words are the only freedom in the results.
+      $display("registers: shape words rewritten beside traffic at %0.1f ns", $realtime);
+      for (int lane = 0; lane < lanes; lane++)
+        cells.push_back(lane + lanes * $urandom_range(2));
+      for (int i = 0; i < RACE_RECORDS; i++)
+        records.push_back(stimulus.record(new_tag(), cells[i % lanes], uniform(1200.0, 2400.0),
+                                          bin_start(RACE_BIN) + uniform(-0.05, 0.05)));
+      plan_start();
+      plan_settings(4095, 4, 40000, 1);
+      foreach (cells[i])
+        planner.settled[cells[i]] = RACE_BIN;
+
+      // The other version of each word moves the expected samples of its taps by different amounts
+      delta = '{700, -1500};
+      foreach (cells[i]) begin
+        cell_number = cells[i];
+        shape_race_index[cell_number] = shape_index(cell_number, 0, RACE_BIN);
+        for (bank = 0; bank < 2; bank++) begin
+          image = stimulus.shape_image[bank][shape_race_index[cell_number]];
+          for (int half = 0; half < 2; half++)
+            shape_sample[half] = clamp(int'($signed(image[16*half +: 16])) + delta[bank] * (half + 1), -32768, 32767);
+          shape_race_value[cell_number][bank][0] = image;
+          shape_race_value[cell_number][bank][1] = {shape_sample[1][15:0], shape_sample[0][15:0]};
+          shape_race_started[cell_number][bank] = 0;
+          shape_race_done[cell_number][bank] = 0;
+          shape_race_seen[cell_number][bank] = 0;
+        end
+      end
+
+      // Check that every record stays on high gain and count those whose four word versions give four results
+      distinct = 0;
+      foreach (records[i]) begin
+        cell_number = record_cell(records[i]);
+        for (int combination = 0; combination < 4; combination++) begin
+          for (bank = 0; bank < 2; bank++)
+            planner.shape[bank][shape_race_index[cell_number]] = shape_race_value[cell_number][bank][(combination >> bank) & 1];
+          outcome[combination] = planner.filter(records[i], RACE_BIN, update, next_bin);
+        end
+        if (outcome[0].gain || update)
+          fail($sformatf("testbench: raced record of cell %0d leaves high gain or bin %0d", cell_number, RACE_BIN));
+        if (outcome[0] != outcome[1] && outcome[0] != outcome[2] && outcome[0] != outcome[3]
+            && outcome[1] != outcome[2] && outcome[1] != outcome[3] && outcome[2] != outcome[3])
+          distinct++;
+        pedestal_used[cell_number][0] = 1;
+      end
+      $display("registers: %0d of %0d raced records tell all four word versions apart", distinct, records.size());
+      if (distinct < records.size() / 2)
+        fail("testbench: the raced shape words do not change most results");
+      configure(4095, 4, 40000);
+      foreach (cells[i])
+        register_write(ADDR_SETTLED + 14'(cells[i]), 32'(RACE_BIN));
+      load_planned("shape race");
+
+      // Toggle a raced word at random while the records run
+      foreach (cells[i])
+        shape_racing[cells[i]] = 1;
+      shape_race_steps = 0;
+      writes = 0;
+      background_stop = 0;
+      fork
+        while (!background_stop) begin
+          int raced;
+          int raced_bank;
+          int version;
+          logic [13:0] address;
+          logic [31:0] word;
+          logic [31:0] read_data;
+          bit during_core_reset;
+          raced = cells[$urandom_range(lanes - 1)];
+          raced_bank = $urandom_range(1);
+          version = ++shape_race_started[raced][raced_bank];
+          address = shape_address(raced_bank, shape_race_index[raced]);
+          word = shape_race_value[raced][raced_bank][version % 2];
+          register_access(1, address, word, read_data, during_core_reset);
+          model.write_register(address, word);
+          shape_race_done[raced][raced_bank] = version;
+          writes++;
+        end
+      join_none
+      foreach (records[i])
+        send(records[i]);
+      wait_offered("shape race");
+      wait (outstanding < 4 * lanes);
+      background_stop = 1;
+      wait_registers_idle();
+      drain("shape race");
+      foreach (cells[i])
+        shape_racing[cells[i]] = 0;
+      $display("registers: %0d shape words written beside %0d records, %0d version steps seen in the results",
+               writes, records.size(), shape_race_steps);
+      if (shape_race_steps == 0)
+        fail("shape race: no result saw a rewritten shape word");
+
+      // Read back the last version of every raced word
+      foreach (cells[i])
+        for (bank = 0; bank < 2; bank++)
+          register_check(shape_address(bank, shape_race_index[cells[i]]),
+                         shape_race_value[cells[i]][bank][shape_race_done[cells[i]][bank] % 2], "raced shape word");
     endtask
 
     // Full-range arithmetic and close shape matches
@@ -1920,10 +2133,8 @@ module lecce_pru_tb;
     endfunction
 
     function int shape_of(int cell_number, int gain, int bin, int tap);
-      int lane;
       int unsigned word;
-      lane = model.lane_of(cell_number);
-      word = stimulus.shape_image[model.shape_bank(lane)][model.shape_index(lane, model.local_of(cell_number), gain, bin, tap / 2)];
+      word = stimulus.shape_image[tap / 2][shape_index(cell_number, gain, bin)];
       return tap % 2 == 1 ? int'($signed(word[31:16])) : int'($signed(word[15:0]));
     endfunction
 
@@ -2274,7 +2485,9 @@ module lecce_pru_tb;
     for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
       alternative_bin[cell_number] = -1;
       alternative_used[cell_number] = 0;
+      shape_racing[cell_number] = 0;
     end
+    shape_race_steps = 0;
     for (int i = 0; i < 32; i++)
       tag_results[i] = 0;
 
