@@ -63,6 +63,7 @@ module reg_bridge #(
         READ,
         PICK,
         SELECT,
+        FILE,
         ACK
     } state_t;
 
@@ -75,6 +76,10 @@ module reg_bridge #(
     wire         read_clk;
     logic        read_load;
     logic [31:0] read_value;
+    wire         file_clk;
+    logic [11:0] pedestal_word [8];
+    logic [2:0]  bin_word_q;
+    logic [31:0] control_word_q;
 
     // Access
     state_t      state_q;
@@ -207,8 +212,9 @@ module reg_bridge #(
                     if (start) state_q <= DECODE;
                 end
                 DECODE: begin
-                    if (bank_hit) state_q <= BANK;
-                    else          state_q <= ACK;
+                    if (bank_hit)            state_q <= BANK;
+                    else if (access_write_q) state_q <= ACK;
+                    else                     state_q <= FILE;
                 end
                 BANK: begin
                     if (!held_back) begin
@@ -223,6 +229,9 @@ module reg_bridge #(
                     state_q <= SELECT;
                 end
                 SELECT: begin
+                    state_q <= ACK;
+                end
+                FILE: begin
                     state_q <= ACK;
                 end
                 ACK: begin
@@ -352,30 +361,57 @@ module reg_bridge #(
         assign group_word[g] = word_q;
     end
 
+    // Read the register file in two stages. The pedestals lie spread over
+    // the channels, so each group of eight is selected beside its flops into
+    // a group word, and a group that was not addressed loads 0. The next
+    // cycle ORs the group words, so no path crosses the die through a mux.
+    clock_gate u_file_gate (
+        .clk         (clk),
+        .enable      (decode & ~access_write_q & ~bank_hit),
+        .test_enable (scan_en),
+        .gated_clk   (file_clk)
+    );
+
+    for (genvar g = 0; g < 8; g++) begin : g_pedestal_group
+        logic [11:0] word_q;
+
+        always_ff @(posedge file_clk) begin
+            if (pedestal_hit && access_addr_q[5:3] == 3'(g))
+                word_q <= pedestal_q[{3'(g), access_addr_q[2:0]}];
+            else
+                word_q <= 12'd0;
+        end
+
+        assign pedestal_word[g] = word_q;
+    end
+
+    always_ff @(posedge file_clk) begin
+        bin_word_q <= bin_hit ? bin_q[access_addr_q[4:0]] : 3'd0;
+        control_word_q <= 32'd0;
+        if (control_hit) begin
+            case (access_addr_q[2:0])
+                3'd0: control_word_q[11:0] <= clip_q;
+                3'd1: control_word_q[3:0]  <= bin_width_q;
+                3'd2: control_word_q[15:0] <= min_amp_q;
+                3'd4: control_word_q       <= records_q;
+                3'd5: control_word_q       <= results_q;
+                3'd6: control_word_q[9:0]  <= occupancy;
+                default: control_word_q    <= 32'd0;
+            endcase
+        end
+    end
+
     // Read
     always_comb begin
         bank_value = 32'd0;
         for (int g = 0; g < GROUPS; g++)
             bank_value = bank_value | group_word[g];
 
-        read_value = 32'd0;
-        if (pedestal_hit) begin
-            read_value[11:0] = pedestal_q[access_addr_q[5:0]];
-        end else if (bin_hit) begin
-            read_value[2:0] = bin_q[access_addr_q[4:0]];
-        end else if (control_hit) begin
-            case (access_addr_q[2:0])
-                3'd0: read_value[11:0] = clip_q;
-                3'd1: read_value[3:0]  = bin_width_q;
-                3'd2: read_value[15:0] = min_amp_q;
-                3'd4: read_value       = records_q;
-                3'd5: read_value       = results_q;
-                3'd6: read_value[9:0]  = occupancy;
-                default: read_value    = 32'd0;
-            endcase
-        end
+        read_value = control_word_q | {29'd0, bin_word_q};
+        for (int g = 0; g < 8; g++)
+            read_value[11:0] = read_value[11:0] | pedestal_word[g];
 
-        read_load = (decode && !access_write_q && !bank_hit) || (state_q == SELECT && !hold);
+        read_load = (state_q == FILE || state_q == SELECT) && !hold;
     end
 
     clock_gate u_read_gate (
