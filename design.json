@@ -85,7 +85,8 @@
       "+test=registers +seed=17",
       "+test=reset_minimum +seed=19 +verilator+rand+reset+2 +verilator+seed+19",
       "+test=reset_traffic +seed=23",
-      "+test=arithmetic +seed=29"
+      "+test=arithmetic +seed=29",
+      "+test=bank_reset +seed=31 +watchdog_ns=3000000"
     ],
     "timescale": "1ns/1ps"
   },

@@ -256,6 +256,18 @@ module lecce_pru_tb;
         end
   endfunction
 
+  // Drop the newest records, which a sample reset must lose
+  function automatic void drop_newest(int count);
+    for (int lane = 0; lane < lanes; lane++)
+      for (int i = lane_queue[lane].size() - 1; i >= 0; i--)
+        if (lane_queue[lane][i].serial >= next_serial - count) begin
+          serial_done[lane_queue[lane][i].serial] = 1;
+          lane_queue[lane].delete(i);
+          outstanding--;
+          lost_total++;
+        end
+  endfunction
+
   // Keep the records of a group ahead of a delivered one
   function automatic void keep_earlier(int group, int serial);
     for (int lane = 0; lane < lanes; lane++)
@@ -1369,6 +1381,8 @@ module lecce_pru_tb;
       logic [105:0] records[$];
       int events;
       int cycles;
+      logic [31:0] queued;
+      int waiting;
 
       events = 22;
       for (int cell_number = 0; cell_number < CELLS; cell_number++)
@@ -1397,6 +1411,17 @@ module lecce_pru_tb;
       register_check(ADDR_OCCUPANCY, 32'd512, "backpressure: occupancy of a full queue");
       if (tb_ready)
         fail("backpressure: tb_ready rose with the queue full");
+
+      // A sample reset must lose the records that wait in front of the full queue, and only those
+      register_read(ADDR_RECORDS, queued);
+      register_check(ADDR_RECORDS, queued, "backpressure: records counter of a full queue");
+      waiting = accepted_total - int'(queued);
+      if (waiting < 1 || waiting > 9)
+        fail($sformatf("backpressure: %0d records accepted beyond the %0d written to the full queue", waiting, queued));
+      drop_newest(waiting);
+      pulse_resets(1, 0, 0, SAMPLE_RESET_NS + uniform(0.0, 50.0), 0.0, 0.0);
+      keep_earlier(group_count, next_serial);
+      $display("backpressure: sample reset with %0d records waiting at %0.1f ns", waiting, $realtime);
 
       // Random gaps on both links, with loads to words that the traffic does not read
       $display("backpressure: random stalls at %0.1f ns", $realtime);
@@ -1688,6 +1713,43 @@ module lecce_pru_tb;
       drain("record after the settled-bin race");
     endtask
 
+    // One settled-bin read started offset ns after a record that moves the bin, returning 1 for the new bin
+    task settled_read_trial(int cell_number, int written, real offset, output bit moved);
+      logic [105:0] record;
+      logic [31:0] data;
+      int next_bin;
+      bit update;
+
+      register_write(ADDR_SETTLED + 14'(cell_number), 32'(written));
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        record = stimulus.record(new_tag(), cell_number, uniform(800.0, 3000.0), bin_start(4));
+        void'(model.filter(record, written, update, next_bin));
+        if (update && next_bin != written)
+          break;
+      end
+      if (!update || next_bin == written)
+        fail($sformatf("testbench: no record moves cell %0d from bin %0d", cell_number, written));
+
+      fork
+        begin
+          if (offset > 0.0)
+            #(offset);
+          register_read(ADDR_SETTLED + 14'(cell_number), data);
+        end
+        begin
+          // Move the record anywhere in a clk_reg period, because a read can start on a clk_reg edge only
+          #((offset < 0.0 ? -offset : 0.0) + uniform(0.0, REG_PERIOD));
+          send(record);
+        end
+      join
+      drain("settled-bin read");
+
+      // Either value is allowed, nothing else
+      moved = int'(data) == next_bin;
+      if (int'(data) != written && !moved)
+        fail($sformatf("settled: cell %0d reads %0d across its update from %0d to %0d", cell_number, data, written, next_bin));
+    endtask
+
     task test_settled();
       int cells[4];
       int outcome;
@@ -1695,6 +1757,11 @@ module lecce_pru_tb;
       real offset;
       real lane_offset;
       real written_offset;
+      real old_offset;
+      real new_offset;
+      int reads_old;
+      int reads_new;
+      bit moved;
 
       cells = '{1, 6, 11, 16};
       plan_start();
@@ -1740,6 +1807,37 @@ module lecce_pru_tb;
       end
       $display("settled: %0d trials read the written bin, %0d kept the lane update, %0d kept the written bin",
                outcomes[WRITTEN_FIRST], outcomes[LANE_LAST], outcomes[WRITTEN_LAST]);
+
+      // Read the bin across the lane update (review item T17), coarsely and then at random around the change
+      $display("settled: reads across the lane update at %0.1f ns", $realtime);
+      reads_old = 0;
+      reads_new = 0;
+      old_offset = -1000.0;
+      new_offset = 1000.0;
+      for (int trial = 0; trial < 32; trial++) begin
+        offset = -400.0 + real'(trial) * 30.0 + uniform(0.0, 5.0);
+        settled_read_trial(cells[trial % 4], (trial / 4) % 2 == 1 ? 0 : 7, offset, moved);
+        if (moved && offset < new_offset)
+          new_offset = offset;
+        if (!moved && offset > old_offset)
+          old_offset = offset;
+        reads_new += int'(moved);
+        reads_old += int'(!moved);
+      end
+      if (old_offset < -500.0 || new_offset > 900.0)
+        fail("settled: the coarse read sweep did not cross the lane update");
+      if (old_offset > new_offset) begin
+        offset = old_offset;
+        old_offset = new_offset;
+        new_offset = offset;
+      end
+      for (int trial = 0; trial < 40; trial++) begin
+        offset = uniform(old_offset - 30.0, new_offset + 30.0);
+        settled_read_trial(cells[trial % 4], trial % 2 == 1 ? 0 : 7, offset, moved);
+        reads_new += int'(moved);
+        reads_old += int'(!moved);
+      end
+      $display("settled: %0d reads gave the old bin, %0d the new bin", reads_old, reads_new);
     endtask
 
     // Register map, reset values, access rules and counters
@@ -2035,6 +2133,69 @@ module lecce_pru_tb;
         for (bank = 0; bank < 2; bank++)
           register_check(shape_address(bank, shape_race_index[cells[i]]),
                          shape_race_value[cells[i]][bank][shape_race_done[cells[i]][bank] % 2], "raced shape word");
+    endtask
+
+    // Core resets stepped across bank writes (review item T13)
+
+    localparam int BANK_RESET_FINE = 150;
+    localparam int BANK_RESET_COARSE = 12;
+
+    task test_bank_reset();
+      logic [13:0] bank_words[$];
+      logic [13:0] targets[$];
+      logic [13:0] address;
+      logic [31:0] data;
+      logic [31:0] read_data;
+      bit during_core_reset;
+      int trials;
+      int acknowledged_in_reset;
+      real offset;
+
+      // Learn the words of the last coefficient bank, whose two macros share the port-0 address
+      $display("bank_reset: reading coefficient bank %0d at %0.1f ns", lanes - 1, $realtime);
+      for (int index = 0; index < BANK_WORDS; index++)
+        bank_words.push_back(coefficient_address(lanes - 1, index));
+      foreach (bank_words[i]) begin
+        register_read(bank_words[i], data);
+        model.write_register(bank_words[i], data);
+      end
+
+      // Write the words with all address bits set in either macro, and a random one
+      targets = '{coefficient_address(lanes - 1, BANK_WORDS - 1), coefficient_address(lanes - 1, BANK_WORDS / 2 - 1),
+                  coefficient_address(lanes - 1, $urandom_range(BANK_WORDS - 1))};
+
+      // Step the reset finely over the first part of the access, where the core performs it, then coarsely
+      trials = BANK_RESET_FINE + BANK_RESET_COARSE;
+      acknowledged_in_reset = 0;
+      for (int trial = 0; trial < trials; trial++) begin
+        if (trial % 40 == 0)
+          $display("bank_reset: trial %0d of %0d at %0.1f ns", trial, trials, $realtime);
+        address = targets[trial % targets.size()];
+        data = {16'(trial), 16'($urandom)};
+        if (trial < BANK_RESET_FINE)
+          offset = real'(trial) * 2.1 + uniform(0.0, 0.6);
+        else
+          offset = 315.0 + real'(trial - BANK_RESET_FINE) * 55.0 + uniform(0.0, 5.0);
+        fork
+          register_access(1, address, data, read_data, during_core_reset);
+          begin
+            @(posedge rp_req);
+            #(offset);
+            pulse_resets(0, 1, 0, 0.0, CORE_RESET_NS + uniform(0.0, 40.0), 0.0);
+          end
+        join
+        model.write_register(address, data);
+        acknowledged_in_reset += int'(during_core_reset);
+
+        // A write cut by the reset is repeated, so the new word must be there
+        register_check(address, data, $sformatf("bank word with a core reset %0.1f ns into its write", offset));
+      end
+      $display("bank_reset: %0d of %0d writes acknowledged in the core reset", acknowledged_in_reset, trials);
+
+      // No other word may have changed
+      $display("bank_reset: comparing the bank at %0.1f ns", $realtime);
+      foreach (bank_words[i])
+        check_model_register(bank_words[i], "bank word beside writes cut by core resets");
     endtask
 
     // Full-range arithmetic and close shape matches
@@ -2415,6 +2576,7 @@ module lecce_pru_tb;
         "settled": test_settled();
         "registers": test_registers();
         "arithmetic": test_arithmetic();
+        "bank_reset": test_bank_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
