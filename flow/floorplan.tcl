@@ -115,15 +115,13 @@ puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, starting utilization 
 # Check that the arrangement fits
 set halo_x [expr {6 * $site_width}]
 set halo_y $row_height
-set west_strip [expr {14.0 + $halo_x}]
-set east_strip 30.0
 set north_strip 30.0
 set south_strip 40.0
 set port0_channel 62.0
 set min_channel 40.0
 set spare_x [expr {$core_width - 2 * $macro_width}]
 set spare_y [expr {$core_height - 5 * $macro_height}]
-set need_x [expr {$west_strip + $east_strip + 3 * $min_channel}]
+set need_x [expr {3 * $min_channel + 2 * $site_width}]
 set need_y [expr {$north_strip + $south_strip + 2 * $port0_channel + 2 * $min_channel}]
 if {$spare_x < $need_x || $spare_y < $need_y} {
     error [format "floorplan: %.0f um2 of cells gives %.1f x %.1f um beside the macros, the arrangement needs %.1f x %.1f" \
@@ -163,12 +161,13 @@ proc snap_phase {x orient direction} {
 }
 
 # Share the spare width
-# The west strip keeps 14 um of row beside the halo for the taps, the east
-# strip holds the result registers, and the centre column takes the rest. In
-# the north row derandomizer low moves east to open the input pocket and
-# leaves a gap of about 60 um to derandomizer high.
-set west_x [snap_phase [expr {$core_x0 + $west_strip}] R0 up]
-set east_x [snap_phase [expr {$core_x1 - $east_strip - $macro_width}] MY down]
+# Both macro columns stand flush with the core's sides, so that no strip of
+# logic is shut in behind a column, and the centre column takes all the spare
+# width. The slivers left by the met4 phase are narrower than the halo plus a
+# site, so they hold no row. In the north row derandomizer low moves east to
+# open the input pocket and leaves a gap of about 60 um to derandomizer high.
+set west_x [snap_phase $core_x0 R0 up]
+set east_x [snap_phase [expr {$core_x1 - $macro_width}] MY down]
 set pocket_x [snap_phase [expr {$east_x - 60.0 - $macro_width}] MX down]
 
 # Share the spare height
@@ -237,9 +236,7 @@ set regions [list \
     centre_row2 $west_x1 $row_y(2) $east_x $top(2) \
     centre_row3 $west_x1 $row_y(3) $east_x $top(3) \
     centre_row4 $west_x1 $row_y(4) $east_x $top(4) \
-    centre_row5 $west_x1 $row_y(5) $east_x $top(5) \
-    west_strip $core_x0 $row_y(5) $west_x $top(2) \
-    east_strip [expr {$east_x + $macro_width}] $row_y(5) $core_x1 $top(1)]
+    centre_row5 $west_x1 $row_y(5) $east_x $top(5)]
 odb::dbStringProperty_create $block floorplan_regions $regions
 odb::dbDoubleProperty_create $block floorplan_cell_area_um2 $cell_area
 odb::dbDoubleProperty_create $block floorplan_synth_area_um2 $synth_area
@@ -375,14 +372,14 @@ for {set x $reserved_track_offset} {$x < $die_x1} {set x [expr {$x + $reserved_p
 }
 puts "floorplan: $obstructions met4 obstructions on reserved tracks"
 
-# Keep the port-0 strips and channels for wiring
-# Global placement fills at most half of each, which leaves room for the
-# port-0 wires beside the pins and pushes the register bridge into the centre
-# column.
-foreach {y0 y1} [list $core_y0 $row_y(5) $top(1) $core_y1 $top(2) $row_y(1) $top(4) $row_y(3)] {
+# Keep the north and south strips for port-0 wiring
+# Cells in these strips reach the rest only through the centre column's ends,
+# and their rows lie under the port-0 wires of the outer macro rows, so global
+# placement fills them to at most 40%.
+foreach {y0 y1} [list $core_y0 $row_y(5) $top(1) $core_y1] {
     set blockage [odb::dbBlockage_create $block [um $core_x0] [um $y0] [um $core_x1] [um $y1]]
     $blockage setSoft
-    $blockage setMaxDensity 50
+    $blockage setMaxDensity 40
 }
 
 # Save

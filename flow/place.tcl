@@ -40,6 +40,9 @@ source $padding_tcl
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 write_db [file join $place_dir 3_1_global.odb]
 
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Buffer ports and repair
 # A fanout limit makes the repair build trees for the reset and enable nets,
 # which it otherwise buffers as one long chain of slew repeaters.
@@ -54,7 +57,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Connect the supplies of the cells added since the power grid
+global_connect
+
 write_db $place_odb
+write_verilog [file join $place_dir $design.v]
 puts "place: wrote $place_odb"
 
 # Report timing at the slow corner

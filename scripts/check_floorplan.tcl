@@ -200,9 +200,16 @@ set core_x0 [to_um [$core xMin]]
 set core_x1 [to_um [$core xMax]]
 set core_y0 [to_um [$core yMin]]
 set core_y1 [to_um [$core yMax]]
+# A macro column stands flush with the core's side. The sliver that the met4
+# phase leaves beside it may hold a row of one site at most, which takes only
+# a tap.
+set halo_x [to_um [[$macro(coef_0_low) getHalo] xMin]]
+set site_width 0.46
+foreach {name sliver} [list "west" [expr {[edge coef_0_low xMin] - $core_x0}] "east" [expr {$core_x1 - [edge shape_0 xMax]}]] {
+    expect {$sliver < $halo_x + 2 * $site_width} [format "%s column flush with the core, sliver %.2f um (below %.2f um)" \
+        $name $sliver [expr {$halo_x + 2 * $site_width}]]
+}
 set widths [list \
-    "west strip" [expr {[edge coef_0_low xMin] - $core_x0}] 14 \
-    "east strip" [expr {$core_x1 - [edge shape_0 xMax]}] 14 \
     "centre column" [expr {[edge shape_0 xMin] - [edge coef_0_low xMax]}] 40 \
     "derandomizer gap" [expr {[edge derand_high xMin] - [edge derand_low xMax]}] 40 \
     "input pocket" [expr {[edge derand_low xMin] - $core_x0}] 150 \
@@ -495,6 +502,62 @@ expect {$scan_flops > 0 && [llength $plain_flops] == 0} \
 set scan_ports [llength [concat [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] scan_in*] \
     [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] scan_out*]]]
 expect {$scan_ports == 16} "$scan_ports scan chain ports (8 in, 8 out)"
+
+# Check the scan chains
+# The stitch report lists every chain element in order. Eight chains of flops
+# whose lengths differ by at most one, each ending on no synchroniser's first
+# stage, and a lock-up latch wherever the clock domain changes.
+set chain_report [file join [file dirname $database] scan_chains.rpt]
+if {![file exists $chain_report]} {
+    expect 0 "scan chain report [file tail $chain_report] exists beside the database"
+} else {
+    set handle [open $chain_report r]
+    set flops [dict create]
+    set last [dict create]
+    set domain_changes 0
+    set latches 0
+    set unlatched 0
+    set unparsed 0
+    set previous {}
+    while {[gets $handle line] >= 0} {
+        if {[string index $line 0] eq "#" || [string match "chain *" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            incr unparsed
+            continue
+        }
+        lassign $line chain position instance domain cell
+        if {[string match *dlxtn* $cell]} {
+            incr latches
+            set previous [list $chain latch $domain]
+            continue
+        }
+        dict incr flops $chain
+        if {$previous ne {} && [lindex $previous 0] == $chain && [lindex $previous 2] ne $domain} {
+            incr domain_changes
+            if {[lindex $previous 1] ne "latch"} {
+                incr unlatched
+            }
+        }
+        set previous [list $chain flop $domain]
+        dict set last $chain $instance
+    }
+    close $handle
+    set lengths [lmap chain [lsort -integer [dict keys $flops]] {dict get $flops $chain}]
+    set first_stage_ends 0
+    dict for {chain instance} $last {
+        if {[string match *meta_q* $instance]} {
+            incr first_stage_ends
+        }
+    }
+    expect {$unparsed == 0} "$unparsed unparsed lines in [file tail $chain_report]"
+    expect {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} \
+        "[llength $lengths] scan chains of lengths $lengths (8, differing by at most one)"
+    expect {[tcl::mathop::+ {*}$lengths] == $scan_flops} "[tcl::mathop::+ {*}$lengths] chained flops of $scan_flops scan flops"
+    expect {$unlatched == 0} "$domain_changes clock-domain changes along the chains, $latches lock-up latches, $unlatched changes without a latch"
+    expect {$first_stage_ends == 0} "$first_stage_ends chains ending on a synchroniser's first stage"
+}
 
 # Give the verdict
 if {$failures > 0} {
