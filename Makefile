@@ -20,7 +20,7 @@ STAMP := scripts/stamp.sh
 # Sources
 RTL_FILES := $(sort $(wildcard $(shell sed -e 's/\#.*//' $(RTL_LIST))))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
-STAGE_SCRIPTS := $(addprefix flow/,tech_setup.tcl synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl route.tcl final.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,tech_setup.tcl synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl route.tcl final.tcl handoff.tcl)
 FLOW_HELPERS := flow/settings.tcl $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 TOOL_VERSIONS = "$$(yosys -V)" "$$(openroad -version)"
 
@@ -40,7 +40,7 @@ FLOORPLAN_ODB := build/floorplan/1_floorplan.odb
 PDN_ODB := build/pdn/2_pdn.odb
 PLACE_ODB := build/place/3_place.odb
 
-.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place check-synth check-floorplan bench early fourstate ci clean FORCE
+.PHONY: all tech synth floorplan pdn place lint count ci-flow check-place check-synth check-floorplan bench early early-place fourstate scan-shift scan-shift-place ci clean FORCE
 all: place
 
 tech: $(TECH_OUT)
@@ -103,6 +103,62 @@ build/place/inputs.sha256: $(PDN_ODB) FORCE
 $(PLACE_ODB): build/place/inputs.sha256
 	$(OPENROAD) flow/place.tcl 2>&1 | tee build/place/openroad.log
 
+# Clock trees, routing, final database and hand-off views
+CTS_ODB := build/cts/4_cts.odb
+ROUTE_ODB := build/route/5_route.odb
+FINAL_GDS := build/final/lecce_pru.gds
+FINAL_OUT := build/final/6_final.odb build/final/6_final.def build/final/lecce_pru.v $(FINAL_GDS)
+HANDOFF_OUT := $(addprefix build/handoff/lecce_pru,.lef _ss_100C_1v60.lib _ff_n40C_1v95.lib \
+	_ss_100C_1v60.spef _ff_n40C_1v95.spef _func.sdc _shift.sdc)
+KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+.PHONY: cts skew route final gds handoff
+cts: $(CTS_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_OUT)
+gds: $(FINAL_GDS)
+handoff: $(HANDOFF_OUT)
+
+build/cts/inputs.sha256: $(PLACE_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/cts.tcl $(FLOW_HELPERS) $(SDC_FILES) $(PLACE_ODB) $(TECH_OUT) -- $(TOOL_VERSIONS)
+
+# The tree and each mode's repair run in sessions of their own.
+$(CTS_ODB): build/cts/inputs.sha256
+	for step in tree func shift; do \
+		CTS_STEP=$$step $(OPENROAD) flow/cts.tcl 2>&1 | tee build/cts/openroad_$$step.log; \
+	done
+
+# Core-domain skew over the flop and SRAM clock pins, at both corners
+skew: $(CTS_ODB)
+	SKEW_ODB=$(CTS_ODB) $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee build/cts/skew.log
+
+build/route/inputs.sha256: $(CTS_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/route.tcl $(FLOW_HELPERS) $(SDC_FILES) $(CTS_ODB) $(TECH_OUT) -- $(TOOL_VERSIONS)
+
+$(ROUTE_ODB): build/route/inputs.sha256
+	$(OPENROAD) flow/route.tcl 2>&1 | tee build/route/openroad.log
+
+build/final/inputs.sha256: $(ROUTE_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/final.tcl scripts/stream_gds.py $(FLOW_HELPERS) $(ROUTE_ODB) $(TECH_OUT) $(KIT_GDS) \
+		-- $(TOOL_VERSIONS) "$$(klayout -v)"
+
+$(FINAL_OUT) &: build/final/inputs.sha256
+	$(OPENROAD) flow/final.tcl 2>&1 | tee build/final/openroad.log
+
+build/handoff/inputs.sha256: $(FINAL_OUT) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/handoff.tcl $(FLOW_HELPERS) $(SDC_FILES) $(FINAL_OUT) $(TECH_OUT) -- $(TOOL_VERSIONS)
+
+# The slow corner goes first, because the constraint views read its parasitics.
+$(HANDOFF_OUT) &: build/handoff/inputs.sha256
+	for view in slow fast func shift; do \
+		HANDOFF_VIEW=$$view $(OPENROAD) flow/handoff.tcl 2>&1 | tee build/handoff/openroad_$$view.log; \
+	done
+
 # RTL lint
 LINT_MODELS := -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v \
 	-v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
@@ -157,14 +213,27 @@ bench:
 early: $(SYNTH_OUT)
 	signoff run $(SIGNOFF_CONFIG) --early build/synth/lecce_pru.v -j $(SIGNOFF_CORES) --out build/signoff/early
 
+early-place: $(PLACE_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early_place
+
 # Four-state reset check in Icarus
 fourstate:
 	scripts/fourstate.sh
 
+# Scan shift through every chain, on the final netlist unless SCAN_NETLIST names another
+SCAN_NETLIST ?= build/final/lecce_pru.v
+SCAN_CHAINS ?= build/place/scan_chains.rpt
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh
+
+scan-shift-place: $(PLACE_ODB)
+	SCAN_NETLIST=build/place/lecce_pru.v SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=build/flow/checks/scan_shift_place scripts/scan_shift.sh
+
 # Continuous integration
-ci: lint fourstate bench check-synth early
-	@echo "ci: lint, fourstate, bench, check-synth and early passed"
-	@echo "5 passed, 0 failed"
+# The flow through placement runs beside the bench, so call this with -j.
+ci: lint fourstate bench check-synth early ci-flow early-place scan-shift-place
+	@echo "ci: lint, fourstate, bench, check-synth, early, check-place, check-floorplan, early-place and scan-shift-place passed"
+	@echo "9 passed, 0 failed"
 
 clean:
 	rm -rf build/tech build/synth build/floorplan build/pdn build/place build/flow/checks

@@ -41,6 +41,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out to 0"
 
-# Synthesised netlist; the routed database and GDS follow once the floorplan exists
+# Scan lock-up latches, one at each change of clock domain along a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_chain*"]
+reason = "sky130_fd_sc_hd__dlxtn_1 lock-up latches, clocked by the launching domain, let a chain cross domains in shift mode"
+
+# Synthesised netlist, final routed database and stream
 [files]
 synth = "build/synth/lecce_pru.v"
+odb = "build/final/6_final.odb"
+gds = "build/final/lecce_pru.gds"
