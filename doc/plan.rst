@@ -223,14 +223,14 @@ Floorplan
 
 The starting utilization is the synthesised standard-cell area, with the scan
 flops that replace the plain ones, over the core area less the macro area. At
-45% the free area is 2.22 times the cell area. The netlist of 41,634 cells
-has 0.482 mm2 of cells with scan flops, so the free area is 1.07 mm2, and
-with the ten macros (2.85 mm2) the core is 3.92 mm2. The core is a 1.5:1
-rectangle standing upright, 1.616 mm wide and 2.424 mm tall. Lying flat it
-would be 2.42 x 1.62 mm, where three macros across (2.05 mm) leave room for
+45% the free area is 2.22 times the cell area. The netlist of 41,542 cells
+has 0.498 mm2 of cells with scan flops, so the free area is 1.11 mm2, and
+with the ten macros (2.85 mm2) the core is 3.95 mm2. The core is a 1.5:1
+rectangle standing upright, 1.624 mm wide and 2.434 mm tall. Lying flat it
+would be 2.43 x 1.62 mm, where three macros across (2.05 mm) leave room for
 only three rows, and ten macros need four. Upright, two columns use 1,366 um
-of the width and leave 250 um, and five rows use 2,083 um of the height and
-leave 341 um.
+of the width and leave 258 um, and five rows use 2,083 um of the height and
+leave 352 um.
 
 ::
 
@@ -245,7 +245,6 @@ leave 341 um.
     channel C: lane 0 loop (west)  |  reg bridge  |  shape ports (east)
     [ coef 0 high, R0 ]                             [ shape 1, MY ]         read edges up
     south strip: register port, clocks, scan, port-0 wiring of row 5
-    east strip: result registers beside the result pins
 
 Each lane's two macros stack in one column with their read edges facing the
 channel between them, and the east column is mirrored so that every port-1
@@ -262,29 +261,31 @@ stage.
 The derandomizer takes the north row, with its read edges facing channel A
 and its address sides facing a gap of about 60 um. Dispatch reads both halves
 there and sends records down the centre column, which runs unbroken from
-channel A to the south strip. Derandomizer low is moved about 136 um east,
-which leaves an input pocket of 154 x 417 um (64,000 um2) at the west end of
-the row beside the trigger-link pins. The link register, the record FIFO and
-the gain select (about 37,000 um2 with scan flops) fill about 58% of it. The
-record writes leave the pocket along the north strip, where both halves have
-their port-0 data pins. Nothing else crosses the north row, so the narrow gap
+channel A to the south strip. Derandomizer low is moved about 188 um east,
+which leaves an input pocket of 191 x 417 um (80,000 um2 of core, 78,000 um2
+of rows) at the west end of the row beside the trigger-link pins. The link
+register, the record FIFO and the gain select fill about 59% of its rows
+(run 05). The record writes leave the pocket along the north strip, where
+both halves have their port-0 data pins. Nothing else crosses the north row, so the narrow gap
 carries no through traffic.
 
-The spare width is shared as follows: a west strip of 14 um beside the halos
-so that every row gets a tap, an east strip of 30 um for the result
-registers, and the centre column of about 200 um. The result words leave the
-lanes in the centre column and reach the east strip through channel B'. The
-spare height is shared as follows, with every macro top edge 0.8 um above a
-multiple of 6.9 um, the offset at which these SRAMs routed without overflow:
+Both macro columns stand flush with the core's sides, and the centre column
+takes the whole spare width, about 250 um. A strip behind a column shuts its
+logic in: in run 04 a west strip of 18 um held logic at 83% of its rows,
+whose wires could only leave along the strip, and global routing then crossed
+the macros. The result words leave the lanes in the centre column and reach
+the result pins on the east edge through channel B'. The spare height is
+shared as follows, with every macro top edge 0.8 um above a multiple of
+6.9 um, the offset at which these SRAMs routed without overflow:
 
 =================== ======== ===================================================
 Strip or channel    Height   Content
 =================== ======== ===================================================
-north strip         37 um    record writes to port 0 of the derandomizer
+north strip         34 um    record writes to port 0 of the derandomizer
 channel A           66 um    derandomizer reads, dispatch, port-0 wiring of row 2
-channel B           66 um    loops of lanes 2 and 1
+channel B           73 um    loops of lanes 2 and 1
 channel B'          60 um    port-0 wiring of rows 3 and 4, result words
-channel C           66 um    loop of lane 0, shape ports
+channel C           73 um    loop of lane 0, shape ports
 south strip         45 um    register port, clocks, scan, port-0 wiring of row 5
 =================== ======== ===================================================
 
@@ -306,9 +307,10 @@ Pins follow the requirements: the trigger link on the west edge beside the
 pocket, the results on the east edge beside channel B', and the register
 port, clocks and scan on the south edge, where ``clk_core`` enters below the
 centre column. Macros keep R0, MX, MY or R180, never a quarter turn, because
-their pins are on met4. The strips and channels that carry port-0 wiring are
-filled to at most 50% by global placement, which leaves room for the wires
-beside the pins.
+their pins are on met4. The north and south strips are filled to at most 40%
+by global placement, because their cells reach the rest of the block only
+through the ends of the centre column and their rows lie under the port-0
+wires of the outer macro rows.
 
 Manufacturability rules
 -----------------------

@@ -28,6 +28,13 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Scan ports in functional use, where scan_en holds them off the chains
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
 # Drivers and loads at every port, as the constraints set them
 [[timing.port]]
 name = "*"
