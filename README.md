@@ -10,33 +10,42 @@ result link, and a 10 MHz request/acknowledge register port loads the
 coefficient and shape banks. The block serves the chip's 32 cells and is built
 flat in sky130hd with our own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off, and layout is stopped.** The first synthesis set the
-lane count to three (run 01), which needs twelve SRAM macros and gives an
-88-cycle event. Neither fits the plan's floorplan or its 64-cycle goal, so
-the floorplan, the shape-bank arbitration and the throughput goal must be
-planned and reviewed again before any layout. The picture shows the
-placement trial of the plan's eight-macro floorplan on the four-lane netlist
-(run 02), which is not the design but shows what the new plan must fix.
+**Status: not signed off; placed, not yet routable.** The first synthesis set
+the lane count to three (run 01), so the plan was made again for ten SRAM
+macros: an upright 1.5:1 core with two flush columns of five macros, shape
+banks split by tap pair, and an 88-cycle event that misses the 64-cycle
+requirement. The new plan was reviewed (design review rows T1 to T17). The
+block is placed with its scan chains and meets the placed timing bar, but the
+global route still overflows (run 05), so clock trees, routing, GDS and the
+full sign-off have not run on the design.
 
-<img src="runs/r02_place_trial.png" alt="Placement trial of the eight-macro floorplan" width="360">
+<img src="runs/r05_placement.png" alt="Placement of run 05" width="300">
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,722 (51,444) after the lane rework | run 01, commits 1bd7e3f and 47e0592 |
-| Event time | at most 64 core cycles | 88.00 cycles (missed, three lanes) | bench `test=workload` |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | not measured, no layout | |
-| Outline and utilization | 1.5:1 at 45% | not built for three lanes; the eight-macro trial reached 72% row use after placement | run 02 |
-| Static IR drop | 2% per rail | not measured | |
-| Core-domain skew | 0.6 ns | not measured | |
+| Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,542 now | run 01, commit 1bd7e3f; run 05, commit a5926e2 |
+| Event time | at most 64 core cycles | 88.00 cycles (missed, three lanes) | `make bench`, commit d45c9b3 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | placed: WNS +1.31 ns, TNS 0 (ideal clocks, estimated wires, chains in); not routed | run 05 |
+| Outline and utilization | 1.5:1 at 45% | 1,623.80 x 2,434.40 um (1.499 upright) at 45.00% | run 05 |
+| Routing | no overflow, no DRC | global route overflow 77,028 (not routable as placed) | run 05 |
+| Static IR drop | 2% per rail | estimate at placement 4.2 mV (0.26%), default activity | run 05 |
+| Core-domain skew | 0.6 ns | not met; a first tree on a trial placement gave 3.1 ns | trial, no run record |
 | Idle standard-cell power | at most 15% of full load | not measured | |
-| Manufacturability rule check | zero in each count | not run | |
+| Manufacturability rule check | zero in each count | not run (no routed database) | |
+| Scan | 8 balanced chains | 8 chains of 1,319 or 1,320 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the placed netlist | run 05, `make scan-shift-place` |
 | No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate` |
-| Testbench on RTL | all runs pass | 11 of 11 runs pass | `make bench`, commit d8fe633 |
-| Gate-level simulation, synthesised netlist | every run, random starts and all ones | 11 of 11 runs pass on 41,634 cells; the final-netlist part has no netlist yet | `signoff run --only gatesim,size`, commit d8fe633 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | `make bench`, commit d8fe633 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | `make bench`, commit d8fe633 |
+| Testbench on RTL | all runs pass | 12 of 12 runs pass | `make bench`, commit d45c9b3 |
+| Gate-level simulation, synthesised netlist | every run, random starts and all ones | every run passes on 41,542 cells; the final-netlist part has no netlist yet | `signoff run --only gatesim,size`, commit 9a224ed |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make bench`, commit d45c9b3 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20 | `make bench`, commit d45c9b3 |
+
+The reserved met4 tracks fall short of the requirement: the SRAMs' own met4
+obstructions close every reserved track inside their footprints, so of the
+445 reserved tracks across the block only those in the 251 um centre column
+(68) run clear from the south edge to the north edge. The block's own shapes
+keep off every reserved track outside the SRAM footprints (floorplan check).
 
 Open items and their figures are listed in `signoff/pending`.
 
@@ -48,7 +57,7 @@ Open items and their figures are listed in `signoff/pending`.
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | tightened technology setup, synthesis, floorplan, power grid and placement scripts |
+| `flow/` | tightened technology setup, synthesis, floorplan, power grid, placement, scan stitching and back-end scripts |
 | `scripts/` | checks and report helpers used by the Makefile |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | interface specification, plan, design review, integration notes |
@@ -66,25 +75,31 @@ lie. Only the verdict SIGNOFF PASS of `signoff` counts as signed off.
 
 The test command is:
 
-    make ci
+    make -j3 ci
 
-It lints the RTL for both lane counts, runs a four-state Icarus simulation
-in which no control output may be unknown after reset, runs `signoff` on the lock, the design
-description, the testbench, coverage and the mutants, synthesises the block, holds the
-constraints to the synthesised netlist, and runs `signoff run --early` on it.
-Because layout is stopped, the flow through global placement is not part of
-it yet. Other targets:
+It lints the RTL for both lane counts, runs a four-state Icarus simulation in
+which no control output may be unknown after reset, runs `signoff` on the
+lock, the design description, the testbench, coverage and the mutants,
+synthesises the block, holds the constraints to the synthesised netlist and
+runs `signoff run --early` on it. Beside the bench it runs the flow through
+placement (floorplan, power grid, global placement, scan stitching, repair and
+legalisation), holds both modes' constraints, the macros and the supplies to
+the placed database, checks the floorplan and scan targets, runs
+`signoff run --early` on the placed database and flushes every scan chain of
+the placed netlist. It takes about 25 minutes. Other targets:
 
 | Target | Result |
 |---|---|
 | `make tech` | tightened technology setup in `build/tech` |
 | `make synth` | synthesised netlist and cell report in `build/synth` |
 | `make count` | cell counts for three and four lanes |
+| `make place` | floorplan, power grid and placement with scan chains, through `build/place/3_place.odb` |
 | `make lint` | Verilator lint for both lane counts |
-| `make place LANES=4` | placement trial of the eight-macro floorplan (run 02) |
 | `make fourstate` | four-state reset check in Icarus |
 | `make bench` | `signoff` lock, design, bench, coverage and mutant checks |
-| `make early` | `signoff run --early` on the synthesised netlist |
-| `make check-synth` | both modes' constraints read on the synthesised netlist, with no unmatched name or unconstrained endpoint |
+| `make early`, `make early-place` | `signoff run --early` on the synthesised netlist or the placed database |
+| `make check-synth`, `make ci-flow` | constraints on the synthesised netlist; constraints, macros, supplies, floorplan and scan on the placed database |
+| `make scan-shift-place`, `make scan-shift` | scan shift simulation of the placed or the final netlist |
+| `make cts`, `make route`, `make final`, `make handoff` | clock trees, routing, final database and stream, hand-off views; written but not yet run through on the design |
 
 `build/` is a working folder that `make` fills from committed files alone.
