@@ -32,8 +32,8 @@ pair). A row whose cover is still to run says so.
      - high
      - An input pocket of about 180 um at the west end of the middle row,
        with derandomizer bank 0 moved east.
-     - Density of the pocket in run 03 (the pocket now sits at the west end
-       of the north row).
+     - Run 05: the pocket, now at the west end of the north row, fills 58.7%
+       of its rows.
    * - R3
      - A negative or zero first-pass amplitude made every bin comparison
        pass and stored bin 7, and a zero amplitude divided by zero.
@@ -55,8 +55,9 @@ pair). A row whose cover is still to run says so.
        a reserved track.
      - high
      - Both nets midway between reserved tracks, pitch a multiple of 7.36 um.
-     - Floorplan check in run 02 (no strap within 0.45 um of a reserved
-       track). Not yet in CI, because layout waits for the new plan.
+     - Floorplan check on every placed database in CI (make ci-flow): in run
+       05, 15,853 met4 supply shapes and none within 0.45 um of a reserved
+       track.
    * - R6
      - Waiting for a third cell stranded the last two results of a lane
        until the next event, and issuing a pair back to back started a second
@@ -72,19 +73,25 @@ pair). A row whose cover is still to run says so.
      - medium
      - Corrected map, mirrored right column, address register at the corner
        of the read edge and the address side.
-     - Floorplan check (orientations). Placed timing of the address path.
+     - Floorplan check in CI (orientations and met4 phase of every macro).
+       Placed timing of run 05 (+1.31 ns worst, no SRAM address path among
+       the worst).
    * - R8
      - The 70 port-0 wires of each macro did not fit a 14 um strip.
      - medium
      - North and south strips sized by met3 track count, at least 30 um.
-     - Global-route congestion of the strips (not yet run).
+     - Global route of run 05: the north and south strips hold 13% and 18% of
+       their rows and show almost no overflow.
    * - R9
      - A lane loop did not fit the channel segment along its bank (75% of the
        segment in flops and arithmetic alone).
      - medium
      - Only the read capture and address register stay at the bank. The
        loop spreads along the channel and the back end sits in the centre.
-     - Channel and centre-column densities and the global route of run 03.
+     - Run 05: the loop channels B and C fill 62% of their rows and the
+       centre column 61 to 70%, but global routing still overflows (77,028),
+       most of it over the lane macros next to channel B' and the centre
+       column. Open.
    * - R10
      - Three lanes need ten macros, which do not fit the floorplan, and 88
        cycles an event miss the goal of 64.
@@ -120,7 +127,10 @@ pair). A row whose cover is still to run says so.
      - medium
      - A lock-up latch clocked by the launching domain at every change of
        domain along a chain.
-     - Scan stitching and the scan shift simulation (not yet built).
+     - Run 05: scan stitched by placement with a lock-up latch at each of the
+       2 domain changes, and the scan shift simulation passes all 8 chains of
+       the placed netlist (make scan-shift-place, in CI). Hold between the
+       trees in shift mode is not yet checked, because no tree is built.
    * - S3
      - A good first-pass amplitude with a bin change can give a zero or
        negative second-pass amplitude, and the divider then reports a
@@ -138,7 +148,8 @@ pair). A row whose cover is still to run says so.
      - The derandomizer takes the north row, so the centre column runs
        unbroken from channel A to the south strip and nothing crosses the
        gap.
-     - Global route of the first full placement (run 03).
+     - Run 05: the gap fills 59.7% of its rows, and the global route shows
+       overflow in the centre column around channel B', not at the gap.
    * - T2
      - Lanes 1 and 2 in the north half came to 58 to 82% of the region's free
        area, well above the 45% start.
@@ -146,7 +157,8 @@ pair). A row whose cover is still to run says so.
      - The centre column is one continuous region that the three lanes share,
        and the placement reports the density of every strip, channel and
        column segment.
-     - Density table of run 03.
+     - Density table of run 05 (13 to 70% by region, every lane region
+       between 56 and 70%).
    * - T3
      - The three 64-bit result words had to cross the east column to an
        output formatter in the east strip, 132 wires against about 98 spare
@@ -154,20 +166,23 @@ pair). A row whose cover is still to run says so.
      - medium
      - The lanes' result selection sits in the centre column, and one result
        bus reaches the east strip through channel B'.
-     - Global route of run 03.
+     - Global route of run 05: the densest overflow lies where channel B'
+       meets the centre column, so the result and register buses there remain
+       a fault. Open.
    * - T4
      - Soft blockages at the channel mouths covered the corners where each
        macro's capture flops and address register must sit.
      - medium
      - No blockage at the mouths. Only the strips and channels that carry
        port-0 wiring get a 50% density limit.
-     - Placed timing of the capture and address paths (run 03).
+     - Placed timing of run 05 (+1.31 ns, no capture or address path among
+       the worst).
    * - T5
      - The south strip could not give the port-0 wires of row 5 enough met3
        tracks with the register-port cells beside them.
      - medium
      - The south strip is 45 um and its cells stay below the centre column.
-     - Global-route congestion of the south strip (run 03).
+     - Global route of run 05 (no overflow to speak of in the south strip).
    * - T6
      - At an arbitrary x position, 26 to 47 met4 pins of each macro fall
        within the keep-out of a reserved track and can only be reached by a
@@ -183,7 +198,8 @@ pair). A row whose cover is still to run says so.
      - low
      - 5.66 ns after the derate and uncertainty, less the clock skew between
        the macro and its capture flops.
-     - Placed timing of the capture paths (run 03).
+     - Placed timing of run 05 with ideal clocks. The skew part waits for the
+       clock tree.
    * - T8
      - The 6.9 um rule for macro top edges keeps no fixed relation to the
        met3 tracks, so side pins of some rows sit off track.
@@ -220,9 +236,11 @@ pair). A row whose cover is still to run says so.
      - medium
      - Only the addressed macro is read, an empty slot reads nothing, and the
        hold-back compares the macro address of the macro that reads.
-     - Bench run ``test=registers`` (loads during traffic). The kit's SRAM
-       model prints a warning on a read and write of one address, which the
-       bench does not yet turn into a failure.
+     - Bench run ``test=registers`` checks every result while shape words
+       change under the lanes. The bench cannot watch the macro pins, since a
+       testbench may not reach inside the design, so a missed hold-back shows
+       only as a wrong result. The kit's SRAM model prints a warning on such
+       a collision, which no check turns into a failure.
    * - T13
      - A core reset asserted within the setup window of a bank write could
        leave ``csb0`` low with a half-cleared address and write a word that
@@ -230,22 +248,26 @@ pair). A row whose cover is still to run says so.
      - medium
      - The port-0 address, data and mask flops carry no reset, and ``csb0``
        and ``web0`` take the reset at a clock edge.
-     - Not yet tested (core reset in every phase of a bank write, then a full
-       bank compare).
+     - Bench run ``test=bank_reset`` (rst_core_n stepped across a coefficient
+       write, then the whole bank compared). A write that is being held back
+       when the reset is asserted can still start between edges, because the
+       reader's chip select is cleared at once and releases the hold-back.
+       This remains a weakness.
    * - T14
      - The port-0 read path from a macro in the north strip to the register
        bridge in channel C had no capture point.
      - low
      - Each macro's port-0 read data is captured beside the macro, and the
        bank is selected in the next cycle.
-     - Placed timing of the port-0 read paths (run 03).
+     - Placed timing of run 05 (+1.31 ns worst).
    * - T15
      - The Gray read pointer can step every core cycle, and with 0.6 ns of
        skew two steps could be in flight at one sample edge under a 13.333 ns
        bound.
      - low
      - The core-to-sample crossing is bounded at 12 ns.
-     - Early sign-off (exceptions) and placed timing.
+     - Early sign-off on the placed database of run 05 (exceptions pass) and
+       its placed timing.
    * - T16
      - The sustained rate at the required 1 MHz was not stated.
      - low
@@ -258,4 +280,5 @@ pair). A row whose cover is still to run says so.
        update had no stated outcome.
      - low
      - The specification gives the outcome (old or new value, free).
-     - Specification only. No bench run reads across an update.
+     - Bench run ``test=settled`` (reads at random points around a lane's
+       update accept only the old or the new bin). Counters are not swept.
