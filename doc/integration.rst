@@ -3,9 +3,12 @@ Lecce-PRU integration notes
 
 These notes are for the chip integrator. The ports, registers and the
 behaviour at each port are given in the Lecce-PRU interface document. The
-block is not yet laid out, so the hand-off views (GDS, LEF, Liberty at both
-corners, netlist, SPEF, SDC) are not available. The sections below say what
-the chip must provide and what the block will need from the floorplan.
+block is placed but not yet routed, so the hand-off views (GDS, LEF, Liberty
+at both corners, netlist, SPEF, SDC) are not available. The outline and the
+pins are fixed by the floorplan: the block is 1,638.52 x 2,450.72 um, with
+the trigger link on the west edge near the north corner, the result link on
+the east edge near the middle, and the register port, clocks and scan on the
+south edge. The sections below say what the chip must provide.
 
 Clocks and resets
 -----------------
@@ -38,9 +41,11 @@ Scan
 ----
 
 In scan test, drive the shift clock (25 MHz) on all three clock pins, hold
-``scan_mode`` at 1 and ``scan_en`` at 1 during shift. The block will have 8
-chains from ``scan_in[i]`` to ``scan_out[i]``. In functional use hold both
-scan controls at 0, and ``scan_out`` is then 0.
+``scan_mode`` at 1 and ``scan_en`` at 1 during shift. The block has 8 chains
+from ``scan_in[i]`` to ``scan_out[i]``, of 1,319 or 1,320 flops each, with a
+lock-up latch where a chain changes clock domain. In functional use hold both
+scan controls at 0, and ``scan_out`` is then 0. The SRAMs are not protected
+during shift, so their contents are lost after a scan test.
 
 Reserved met4 tracks
 --------------------
@@ -52,8 +57,10 @@ SRAM footprints, whose own obstructions cover met1 to met4. Routes of the chip
 can therefore cross the block only on the reserved tracks that lie in channels
 and strips between the macros. This falls short of the requirement, which
 reserves every fourth track across the whole block, because the kit's SRAMs
-obstruct met4 over their whole footprint. The list of open tracks will be
-given with the floorplan.
+obstruct met4 over their whole footprint. The tracks that run clear from the
+south edge to the north edge are the 68 in the centre column, from
+x = 693.65 um to x = 944.79 um of the block. The slivers of about 3 um beside
+the two macro columns hold no reserved track.
 
 Power
 -----
