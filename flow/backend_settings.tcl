@@ -1,0 +1,110 @@
+# Lecce-PRU back-end settings
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Clock tree
+set cts_dir [file join $build_dir cts]
+set cts_odb [file join $cts_dir 4_cts.odb]
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2}
+set clock_skew_limit 0.6
+set setup_margin 0.05
+set hold_margin 0.10
+
+# Routing
+# The adjustment is the share of each layer's tracks that global routing
+# leaves to the detailed router. met4 already loses every fourth track to
+# the reserved-track obstructions, so it keeps a small share.
+set route_dir [file join $build_dir route]
+set route_odb [file join $route_dir 5_route.odb]
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set diode_cell sky130_fd_sc_hd__diode_2
+set diode_pin DIODE
+
+# Final database and streaming
+set final_dir [file join $build_dir final]
+set final_odb [file join $final_dir 6_final.odb]
+set final_def [file join $final_dir 6_final.def]
+set final_netlist [file join $final_dir $design.v]
+set final_gds [file join $final_dir $design.gds]
+set cell_gds [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd gds sky130_fd_sc_hd.gds]
+set sram_gds [file join $sram_kit_dir gds $sram_master.gds]
+set klayout_tech [file join $platform_dir sky130hd.lyt]
+
+# Hand-off views
+set handoff_dir [file join $build_dir handoff]
+set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
+
+# Load one mode at the slow and fast corners
+# Each mode gets a session of its own, because the port budgets of the
+# constraints follow the tree only with plain corners (define_corners), not
+# with scenes of several modes. The SRAM has a typical view only, so both
+# corners carry it, derated by the constraints.
+proc load_mode {mode} {
+    define_corners slow fast
+    read_liberty -corner slow $::lib_slow
+    read_liberty -corner fast $::lib_fast
+    read_liberty -corner slow $::sram_lib
+    read_liberty -corner fast $::sram_lib
+    read_sdc [dict get [list func $::func_sdc shift $::shift_sdc] $mode]
+}
+
+# Set the routing layers and the global-routing capacity
+proc set_layers {} {
+    set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
+        -clock $::min_clock_layer-$::max_clock_layer
+    foreach {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Append a slack table of both corners to a report
+proc write_slack_table {path title} {
+    set handle [open $path a]
+    puts $handle "\n$title"
+    puts $handle [format "%-12s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+    foreach scene {slow fast} {
+        set values {}
+        foreach min_max {max min} {
+            lappend values [expr {1e9 * [sta::worst_slack_scene $scene $min_max]}]
+            lappend values [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $min_max]}]
+        }
+        puts $handle [format "%-12s %10.3f %10.3f %10.3f %10.3f" $scene {*}$values]
+    }
+    close $handle
+}
+
+# Late latency of every flop and SRAM clock pin at one corner
+# Returns a dict of clock, pin and latency in ns for the rising edge, with
+# each pin by its name or, with key iterm, by the database id of its pin.
+# Clock gates are left out, because they are no end points of the tree.
+proc clock_sink_latencies {scene {key name}} {
+    sta::worst_slack_cmd max
+    set latencies {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \^max (\S+) \^ \(clock prop\)} [$path tag] -> path_scene clock]} {
+                continue
+            }
+            if {$path_scene ne $scene} {
+                continue
+            }
+            set latency [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+            if {$key eq "iterm"} {
+                set name [[sta::sta_to_db_pin $pin] getId]
+            } else {
+                set name [get_full_name $pin]
+            }
+            if {![dict exists $latencies $clock $name] || $latency > [dict get $latencies $clock $name]} {
+                dict set latencies $clock $name $latency
+            }
+        }
+        $paths finish
+    }
+    return $latencies
+}

@@ -1,0 +1,58 @@
+# Lecce-PRU final database
+
+source [file join [file dirname [info script]] backend_settings.tcl]
+file mkdir $final_dir
+
+read_db $route_odb
+set block [ord::get_db_block]
+
+# Fill the empty sites
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Check the routed database
+set failures 0
+if {[check_antennas -report_file [file join $final_dir antenna.rpt]] > 0} {
+    puts "final: FAIL antenna violations, see [file join $final_dir antenna.rpt]"
+    incr failures
+}
+foreach net {VPWR VGND} {
+    if {[catch {check_power_grid -net $net} message]} {
+        puts "final: FAIL $net grid: $message"
+        incr failures
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    puts "final: FAIL $unrouted nets without wires"
+    incr failures
+}
+if {$failures > 0} {
+    error "final: $failures checks failed"
+}
+
+# Write the database, DEF and netlist
+# These come before any extraction, which drops the router's patches.
+write_db $final_odb
+write_def $final_def
+set physical_only {}
+foreach pattern [list $tap_cell {*}$fill_cells] {
+    lappend physical_only $pattern
+}
+write_verilog -remove_cells $physical_only $final_netlist
+puts "final: wrote $final_odb, $final_def and $final_netlist"
+report_design_area
+
+# Stream the layout
+exec klayout -zz -r [file join $project_root scripts stream_gds.py] \
+    -rd def_file=$final_def -rd gds=$final_gds -rd tech=$klayout_tech \
+    -rd lefs=[join [list $tech_lef $cell_lef $sram_lef] ,] \
+    -rd cell_gds=[join [list $cell_gds $sram_gds] ,] >@ stdout 2>@ stderr
+puts "final: wrote $final_gds"
