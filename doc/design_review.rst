@@ -48,8 +48,11 @@ pair). A row whose cover is still to run says so.
      - high
      - Only the inside of an SRAM footprint is exempt. The shortfall against
        the requirement is stated in the README and the integration notes.
-     - Rule check on the routed database (not yet run). Pin-access trial of
-       one SRAM (not yet run).
+     - Pin-access trial (run 06): the fix does not work. The macro's met3
+       obstruction begins 0.62 um inside its edge, so a pin on a reserved
+       track cannot be reached from met3 inside the footprint, and the
+       router's met4 stubs left 128 shapes within the keep-out of two macros'
+       nets (scripts/reserved_track_shapes.tcl). Open.
    * - R5
      - A met4 strap pitch of 7 x 3.68 um put every strap of the second net on
        a reserved track.
@@ -191,7 +194,9 @@ pair). A row whose cover is still to run says so.
      - Macro origins at a fixed phase to the reserved tracks (2.73 um for R0
        and MX, 2.25 um for MY and R180, modulo 3.68 um). The floorplan check
        holds every macro to it.
-     - Floorplan check in CI. Pin-access trial (not yet run).
+     - Floorplan check in CI holds every macro to its phase. Run 06: at these
+       phases 26 or 27 pins of each macro (265 in the block) still lie within
+       a keep-out, and their stubs break the rule. Open.
    * - T7
      - The half-cycle budget for the SRAM read capture was stated as about 6
        ns, which ignored the uncertainty and the skew.
@@ -206,7 +211,8 @@ pair). A row whose cover is still to run says so.
      - low
      - No change. The rule came from routed SRAM rows on this kit, and the
        side pins are few.
-     - Pin-access trial (not yet run).
+     - Run 06: every met3 side pin of the two trial macros routed without a
+       violation.
    * - T9
      - The IR limit was taken at 1.8 V and left no share for other levels.
      - low
