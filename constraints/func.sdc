@@ -64,6 +64,9 @@ set_input_delay {*}$core_outside -max 6.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# Cut the paths from the scan inputs, because scan_en is held at 0 in this mode, so every scan flop takes its data pin and
+# the scan data pin that a chain's head receives from scan_in is deselected. The timer still checks setup at that pin.
+set_false_path -from [get_ports {scan_in[*]}]
 
 # Resets
 # Give each reset its own clock only to keep check_setup clean. The bound below replaces the clocked check.

@@ -350,8 +350,25 @@ may cross domains. A lock-up latch clocked by the launching domain is placed
 at every change of clock domain along a chain, so that a chain tolerates
 nearly half a shift period of skew between the clock pins. No chain ends on
 the first stage of a synchroniser. ``scan_out`` is gated by ``scan_mode`` so
-that it stays 0 in functional use. Scan is stitched in the layout flow and is
-not yet built.
+that it stays 0 in functional use. The chains are stitched after global
+placement. The flops of each domain are ordered along a path through the
+layout, the largest domain sits in the middle of the order, and the order is
+cut into the 8 chains, so a chain changes domain at most once. A first stage
+that would end a chain or stand at a domain change is swapped with a
+neighbour. ``scan_en`` reaches the flops through its own buffer tree of 32
+loads a leaf, because as a held input it gets no repair.
+
+Clock trees
+-----------
+
+The tree of each clock starts from a strong buffer at its pin. While the
+tree is built the SRAMs count as ordinary sinks, so their clock pins join the
+flop clusters beside them instead of being balanced as macros behind long
+buffer chains. The tree builder's own balancing is off, and the flow pads the
+early subtrees with delay cells behind their clock gates up to the latest
+sink, so the gates stay near the root. ``clk_sample`` and ``clk_reg`` are
+padded to the same latency as ``clk_core``, because shift mode drives all
+three from one clock.
 
 Budgets
 -------
