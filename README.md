@@ -15,9 +15,10 @@ the lane count to three (run 01), so the plan was made again for ten SRAM
 macros: an upright 1.5:1 core with two flush columns of five macros, shape
 banks split by tap pair, and an 88-cycle event that misses the 64-cycle
 requirement. The new plan was reviewed (design review rows T1 to T17). The
-block is placed with its scan chains and meets the placed timing bar, but the
-global route still overflows (run 05), so clock trees, routing, GDS and the
-full sign-off have not run on the design.
+block is placed with its scan chains and clock trees and meets timing with
+estimated wires (runs 05 and 07), but the global route still overflows, so
+the design is not routable as placed and no clean routing, GDS or full
+sign-off exists.
 
 <img src="runs/r05_placement.png" alt="Placement of run 05" width="300">
 
@@ -27,11 +28,11 @@ full sign-off have not run on the design.
 |---|---|---|---|
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,542 now | run 01, commit 1bd7e3f; run 05, commit a5926e2 |
 | Event time | at most 64 core cycles | 88.00 cycles (missed, three lanes) | `make bench`, commit d45c9b3 |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | placed: WNS +1.31 ns, TNS 0 (ideal clocks, estimated wires, chains in); not routed | run 05 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | after the clock trees, estimated wires: setup WNS +0.24 ns, TNS 0; hold +0.34 ns (ss) and +0.09 ns (ff), shift hold +0.23 and +0.10 ns; not routed | run 07 |
 | Outline and utilization | 1.5:1 at 45% | 1,623.80 x 2,434.40 um (1.499 upright) at 45.00% | run 05 |
 | Routing | no overflow, no DRC | global route overflow 77,028 (not routable as placed) | run 05 |
 | Static IR drop | 2% per rail | estimate at placement 4.2 mV (0.26%), default activity | run 05 |
-| Core-domain skew | 0.6 ns | not met; a first tree on a trial placement gave 3.1 ns | trial, no run record |
+| Core-domain skew | 0.6 ns | 0.321 ns (ss), 0.208 ns (ff), own script over flop and SRAM clock pins | run 07, `make skew` |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Manufacturability rule check | zero in each count | not run (no routed database) | |
 | Scan | 8 balanced chains | 8 chains of 1,319 or 1,320 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the placed netlist | run 05, `make scan-shift-place` |
