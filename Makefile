@@ -105,6 +105,8 @@ $(PLACE_ODB): build/place/inputs.sha256
 
 # Clock trees, routing, final database and hand-off views
 CTS_ODB := build/cts/4_cts.odb
+ROUTE_FIRST_PASS ?= 0
+export ROUTE_FIRST_PASS
 ROUTE_ODB := build/route/5_route.odb
 FINAL_GDS := build/final/lecce_pru.gds
 FINAL_OUT := build/final/6_final.odb build/final/6_final.def build/final/lecce_pru.v $(FINAL_GDS)
@@ -136,7 +138,7 @@ skew: $(CTS_ODB)
 
 build/route/inputs.sha256: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/route.tcl $(FLOW_HELPERS) $(SDC_FILES) $(CTS_ODB) $(TECH_OUT) -- $(TOOL_VERSIONS)
+	@$(STAMP) $@ flow/route.tcl $(FLOW_HELPERS) $(SDC_FILES) $(CTS_ODB) $(TECH_OUT) -- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) $(TOOL_VERSIONS)
 
 $(ROUTE_ODB): build/route/inputs.sha256
 	$(OPENROAD) flow/route.tcl 2>&1 | tee build/route/openroad.log
@@ -144,7 +146,7 @@ $(ROUTE_ODB): build/route/inputs.sha256
 build/final/inputs.sha256: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ flow/final.tcl scripts/stream_gds.py $(FLOW_HELPERS) $(ROUTE_ODB) $(TECH_OUT) $(KIT_GDS) \
-		-- $(TOOL_VERSIONS) "$$(klayout -v)"
+		-- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) $(TOOL_VERSIONS) "$$(klayout -v)"
 
 $(FINAL_OUT) &: build/final/inputs.sha256
 	$(OPENROAD) flow/final.tcl 2>&1 | tee build/final/openroad.log
@@ -190,6 +192,17 @@ ci-flow: check-place check-floorplan
 check-floorplan: $(if $(filter $(PLACE_ODB),$(CHECK_ODB)),$(PLACE_ODB)) $(TECH_OUT)
 	@mkdir -p build/flow/checks
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/flow/checks/floorplan.log
+
+# Manufacturability rules on the final database
+# CHECK_ODB defaults to the placed database for the checks above, so only a
+# value given on the command line or in the environment replaces the final one.
+RULE_CHECK_ODB := $(if $(filter file,$(origin CHECK_ODB)),build/final/6_final.odb,$(CHECK_ODB))
+RULE_CHECK_LOG ?= build/flow/checks/rule_check.log
+
+.PHONY: rule-check
+rule-check: $(if $(filter build/final/6_final.odb,$(RULE_CHECK_ODB)),build/final/6_final.odb) $(TECH_OUT)
+	@mkdir -p $(dir $(RULE_CHECK_LOG))
+	CHECK_ODB=$(RULE_CHECK_ODB) $(OPENROAD) scripts/rule_check.tcl 2>&1 | tee $(RULE_CHECK_LOG)
 
 # Constraints held to the synthesised netlist
 build/synth/lecce_pru.odb: $(SYNTH_OUT) $(TECH_OUT)
