@@ -101,6 +101,8 @@ the placed netlist. It takes about 25 minutes. Other targets:
 | `make early`, `make early-place` | `signoff run --early` on the synthesised netlist or the placed database |
 | `make check-synth`, `make ci-flow` | constraints on the synthesised netlist; constraints, macros, supplies, floorplan and scan on the placed database |
 | `make scan-shift-place`, `make scan-shift` | scan shift simulation of the placed or the final netlist |
-| `make cts`, `make route`, `make final`, `make handoff` | clock trees, routing, final database and stream, hand-off views; written but not yet run through on the design |
+| `make cts`, `make skew` | clock trees with repair in both modes, and the own core-domain skew check |
+| `make route`, `make final`, `make handoff` | routing, final database and stream, hand-off views; `ROUTE_FIRST_PASS=1` carries a congested design through for first figures |
+| `make rule-check` | own manufacturability rule check (trunk layers, padded neighbours, reserved tracks) on the final database |
 
 `build/` is a working folder that `make` fills from committed files alone.
