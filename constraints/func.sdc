@@ -59,14 +59,12 @@ set_output_delay {*}$reg_outside -max 45.0 [get_ports {rp_ack rp_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {rp_ack rp_rdata[*]}]
 
 # Scan ports
-# Give the scan ports the result link's budget on clk_core only to keep them constrained, since nothing shifts in this mode.
-set_input_delay {*}$core_outside -max 6.0 [get_ports {scan_in[*]}]
+# Give the scan ports a budget on clk_core only to keep them constrained, since nothing shifts in this mode. The inputs get
+# 2 ns, because a chain's head may be a sample-domain flop, and that crossing must fit the 12 ns bound after the tree's latency.
+set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
-# Cut the paths from the scan inputs, because scan_en is held at 0 in this mode, so every scan flop takes its data pin and
-# the scan data pin that a chain's head receives from scan_in is deselected. The timer still checks setup at that pin.
-set_false_path -from [get_ports {scan_in[*]}]
 
 # Resets
 # Give each reset its own clock only to keep check_setup clean. The bound below replaces the clocked check.

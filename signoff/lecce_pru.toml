@@ -30,9 +30,13 @@ output_ns = [0.0, 10.0]
 
 # Scan ports in functional use, where scan_en holds them off the chains
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 6.0]
 
 # Drivers and loads at every port, as the constraints set them
