@@ -39,8 +39,12 @@ shift, after  fast     +10.469 / 0             +0.099 / 0
 The figures use estimated wires. The worst setup path before this run's
 constraint change ran from ``scan_in[0]`` into the scan data pin of a sample
 domain flop under the 12 ns crossing bound (-2.95 ns). ``scan_en`` is held at
-0 in functional mode, so that pin is deselected, and ``constraints/func.sdc``
-now cuts the paths from the scan inputs with that reason. The next worst,
+0 in functional mode, so that pin is deselected, and this run cut the paths
+from the scan inputs with that reason. Early sign-off then found that the cut
+left the crossing into a sample-domain chain head without a bound, so commit
+d178380 replaced it by a 2 ns input budget, which keeps that crossing inside
+the 12 ns bound after the tree's 7.4 ns latency by estimate. The trees have
+not been rebuilt on that constraint yet. The next worst,
 ``res_ready`` into the output formatter's clock gate (-0.20 ns), was repaired.
 
 The latency of about 7.2 ns at the slow corner is high, because every subtree
