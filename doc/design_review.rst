@@ -272,8 +272,10 @@ pair). A row whose cover is still to run says so.
        bound.
      - low
      - The core-to-sample crossing is bounded at 12 ns.
-     - Early sign-off on the placed database of run 05 (exceptions pass) and
-       its placed timing.
+     - Early sign-off on the synthesised netlist and on the placed database
+       (exceptions and constrained pass, with the scan inputs held to a 2 ns
+       budget so that their crossing into a sample-domain chain head fits the
+       bound), and placed timing of run 05.
    * - T16
      - The sustained rate at the required 1 MHz was not stated.
      - low
