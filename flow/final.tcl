@@ -34,8 +34,14 @@ if {$unrouted > 0} {
     puts "final: FAIL $unrouted nets without wires"
     incr failures
 }
+# A first pass of a congested design goes on to the stream, so that every
+# sign-off check gets a first figure, and says what failed.
 if {$failures > 0} {
-    error "final: $failures checks failed"
+    if {[info exists ::env(ROUTE_FIRST_PASS)] && $::env(ROUTE_FIRST_PASS)} {
+        puts "final: FIRST PASS goes on with $failures failed checks"
+    } else {
+        error "final: $failures checks failed"
+    }
 }
 
 # Write the database, DEF and netlist
@@ -49,6 +55,26 @@ foreach pattern [list $tap_cell {*}$fill_cells] {
 write_verilog -remove_cells $physical_only $final_netlist
 puts "final: wrote $final_odb, $final_def and $final_netlist"
 report_design_area
+
+# Report the final utilization
+# The plan defines utilization as the standard-cell area, here without fill
+# and taps, over the core area less the macro area.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] ni [list $tap_cell {*}$fill_cells] && ![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "final: utilization %.2f%% (%.0f um2 of cells in %.0f um2 of core less macros)" \
+    [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area [expr {$core_area - $macro_area}]]
 
 # Stream the layout
 exec klayout -zz -r [file join $project_root scripts stream_gds.py] \

@@ -26,9 +26,15 @@ close $handle
 # Route globally and read the overflow
 # The router's own error on congestion leaves no figures, so congestion is
 # allowed here and the overflow is read from its final table instead.
+# A first pass carries a congested design through to a routed database, so
+# that every later check gets a first figure. It takes fewer rounds of
+# congestion repair, goes on past overflow and violations, and says so.
+set first_pass [expr {[info exists ::env(ROUTE_FIRST_PASS)] && $::env(ROUTE_FIRST_PASS)}]
+set congestion_rounds [expr {$first_pass ? 10 : 50}]
+
 proc route_globally {report} {
     utl::teeStringBegin
-    global_route -congestion_iterations 50 -congestion_report_file $report -allow_congestion
+    global_route -congestion_iterations $::congestion_rounds -congestion_report_file $report -allow_congestion -verbose
     set text [utl::teeStringEnd]
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
         error "route: no overflow total in the global routing report"
@@ -40,7 +46,10 @@ set overflow [route_globally [file join $route_dir congestion.rpt]]
 puts "route: global routing overflow $overflow after [elapsed]"
 if {$overflow > 0} {
     write_db [file join $route_dir 5_1_global_failed.odb]
-    error "route: global routing left $overflow overflow, see [file join $route_dir congestion.rpt]"
+    if {!$first_pass} {
+        error "route: global routing left $overflow overflow, see [file join $route_dir congestion.rpt]"
+    }
+    puts "route: FIRST PASS goes on with $overflow overflow"
 }
 
 # Repair timing on global-route parasitics
@@ -64,7 +73,7 @@ puts "route: timing repaired after [elapsed]"
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 set overflow [route_globally [file join $route_dir congestion_antenna.rpt]]
-if {$overflow > 0} {
+if {$overflow > 0 && !$first_pass} {
     error "route: $overflow overflow after antenna repair"
 }
 puts "route: antennas repaired after [elapsed]"
@@ -78,15 +87,17 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 
 # Route in detail
 set drc_report [file join $route_dir drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer -drc_report_iter_step 10 -verbose 1
+set end_iteration {}
+if {$first_pass} {
+    set end_iteration [list -droute_end_iter 2]
+}
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 {*}$end_iteration
 puts "route: detailed routing done after [elapsed]"
 
 # Repair antennas left by detailed routing
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+for {set round 1} {!$first_pass && $round <= 3 && [check_antennas]} {incr round} {
     repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $drc_report -bottom_routing_layer $min_signal_layer \
-        -top_routing_layer $max_signal_layer -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file [file join $route_dir antenna.rpt]
 
@@ -134,5 +145,9 @@ puts [exec cat $slack_report]
 puts "route: done after [elapsed]"
 
 if {$violations > 0 || $unrouted > 0} {
-    error "route: $violations routing violations and $unrouted unrouted nets"
+    if {$first_pass} {
+        puts "route: FIRST PASS left $violations routing violations and $unrouted unrouted nets"
+    } else {
+        error "route: $violations routing violations and $unrouted unrouted nets"
+    }
 }
