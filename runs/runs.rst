@@ -14,6 +14,7 @@ Run Stage reached         Commit       WNS    TNS    Hold   Overflow DRC   Area
 05  global route          ca695ed      +1.31  0.00   n/a    77,028   n/a   0.427 mm2
 06  detailed route, trial e399b7c      n/a    n/a    n/a    0        129   0.427 mm2
 07  clock trees           5c37ad9      +0.24  0.00   +0.09  n/a      n/a   0.427 mm2
+08  global route, stopped 08b4760      +0.15  0.00   -0.003 99,903   n/a   0.427 mm2
 === ===================== ============ ====== ====== ====== ======== ===== ============
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -23,6 +24,7 @@ placement of the same floorplan); run 04, congestion of the channels and the
 centre column; run 05, flush macro columns and scan chains; run 06, pin-access
 trial of two SRAMs' nets with the reserved tracks blocked (its figures are for
 those nets alone); run 07, clock trees within the skew limit (hold is the
-worse corner of both modes). Slack of runs 03
+worse corner of both modes); run 08, first routing pass, stopped in the
+incremental global route (slack on global-route parasitics). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.
