@@ -30,11 +30,11 @@ sign-off exists.
 | Event time | at most 64 core cycles | 88.00 cycles (missed, three lanes) | `make bench`, commit d45c9b3 |
 | Core clock | 75 MHz at ss, 1.60 V, 100 C | after the clock trees, estimated wires: setup WNS +0.24 ns, TNS 0; hold +0.34 ns (ss) and +0.09 ns (ff), shift hold +0.23 and +0.10 ns; not routed | run 07 |
 | Outline and utilization | 1.5:1 at 45% | 1,623.80 x 2,434.40 um (1.499 upright) at 45.00% | run 05 |
-| Routing | no overflow, no DRC | global route overflow 77,028 (not routable as placed) | run 05 |
+| Routing | no overflow, no DRC | global route overflow 77,028 after placement and 99,903 after the trees; not routable as placed, no detailed route | runs 05 and 08 |
 | Static IR drop | 2% per rail | estimate at placement 4.2 mV (0.26%), default activity | run 05 |
 | Core-domain skew | 0.6 ns | 0.321 ns (ss), 0.208 ns (ff), own script over flop and SRAM clock pins | run 07, `make skew` |
 | Idle standard-cell power | at most 15% of full load | not measured | |
-| Manufacturability rule check | zero in each count | not run (no routed database) | |
+| Manufacturability rule check | zero in each count | padded neighbours 0 of 2,947 (run 05 placement); trunk and reserved-track counts need a routed database; pin-access trial of two SRAMs: 128 met4 shapes on reserved tracks | `make rule-check`, run 06 |
 | Scan | 8 balanced chains | 8 chains of 1,319 or 1,320 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the placed netlist | run 05, `make scan-shift-place` |
 | No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate` |
 | Testbench on RTL | all runs pass | 12 of 12 runs pass | `make bench`, commit d45c9b3 |
