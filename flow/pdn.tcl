@@ -19,13 +19,16 @@ global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # Place the met4 straps
-# Strap centres sit midway between reserved tracks, at 2.30 + 14.72 k um from
+# Strap centres sit midway between reserved tracks, at 2.30 + 29.44 k um from
 # the die origin. The pitch is a multiple of 7.36 um and the second net is half
 # a pitch on, so it also lands midway. The clock pins use the free positions
-# 7.36 um from each strap. At this pitch a 40 um channel less its halos still
-# holds a strap of each net. The stripe offset counts to the first centre.
+# 7.36 um from each strap. Each strap's via stacks to the rails close met2 and
+# met3 tracks, so the pitch is twice the 29.44 um of the first placements,
+# which gave back 4% of met2 and 11% of met4 to global routing (run 09) while
+# the static drop stays far inside its limit. The stripe offset counts to the
+# first centre.
 set strap_width 1.6
-set strap_pitch 29.44
+set strap_pitch 58.88
 set midway [expr {$reserved_track_offset + $reserved_track_pitch * $reserved_track_step / 2.0}]
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set first_centre [expr {$midway + $strap_pitch / 2.0 * ceil(($core_x0 + 3.0 - $midway) / ($strap_pitch / 2.0))}]
@@ -33,9 +36,10 @@ set strap_offset [expr {$first_centre - $core_x0}]
 
 # Size the met5 straps
 # Static drop at the block centre, fed from both ends, is I Rs L / (8 N w).
-# Eight SRAMs at 5 mW and up to 90 mW of cells draw 70 mA per rail, so 3.2 um
-# straps at a 54.4 um pitch (28 per net over 2.29 mm) drop about 6 mV, a sixth
-# of the 36 mV allowed. met5 carries no signals, so the width costs nothing.
+# Ten SRAMs at 5 mW and up to 90 mW of cells draw 90 mA per rail, so 3.2 um
+# straps at a 54.4 um pitch (45 per net over 2.43 mm) drop well under a
+# quarter of the 32 mV allowed. met5 carries no signals, so the width costs
+# nothing.
 set top_width 3.2
 set top_pitch 54.4
 

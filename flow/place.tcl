@@ -14,8 +14,10 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Place globally
-# The target density sits ten points above the share of free rows that the
-# cells fill, so the placer spreads logic into the channels without packing them.
+# The target density sits twenty points above the share of free rows that the
+# cells fill. Ten points spread every unit thin and raised the global-route
+# demand by a tenth, and thirty-five points packed the channel ends until
+# global routing overflowed more (run 09).
 # Routability mode stays off because the SRAMs close met1 to met4 over 72% of
 # the core, and its congestion estimate counts every net that spans a macro as
 # overflow, so it only inflates cells until legalisation fails. The placer's
@@ -33,7 +35,7 @@ foreach inst [$block getInsts] {
         incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
     }
 }
-set density [format %.2f [expr {min(0.9, double($cell_area) / $row_area + 0.10)}]]
+set density [format %.2f [expr {min(0.9, double($cell_area) / $row_area + 0.20)}]]
 puts "place: cells fill [format %.1f [expr {100.0 * $cell_area / $row_area}]]% of the rows, target density $density"
 
 source $padding_tcl

@@ -59,10 +59,19 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Legalise the new cells and route them
-global_route -start_incremental
-source $padding_tcl
-detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -congestion_report_file [file join $route_dir congestion_repair.rpt]
+# On a congested first pass the incremental router ran for over an hour
+# without ending, so the pass routes the whole design again instead.
+if {$first_pass} {
+    source $padding_tcl
+    detailed_placement -max_displacement {1000 200}
+    set overflow [route_globally [file join $route_dir congestion_repair.rpt]]
+    puts "route: FIRST PASS overflow $overflow after repair"
+} else {
+    global_route -start_incremental
+    source $padding_tcl
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental -congestion_report_file [file join $route_dir congestion_repair.rpt]
+}
 estimate_parasitics -global_routing
 write_slack_table $slack_report "After repair on global-route parasitics"
 puts "route: timing repaired after [elapsed]"

@@ -15,6 +15,7 @@ Run Stage reached         Commit       WNS    TNS    Hold   Overflow DRC   Area
 06  detailed route, trial e399b7c      n/a    n/a    n/a    0        129   0.427 mm2
 07  clock trees           5c37ad9      +0.24  0.00   +0.09  n/a      n/a   0.427 mm2
 08  global route, stopped 08b4760      +0.15  0.00   -0.003 99,903   n/a   0.427 mm2
+09  placement trials      182a296      +2.12  0.00   n/a    69,947   n/a   0.427 mm2
 === ===================== ============ ====== ====== ====== ======== ===== ============
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -25,6 +26,7 @@ centre column; run 05, flush macro columns and scan chains; run 06, pin-access
 trial of two SRAMs' nets with the reserved tracks blocked (its figures are for
 those nets alone); run 07, clock trees within the skew limit (hold is the
 worse corner of both modes); run 08, first routing pass, stopped in the
-incremental global route (slack on global-route parasitics). Slack of runs 03
+incremental global route (slack on global-route parasitics); run 09, eight
+placement trials to judge congestion fixes (the row gives trial B, the best). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.
