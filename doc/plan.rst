@@ -334,12 +334,14 @@ Both supply nets have met4 straps centred midway between reserved tracks, at
 x = 0.46 + 1.84 + 3.68 k um, with a pitch that is a multiple of 7.36 um. A
 pitch that is an odd multiple of 3.68 um would put every strap of the second
 net on a reserved track. Straps may be at most 2.78 um wide to keep 0.45 um
-from both neighbouring centre lines. The met5 straps run across the block and
-are fed by the chip's ring at their west and east ends. With ten SRAMs at
-5 mW and an estimated 30 mW of cells, the block draws about 50 mA at 1.60 V,
-the supply of the slow corner, and the limit of 2% is 32 mV per rail. The
-block is one flat level, so it takes the whole limit. The chip's ring and bumps
-that feed it are budgeted by the chip.
+from both neighbouring centre lines. The straps are 1.6 um wide at a pitch of
+58.88 um, because each strap's via stacks to the rails close met2 and met3
+tracks that the congested centre column needs (run 09). The met5 straps run
+across the block and are fed by the chip's ring at their west and east ends.
+With ten SRAMs at 5 mW and an estimated 30 mW of cells, the block draws about
+50 mA at 1.60 V, the supply of the slow corner, and the limit of 2% is 32 mV
+per rail. The block is one flat level, so it takes the whole limit. The chip's
+ring and bumps that feed it are budgeted by the chip.
 
 Scan
 ----

@@ -22,7 +22,18 @@ read_db $skew_odb
 set clock_tree_built 1
 load_mode func
 source $rc_tcl
-estimate_parasitics -placement
+if {[info exists ::env(SKEW_SPEF_SLOW)] && [info exists ::env(SKEW_SPEF_FAST)]} {
+    foreach {scene spef} [list slow $::env(SKEW_SPEF_SLOW) fast $::env(SKEW_SPEF_FAST)] {
+        if {![file exists $spef]} {
+            error "skew: no parasitics $spef"
+        }
+        read_spef -corner $scene $spef
+    }
+    puts "skew: extracted parasitics from $::env(SKEW_SPEF_SLOW) and $::env(SKEW_SPEF_FAST)"
+} else {
+    estimate_parasitics -placement
+    puts "skew: parasitics estimated from placement"
+}
 
 # Report the latency window of each clock at each corner
 # The latency is the late arrival of the rising edge at every flop and SRAM

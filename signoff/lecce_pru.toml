@@ -2,6 +2,9 @@
 include = "signoff/lecce_pru.limits.toml"
 design = "design.json"
 
+# 45,000 cells and ten SRAMs in 4 mm2 take several times the default tool time
+patience = 6
+
 # Kit SRAM, used by every bank and by the record queue
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
