@@ -55,37 +55,40 @@ if {$overflow > 0} {
 # Repair timing on global-route parasitics
 estimate_parasitics -global_routing
 write_slack_table $slack_report "After global routing"
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# Legalise the new cells and route them
-# On a congested first pass the incremental router ran for over an hour
-# without ending, so the pass routes the whole design again instead.
+# Skip the repairs on a first pass
+# On the congested design the detoured routes made setup worse after repair
+# (-0.26 to -2.99 ns, run 10), and both the incremental router after repair
+# (run 08) and the antenna diodes' reroute of 13,000 nets (run 10) ran single
+# threaded for over ten minutes without ending. A first pass therefore goes
+# straight to detailed routing, and its antenna and timing figures come from
+# the final checks.
 if {$first_pass} {
-    source $padding_tcl
-    detailed_placement -max_displacement {1000 200}
-    set overflow [route_globally [file join $route_dir congestion_repair.rpt]]
-    puts "route: FIRST PASS overflow $overflow after repair"
+    puts "route: FIRST PASS skips timing repair and antenna diodes ahead of detailed routing"
 } else {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+    # Legalise the new cells and route them
     global_route -start_incremental
     source $padding_tcl
     detailed_placement -max_displacement {1000 200}
     global_route -end_incremental -congestion_report_file [file join $route_dir congestion_repair.rpt]
-}
-estimate_parasitics -global_routing
-write_slack_table $slack_report "After repair on global-route parasitics"
-puts "route: timing repaired after [elapsed]"
+    estimate_parasitics -global_routing
+    write_slack_table $slack_report "After repair on global-route parasitics"
+    puts "route: timing repaired after [elapsed]"
 
-# Repair antennas
-# A few extra iterations and a 30% margin on the ratio cover the SRAM input
-# pins, whose run-time LEF gives them a gate area.
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-check_placement -verbose
-set overflow [route_globally [file join $route_dir congestion_antenna.rpt]]
-if {$overflow > 0 && !$first_pass} {
-    error "route: $overflow overflow after antenna repair"
+    # Repair antennas
+    # A few extra iterations and a 30% margin on the ratio cover the SRAM
+    # input pins, whose run-time LEF gives them a gate area.
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    set overflow [route_globally [file join $route_dir congestion_antenna.rpt]]
+    if {$overflow > 0} {
+        error "route: $overflow overflow after antenna repair"
+    }
+    puts "route: antennas repaired after [elapsed]"
 }
-puts "route: antennas repaired after [elapsed]"
 
 # Stop here when only the global route is asked for
 if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
@@ -98,7 +101,7 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 set drc_report [file join $route_dir drc.rpt]
 set end_iteration {}
 if {$first_pass} {
-    set end_iteration [list -droute_end_iter 2]
+    set end_iteration [list -droute_end_iter 1]
 }
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 {*}$end_iteration
 puts "route: detailed routing done after [elapsed]"
