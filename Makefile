@@ -242,6 +242,57 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 scan-shift-place: $(PLACE_ODB)
 	SCAN_NETLIST=build/place/lecce_pru.v SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=build/flow/checks/scan_shift_place scripts/scan_shift.sh
 
+# Standard-cell idle power against the workload, on the final netlist unless IDLE_NETLIST names another
+# The default SPEF, the hand-off's slow-corner extraction, is used when it exists. One named on
+# the command line or in the environment must exist. Power is read with the typical Liberty.
+IDLE_NETLIST ?= build/final/lecce_pru.v
+IDLE_SPEF ?= build/handoff/lecce_pru_ss_100C_1v60.spef
+
+.PHONY: idle-power
+idle-power:
+	IDLE_OUT=build/idle_power scripts/idle_power.sh "$(IDLE_NETLIST)" "$(if $(filter file,$(origin IDLE_SPEF)),$(wildcard $(IDLE_SPEF)),$(IDLE_SPEF))"
+
+# Full sign-off from a clean checkout
+# The sign-off command runs first, then every check of the project's own.
+# Each own check prints its figure, and the target fails when the command or
+# any own check fails, after all have run. Misses stand in signoff/pending.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FLAGS ?=
+OWN_CHECKS_DIR := build/signoff/own
+SPEF_SLOW := build/handoff/lecce_pru_ss_100C_1v60.spef
+SPEF_FAST := build/handoff/lecce_pru_ff_n40C_1v95.spef
+
+.PHONY: signoff utilization
+signoff: $(FINAL_OUT) $(HANDOFF_OUT) $(TECH_OUT)
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@status=0; failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_CHECKS_DIR)/signoff.log \
+		|| { status=1; failed=" signoff"; }; \
+	for check in rule-check scan-shift fourstate skew-final utilization idle-power; do \
+		echo "signoff: running $$check"; \
+		if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; then \
+			echo "signoff: $$check passed"; \
+		else \
+			echo "signoff: $$check FAILED, see $(OWN_CHECKS_DIR)/$$check.log"; \
+			status=1; failed="$$failed $$check"; \
+		fi; \
+		grep -E "^(rule_check|scan_shift|fourstate|skew|utilization|idle_power):" $(OWN_CHECKS_DIR)/$$check.log | tail -n 12; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
+
+# Core-domain skew on the final database with extracted parasitics
+.PHONY: skew-final
+skew-final: $(FINAL_OUT) $(HANDOFF_OUT)
+	SKEW_ODB=build/final/6_final.odb SKEW_SPEF_SLOW=$(SPEF_SLOW) SKEW_SPEF_FAST=$(SPEF_FAST) \
+		$(OPENROAD) scripts/clock_skew.tcl
+
+# Starting and final utilization by the plan's definition
+UTILIZATION_ODB ?= build/final/6_final.odb
+utilization: $(if $(filter build/final/6_final.odb,$(UTILIZATION_ODB)),build/final/6_final.odb)
+	UTILIZATION_ODB=$(UTILIZATION_ODB) $(OPENROAD) scripts/utilization.tcl
+
 # Continuous integration
 # The flow through placement runs beside the bench, so call this with -j.
 ci: lint fourstate bench check-synth early ci-flow early-place scan-shift-place
