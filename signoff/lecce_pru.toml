@@ -55,6 +55,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out to 0"
 
+# Clock-domain crossings
+# Every synchroniser is a sync_2ff. The record FIFO's pointers cross in Gray
+# code, and the register port and bridge cross by toggles. Synthesis merges
+# the top bit of each binary pointer with its Gray twin, so that bit is named
+# by its binary register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.ack_toggle_q", "u_reg_bridge.u_link_reset.hold_q", "u_reg_bridge.u_link_reset.request_q",
+    "u_reg_port.request_toggle_q", "u_reg_port.u_link_reset.hold_q", "u_reg_port.u_link_reset.request_q",
+    "u_tb_receiver.read_gray_q", "u_tb_receiver.read_pointer_q[3]", "u_tb_receiver.write_gray_q", "u_tb_receiver.write_pointer_q[3]",
+    "u_tb_receiver.u_core_link_reset.hold_q", "u_tb_receiver.u_core_link_reset.request_q",
+    "u_tb_receiver.u_sample_link_reset.hold_q", "u_tb_receiver.u_sample_link_reset.request_q"]
+reason = "register-port request and acknowledge toggles, record FIFO Gray pointers, and the hold handshakes that carry each reset into the peer domain, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_reg_n", "rst_core_n"]
+reason = "each reset is asserted asynchronously and released by its domain's reset_sync after two edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tb_receiver.g_entry[*].entry_q"]
+to = ["u_tb_receiver.record_data_q"]
+reason = "FIFO entries are read only after the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write_q", "u_reg_port.held_wdata_q", "u_reg_port.held_addr_q"]
+reason = "held by the register port while its request toggle stands, and taken by the bridge only after the toggle is synchronised"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.read_data_q"]
+to = ["u_reg_port.rp_rdata_q"]
+reason = "held by the bridge until the acknowledge toggle is synchronised in the register domain"
+
 # Scan lock-up latches, one at each change of clock domain along a chain
 [[allow]]
 what = "latch"
