@@ -52,7 +52,9 @@ pair). A row whose cover is still to run says so.
        obstruction begins 0.62 um inside its edge, so a pin on a reserved
        track cannot be reached from met3 inside the footprint, and the
        router's met4 stubs left 128 shapes within the keep-out of two macros'
-       nets (scripts/reserved_track_shapes.tcl). Open.
+       nets (scripts/reserved_track_shapes.tcl). Run 10, the first full
+       route: the rule check finds 552 met4 shapes within 0.45 um of a
+       reserved track outside the SRAMs. Open.
    * - R5
      - A met4 strap pitch of 7 x 3.68 um put every strap of the second net on
        a reserved track.
@@ -60,7 +62,8 @@ pair). A row whose cover is still to run says so.
      - Both nets midway between reserved tracks, pitch a multiple of 7.36 um.
      - Floorplan check on every placed database in CI (make ci-flow): in run
        05, 15,853 met4 supply shapes and none within 0.45 um of a reserved
-       track.
+       track. Run 10 (pitch 58.88 um): the floorplan check passes, and the
+       sign-off drop is 3.87 mV (0.215%) on VPWR and 3.74 mV on VGND.
    * - R6
      - Waiting for a third cell stranded the last two results of a lane
        until the next event, and issuing a pair back to back started a second
@@ -78,13 +81,19 @@ pair). A row whose cover is still to run says so.
        of the read edge and the address side.
      - Floorplan check in CI (orientations and met4 phase of every macro).
        Placed timing of run 05 (+1.31 ns worst, no SRAM address path among
-       the worst).
+       the worst). Run 10 after the trees with estimated wires: setup +0.78
+       ns. With the first-pass route extracted, the worst setup paths run
+       from the lane result queues to the output formatter, not through an
+       SRAM address.
    * - R8
      - The 70 port-0 wires of each macro did not fit a 14 um strip.
      - medium
      - North and south strips sized by met3 track count, at least 30 um.
      - Global route of run 05: the north and south strips hold 13% and 18% of
-       their rows and show almost no overflow.
+       their rows and show almost no overflow. Run 10: 4% and 10% of their
+       rows, and of the overflow in the congestion report 68% lies over the
+       macros, 22% in the channels, 10% in the centre column and 0.1% in the
+       strips.
    * - R9
      - A lane loop did not fit the channel segment along its bank (75% of the
        segment in flops and arithmetic alone).
@@ -94,7 +103,9 @@ pair). A row whose cover is still to run says so.
      - Run 05: the loop channels B and C fill 62% of their rows and the
        centre column 61 to 70%, but global routing still overflows (77,028),
        most of it over the lane macros next to channel B' and the centre
-       column. Open.
+       column. Run 09 traced it to the centre column: about 700 nets cross
+       each macro row against about 500 vertical tracks. Run 10 routed a
+       first pass with 99,233 overflow and 476,191 router violations. Open.
    * - R10
      - Three lanes need ten macros, which do not fit the floorplan, and 88
        cycles an event miss the goal of 64.

@@ -38,21 +38,23 @@ a macro by its straight length.
 Trials
 ------
 
-=== ============================================================= ========= ========== =========
-ID  Change from run 05                                            Overflow  Demand     WNS (ns)
-=== ============================================================= ========= ========== =========
-05  none (run 05)                                                 77,028    n/a        +1.31
-A   lane 1 around channel B', shape banks in rows 2 and 5 east   78,030    483,980    +2.27
-B   target density 0.70 instead of 0.60                           69,947    440,451    +2.12
-C   as A, met4 strap pitch 58.88 instead of 29.44 um              71,451    489,070    +2.27
-D   as B with density 0.85 and strap pitch 58.88 um               91,580    442,783    n/a
-E   as C with density 0.85                                        70,925    441,095    n/a
-F   density 0.95                                                  detailed placement failed (DPL-0036)
-G   centre column held to 45%, density 0.75, pitch 58.88 um       detailed placement failed (DPL-0036)
-H   as C with density 0.70 and each lane held to its band         global placement diverged (GPL-0305)
-=== ============================================================= ========= ========== =========
+== ========================================================== ======== ======= ========
+ID Change from run 05                                         Overflow Demand  WNS (ns)
+== ========================================================== ======== ======= ========
+05 none (run 05)                                              77,028   n/a     +1.31
+A  lane 1 around channel B', shape banks in rows 2 and 5 east 78,030   483,980 +2.27
+B  target density 0.70 instead of 0.60                        69,947   440,451 +2.12
+C  as A, met4 strap pitch 58.88 instead of 29.44 um           71,451   489,070 +2.27
+D  as B with density 0.85 and strap pitch 58.88 um            91,580   442,783 n/a
+E  as C with density 0.85                                     70,925   441,095 n/a
+F  density 0.95                                               none     none    none
+G  centre column held to 45%, density 0.75, pitch 58.88 um    none     none    none
+H  as C with density 0.70 and each lane held to its band      none     none    none
+== ========================================================== ======== ======= ========
 
-Moving lane 1 to its own channel (A) changed nothing, because the lanes
+Trials F and G stopped in detailed placement (DPL-0036), and trial H in
+global placement (GPL-0305). Moving lane 1 to its own channel (A) changed
+nothing, because the lanes
 still spread over two bands and every cut still carries their nets. A denser
 target (B) shortened the wires by a tenth and took 9% off the overflow, and
 the wider strap pitch (C) gave back 10,000 met2 and met4 resources, since

@@ -4,19 +4,20 @@ Runs
 One row per run that decided something. Slack is at the slow corner in ns,
 area is the standard-cell area after synthesis unless stated.
 
-=== ===================== ============ ====== ====== ====== ======== ===== ============
-Run Stage reached         Commit       WNS    TNS    Hold   Overflow DRC   Area
-=== ===================== ============ ====== ====== ====== ======== ===== ============
-01  synthesis (count)     1bd7e3f      n/a    n/a    n/a    n/a      n/a   0.432 mm2
-02  placement (trial)     6a460c1      -3.45  -29.9  n/a    50,099   n/a   0.504 mm2
-03  placement             see record   +1.07  0.00   n/a    91,850   n/a   0.421 mm2
-04  global route          9f37777      -1.36  -1.76  n/a    112,312  n/a   0.425 mm2
-05  global route          ca695ed      +1.31  0.00   n/a    77,028   n/a   0.427 mm2
-06  detailed route, trial e399b7c      n/a    n/a    n/a    0        129   0.427 mm2
-07  clock trees           5c37ad9      +0.24  0.00   +0.09  n/a      n/a   0.427 mm2
-08  global route, stopped 08b4760      +0.15  0.00   -0.003 99,903   n/a   0.427 mm2
-09  placement trials      182a296      +2.12  0.00   n/a    69,947   n/a   0.427 mm2
-=== ===================== ============ ====== ====== ====== ======== ===== ============
+=== ===================== ========== ===== ===== ====== ======== ====== =========
+Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
+=== ===================== ========== ===== ===== ====== ======== ====== =========
+01  synthesis (count)     1bd7e3f    n/a   n/a   n/a    n/a      n/a    0.432 mm2
+02  placement (trial)     6a460c1    -3.45 -29.9 n/a    50,099   n/a    0.504 mm2
+03  placement             see record +1.07 0.00  n/a    91,850   n/a    0.421 mm2
+04  global route          9f37777    -1.36 -1.76 n/a    112,312  n/a    0.425 mm2
+05  global route          ca695ed    +1.31 0.00  n/a    77,028   n/a    0.427 mm2
+06  detailed route, trial e399b7c    n/a   n/a   n/a    0        129    0.427 mm2
+07  clock trees           5c37ad9    +0.24 0.00  +0.09  n/a      n/a    0.427 mm2
+08  global route, stopped 08b4760    +0.15 0.00  -0.003 99,903   n/a    0.427 mm2
+09  placement trials      182a296    +2.12 0.00  n/a    69,947   n/a    0.427 mm2
+10  full pass, sign-off   389e659    -5.91 -29.6 -0.150 99,233   71,426 0.642 mm2
+=== ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
 of the eight-macro plan on the four-lane netlist (not the design); run 03,
@@ -27,6 +28,9 @@ trial of two SRAMs' nets with the reserved tracks blocked (its figures are for
 those nets alone); run 07, clock trees within the skew limit (hold is the
 worse corner of both modes); run 08, first routing pass, stopped in the
 incremental global route (slack on global-route parasitics); run 09, eight
-placement trials to judge congestion fixes (the row gives trial B, the best). Slack of runs 03
+placement trials to judge congestion fixes (the row gives trial B, the best);
+run 10, first full pass to GDS and sign-off (slack with extracted parasitics
+at every corner and mode, DRC is the deck's count, area is the final cell
+area without fill and taps). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.
