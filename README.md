@@ -103,7 +103,8 @@ placement (floorplan, power grid, global placement, scan stitching, repair and
 legalisation), holds both modes' constraints, the macros and the supplies to
 the placed database, checks the floorplan and scan targets, runs
 `signoff run --early` on the placed database and flushes every scan chain of
-the placed netlist. It takes about 25 minutes. Other targets:
+the placed netlist. A clean-clone run of commit efadb9b took 9 minutes on 15
+cores. Other targets:
 
 | Target | Result |
 |---|---|
