@@ -288,6 +288,12 @@ skew-final: $(FINAL_OUT) $(HANDOFF_OUT)
 	SKEW_ODB=build/final/6_final.odb SKEW_SPEF_SLOW=$(SPEF_SLOW) SKEW_SPEF_FAST=$(SPEF_FAST) \
 		$(OPENROAD) scripts/clock_skew.tcl
 
+# Logical nets across the middle of each macro row, against the free width there
+CROSSINGS_ODB ?= $(PLACE_ODB)
+.PHONY: row-crossings
+row-crossings: $(if $(filter $(PLACE_ODB),$(CROSSINGS_ODB)),$(PLACE_ODB))
+	CROSSINGS_ODB=$(CROSSINGS_ODB) $(OPENROAD) scripts/row_crossings.tcl
+
 # Starting and final utilization by the plan's definition
 UTILIZATION_ODB ?= build/final/6_final.odb
 utilization: $(if $(filter build/final/6_final.odb,$(UTILIZATION_ODB)),build/final/6_final.odb)
