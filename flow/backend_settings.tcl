@@ -11,7 +11,16 @@ set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_2}
 set clock_skew_limit 0.6
 set setup_margin 0.05
-set hold_margin 0.10
+
+# Hold margins by mode
+# Sign-off also times the typical corner, which the flow does not load, and
+# the routed wires differ from the estimates that the repair after the tree
+# sees. With 0.10 ns in both modes, run 10 missed hold by up to 0.027 ns in
+# the functional mode and 0.15 ns in shift mode (typical corner, sample to
+# core paths through the record FIFO). Shift mode has over 14 ns of setup
+# slack, so it takes a wide margin.
+set hold_margins {func 0.15 shift 0.30}
+set hold_margin [dict get $hold_margins func]
 
 # Routing
 # The adjustment is the share of each layer's tracks that global routing

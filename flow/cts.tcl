@@ -298,7 +298,7 @@ if {$mode eq "func"} {
     puts "cts: setup repaired after [elapsed]"
     estimate_parasitics -placement
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin [dict get $hold_margins $mode] -setup_margin $setup_margin
 puts "cts: hold repaired in $mode mode after [elapsed]"
 
 # Legalise around the held trees

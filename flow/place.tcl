@@ -47,7 +47,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Buffer ports and repair
 # A fanout limit makes the repair build trees for the reset and enable nets,
-# which it otherwise buffers as one long chain of slew repeaters.
+# which it otherwise buffers as one long chain of slew repeaters. The scan
+# controls are released from their case analysis first, because the port
+# buffering and the repair skip a constant net. In run 10 scan_en reached
+# the 202 clock-gate enables unbuffered (18.56 ns of slew) and the scan_out
+# ports had no buffer.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 set_max_fanout 16 [current_design]

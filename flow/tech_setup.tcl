@@ -33,8 +33,9 @@ foreach lib [$db getLibs] {
     }
 }
 
-# Keep conb_1 apart because it breaks npc.2 when it abuts some cells.
-lappend padded $tie_cell
+# Keep conb_1 and and2_0 apart because they break npc.2 when they abut some
+# cells (and2_0 beside o21ai_0 or a21boi_0 in run 10).
+lappend padded $tie_cell sky130_fd_sc_hd__and2_0
 set padded [lsort -unique $padded]
 foreach required {sky130_fd_sc_hd__fa_1 sky130_fd_sc_hd__mux4_1 sky130_fd_sc_hd__conb_1} {
     if {$required ni $padded} {
