@@ -6,7 +6,8 @@ it, with concrete failing cases worked through step by step. The table keeps
 each fault, its fix and the test or run that shows the fix. Rows S1 to S3 come
 from a second reading of the plan. Rows T1 to T17 come from the review of the
 plan for three lanes (ten macros, upright core, shape banks split by tap
-pair). A row whose cover is still to run says so.
+pair). Row U1 comes from the routing runs rather than a review and is
+still open. A row whose cover is still to run says so.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +302,21 @@ pair). A row whose cover is still to run says so.
      - The specification gives the outcome (old or new value, free).
      - Bench run ``test=settled`` (reads at random points around a lane's
        update accept only the old or the new bin). Counters are not swept.
+   * - U1
+     - With ten macros in two flush columns, every macro row leaves 257.6 um
+       of free width, about 550 vertical wires after the global router's
+       adjustments. Run 10's placement needs 600, 577 and 677 logical nets
+       across the middles of rows 2 to 4 (``make row-crossings``), and a
+       placement that keeps each unit within its band needs more (762 to
+       964), because the lanes, the dispatch, the register bridge and the
+       output formatter are joined by wide buses. Global routing overflows
+       by 70,000 to 111,000 in every trial.
+     - high
+     - Open. The next plan takes eight macros: each coefficient macro holds
+       one tap of every cell (512 words), the lanes run one cycle apart so
+       that they read different taps in every cycle, and the core lies flat
+       with three columns of three macros less the middle one, which leaves
+       887 um of free width across the middle row. That plan needs its own
+       review.
+     - Runs 09 and 11 (trials and the row count); routing stays listed in
+       ``signoff/pending``.

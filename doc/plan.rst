@@ -317,8 +317,9 @@ Manufacturability rules
 
 The tightened technology setup is derived from the installed kit at build
 time (``make tech``). It lists the padded masters (every full adder, every
-mux4 and every cell with six or more signal pins, 94 masters, plus the tie
-cell), which get one site of padding on each side before each legalisation.
+mux4 and every cell with six or more signal pins, 93 masters, plus the tie
+cell and ``and2_0``, which break npc.2 beside some cells), which get one site
+of padding on each side before each legalisation.
 It fixes the met4 track grid (x = 0.46 + 0.92 n um) and the reserved tracks
 (n divisible by 4), which keep every met4 shape of the block 0.45 um or more
 from their centre line outside the SRAM footprints. Non-leaf clock nets are
@@ -358,7 +359,10 @@ layout, the largest domain sits in the middle of the order, and the order is
 cut into the 8 chains, so a chain changes domain at most once. A first stage
 that would end a chain or stand at a domain change is swapped with a
 neighbour. ``scan_en`` reaches the flops through its own buffer tree of 32
-loads a leaf, because as a held input it gets no repair.
+loads a leaf, because as a held input it gets no repair. Its clock-gate
+enables and the ``scan_out`` ports get their buffers from the port buffering
+and the repair after placement, which lifts the case analysis on the scan
+controls for that step.
 
 Clock trees
 -----------
@@ -371,6 +375,13 @@ early subtrees with delay cells behind their clock gates up to the latest
 sink, so the gates stay near the root. ``clk_sample`` and ``clk_reg`` are
 padded to the same latency as ``clk_core``, because shift mode drives all
 three from one clock.
+
+The trunk, from each clock pin to the last buffer ahead of the leaf flops, is
+routed before any signal. The routing stage takes every other net's pins off
+their nets, routes the trunk alone with met3 as the lowest layer, so that its
+pins are reached by via stacks, and holds it as special nets while the leaf
+nets and the signals are routed. A trunk net that keeps a violation is left
+to the signal pass and counted by the rule check.
 
 Budgets
 -------
