@@ -194,9 +194,10 @@ check-floorplan: $(if $(filter $(PLACE_ODB),$(CHECK_ODB)),$(PLACE_ODB)) $(TECH_O
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/flow/checks/floorplan.log
 
 # Manufacturability rules on the final database
-# CHECK_ODB defaults to the placed database for the checks above, so only a
-# value given on the command line or in the environment replaces the final one.
-RULE_CHECK_ODB := $(if $(filter file,$(origin CHECK_ODB)),build/final/6_final.odb,$(CHECK_ODB))
+# The check has a database variable of its own, because CHECK_ODB above is
+# exported with the placed database and reaches every sub-make, such as the
+# own checks of make signoff.
+RULE_CHECK_ODB ?= build/final/6_final.odb
 RULE_CHECK_LOG ?= build/flow/checks/rule_check.log
 
 .PHONY: rule-check
