@@ -318,5 +318,6 @@ still open. A row whose cover is still to run says so.
        with three columns of three macros less the middle one, which leaves
        887 um of free width across the middle row. That plan needs its own
        review.
-     - Runs 09 and 11 (trials and the row count); routing stays listed in
-       ``signoff/pending``.
+     - Runs 09 and 11 (trials and the row count). Trial M of run 11 places
+       the same logic in the eight-macro arrangement and halves the
+       overflow (32,127). Routing stays listed in ``signoff/pending``.
