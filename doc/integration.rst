@@ -5,9 +5,11 @@ These notes are for the chip integrator. The ports, registers and the
 behaviour at each port are given in the Lecce-PRU interface document. The
 hand-off views (GDS, LEF abstract, Liberty at the slow and fast corners,
 netlist, SPEF, and the SDC of each mode) are built by ``make handoff`` into
-``build/handoff`` and ``build/final``. The views of run 10 come from a first
-routing pass that is not clean (see the README), so they serve floorplanning
-and early timing only. The outline and the
+``build/handoff`` and ``build/final``. The views of run 12 come from a first
+routing pass of a floorplan that cannot be routed clean (see the README and
+design review row U1), so they serve floorplanning and early timing only. A
+routable plan with eight macros would change the outline to a flat core of
+about 2.25 x 1.50 mm. The outline and the
 pins are fixed by the floorplan: the block is 1,638.52 x 2,450.72 um, with
 the trigger link on the west edge near the north corner, the result link on
 the east edge near the middle, and the register port, clocks and scan on the

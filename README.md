@@ -10,19 +10,24 @@ result link, and a 10 MHz request/acknowledge register port loads the
 coefficient and shape banks. The block serves the chip's 32 cells and is built
 flat in sky130hd with our own Yosys and OpenROAD Tcl flow.
 
-**Status: not signed off; routed in a first pass with heavy congestion.**
+**Status: not signed off; the ten-macro floorplan cannot be routed.**
 The first synthesis set the lane count to three (run 01), so the plan was made
 again for ten SRAM macros: an upright 1.5:1 core with two flush columns of
 five macros, shape banks split by tap pair, and an 88-cycle event that misses
 the 64-cycle requirement. The new plan was reviewed (design review rows T1 to
-T17). Run 10 carried the design through clock trees, routing, GDS, hand-off
-views and the full sign-off. The global route overflows by 99,233, because
-every net between two macro rows must climb through the 251 um centre column
-(run 09), so the detailed router left hundreds of thousands of violations and
-the sign-off verdict is SIGNOFF FAIL. The figures below are that first pass's
-and serve as the baseline for the routability work that comes next.
+T17). Every macro row leaves 257.6 um of free width, about 550 vertical wires,
+while 600 to 680 nets must cross three of the rows (run 11, `make
+row-crossings`). The global route therefore overflows by 64,000 to 111,000
+after placement and by 99,000 to 128,000 after the trees in every attempt
+(runs 09 to 12), and only a first routing pass reaches the GDS. Three well-founded attempts have missed routing, so it stays listed in
+`signoff/pending`, and the hand-off views come from the first-pass database.
+A plan with eight macros (each coefficient macro holding one tap of every
+cell, a flat core with three columns of three macros less the middle one)
+halved the overflow in a trial and is design review row U1. `make signoff`
+runs end to end from a clean checkout (run 12), and its verdict is SIGNOFF
+FAIL.
 
-<img src="runs/r10_layout.png" alt="Layout of run 10" width="300">
+<img src="runs/r12_layout.png" alt="Layout of run 12" width="300">
 
 ## Targets and results
 
@@ -30,24 +35,24 @@ and serve as the baseline for the routability work that comes next.
 |---|---|---|---|
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,542 now | run 01, commit 1bd7e3f; run 05, commit a5926e2 |
 | Event time | at most 64 core cycles | 88.00 cycles (missed, three lanes) | `make bench`, commit 67b7d92 |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics of the first-pass route: setup WNS -5.91 ns (28 endpoints, result queue to output formatter), hold -0.027 ns (ss), -0.016 ns (ff); shift hold -0.15 ns; after the trees with estimated wires setup was +0.78 ns and hold met | run 10 (`signoff`), run 10 trees |
-| Outline and utilization | 1.5:1 at 45% | 1,623.80 x 2,434.40 um (1.499 upright), 45.00% starting and 58.01% final | run 10, `make utilization` |
-| Routing | no overflow, no violations | global route overflow 99,233; the detailed router left 476,191 violations after one iteration; 0 unrouted nets | run 10 |
-| Static IR drop | 2% per rail | 3.87 mV (0.215%) on VPWR and 3.74 mV (0.208%) on VGND at 142.8 mW of workload power | run 10 (`signoff`) |
-| Core-domain skew | 0.6 ns | 1.041 ns (ss) and 0.352 ns (ff) with extracted parasitics of the first-pass route (missed); 0.317 and 0.166 ns after the trees with estimated wires | run 10, `make skew-final` |
-| Idle standard-cell power | at most 15% of full load | 9.50% (4.99 mW idle against 52.49 mW on the workload, standard cells, typical Liberty, slow-corner extraction of the first-pass route) | run 10, `make idle-power` |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 6,874 in 1,925 of 1,959 trunk nets; padded cells with a neighbour within one site: 0 of 2,947; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 552 | run 10, `make rule-check` |
-| Scan | 8 balanced chains | 8 chains of 1,319 or 1,320 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist | run 10, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate`, run 10 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics of the first-pass route: setup WNS -1.81 ns (15 endpoints, lane result queue to output formatter over detoured nets), hold -0.23 ns (register-bridge scan path, ss) and -0.13 ns (ff); after the trees with estimated wires setup was +0.78 ns and hold met (run 10) | run 12a (`signoff`) |
+| Outline and utilization | 1.5:1 at 45% | 1,623.80 x 2,434.40 um (1.499 upright), 45.00% starting and 57.81% final | run 12a, `make utilization` |
+| Routing | no overflow, no violations | not routable with ten macros (run 11): global route overflow 101,197 after the trees; one detailed-routing iteration left 41,666 violations in the router's report and 0 unrouted nets; sign-off counts 29,222 router violations, 74,627 shorts, 76,024 DRC violations, 1,335 LVS shorts and 685 antenna nets | run 12a |
+| Static IR drop | 2% per rail | 3.84 mV (0.213%) at 142.4 mW of workload power | run 12a (`signoff`) |
+| Core-domain skew | 0.6 ns | 1.186 ns (ss) with extracted parasitics of the first-pass route (missed); 0.317 and 0.166 ns after the trees with estimated wires (run 10) | run 12a, `make skew-final` |
+| Idle standard-cell power | at most 15% of full load | 9.48% (4.94 mW idle against 52.13 mW on the workload, standard cells, typical Liberty, slow-corner extraction of the first-pass route) | run 12a, `make idle-power` |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 7,016 in 1,900 of 1,921 trunk nets with the trunk routed among the signals (run 12a), 0 of 2,164 trunk nets after the trunk is routed first (run 12c, trunk pass only); padded cells with a neighbour within one site: 0 of 2,947; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 589 | run 12a (by hand, see its record), run 12c, `make rule-check` |
+| Scan | 8 balanced chains | 8 chains of 1,319 or 1,320 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist | run 12a, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate`, run 12a |
 | Testbench on RTL | all runs pass | 12 of 12 runs pass | `make bench`, commit 67b7d92 |
-| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 10 (`signoff`) |
-| Equivalence | final netlist equal to the synthesised one and the RTL | pass (scan held off) | run 10 (`signoff`) |
+| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 12a (`signoff`) |
+| Equivalence | final netlist equal to the synthesised one and the RTL | pass (scan held off) | run 12a (`signoff`) |
 | Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.64% of branches | `make bench`, commit 67b7d92 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20 | `make bench`, commit 67b7d92 |
 
-The sign-off verdict of run 10 and every miss, with its figure, are in
-`signoff/pending` and `runs/signoff.csv`, and the run record gives the worst
-paths of each mode and corner.
+The sign-off verdict of run 12 and every miss, with its figure, are in
+`signoff/pending` and `runs/signoff.csv`. Run 10's record gives the worst
+paths of each mode and corner of the first full pass.
 
 The reserved met4 tracks fall short of the requirement: the SRAMs' own met4
 obstructions close every reserved track inside their footprints, so of the
@@ -60,9 +65,9 @@ keep off every reserved track outside the SRAM footprints (floorplan check).
 The RTL is frozen at commit a5926e2. Coverage of at least 90% of lines and
 branches is judged in CI by `make bench`. From here on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit and in
-its run record. The congestion of runs 09 and 10 is such a report: a
-routable design needs fewer nets across the macro rows, which may call for an
-RTL change to the register bus.
+its run record. Runs 09 to 11 are such a report: the eight-macro plan of
+design review row U1 changes the coefficient banks and the lane schedule,
+and it needs a review before that RTL change.
 
 Open items and their figures are listed in `signoff/pending`.
 
@@ -120,16 +125,19 @@ cores. Other targets:
 | `make scan-shift-place`, `make scan-shift` | scan shift simulation of the placed or the final netlist |
 | `make cts`, `make skew` | clock trees with repair in both modes, and the own core-domain skew check |
 | `make route`, `make final`, `make handoff` | routing, final database and stream, hand-off views; `ROUTE_FIRST_PASS=1` carries a congested design through for first figures |
+| `make row-crossings` | logical nets across the middle of each macro row of the placed database, with the free width and tracks there |
 | `make rule-check` | own manufacturability rule check (trunk layers, padded neighbours, reserved tracks) on the final database |
 | `make skew-final`, `make utilization`, `make idle-power` | core-domain skew on extracted parasitics, starting and final utilization, and the idle-power ratio of the final netlist |
 | `make signoff ROUTE_FIRST_PASS=1` | the whole flow to GDS and hand-off views, the full `signoff` run and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-The stages of run 10 took about two hours in all on 15 cores, each started
-by hand. A whole `make signoff` from an empty `build/` has not been run yet.
-The global route still
-overflows, so only a first pass (`ROUTE_FIRST_PASS=1`) reaches the GDS, and the
-same value must be given to every later `make` call, since the routing stage
-is rebuilt when it changes. The clock-pin slew check of the requirements
+A whole `make signoff ROUTE_FIRST_PASS=1 THREADS=6 SIGNOFF_CORES=6` from a
+clean checkout took 122 minutes (run 12a), half of it in the routing stage
+and a quarter in the `signoff` run. It ends with a failure, because the
+sign-off verdict and the skew and rule checks fail. The global route
+overflows, so only a first pass (`ROUTE_FIRST_PASS=1`) reaches the GDS, and
+the same value must be given to every later `make` call, since the routing
+stage is rebuilt when it changes. `make row-crossings` counts the nets
+across each macro row of the placed database against the free width there. The clock-pin slew check of the requirements
 applies only where the constraints set `set_max_transition -clock_path`; they
 do not, so `signoff`'s own clock slew limit stands alone.
 
