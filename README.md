@@ -16,16 +16,16 @@ again for ten SRAM macros: an upright 1.5:1 core with two flush columns of
 five macros, shape banks split by tap pair, and an 88-cycle event that misses
 the 64-cycle requirement. The new plan was reviewed (design review rows T1 to
 T17). Every macro row leaves 257.6 um of free width, about 550 vertical wires,
-while 600 to 680 nets must cross three of the rows (run 11, `make
-row-crossings`). The global route therefore overflows by 64,000 to 111,000
-after placement and by 99,000 to 128,000 after the trees in every attempt
-(runs 09 to 12), and only a first routing pass reaches the GDS. Three well-founded attempts have missed routing, so it stays listed in
-`signoff/pending`, and the hand-off views come from the first-pass database.
-A plan with eight macros (each coefficient macro holding one tap of every
-cell, a flat core with three columns of three macros less the middle one)
-halved the overflow in a trial and is design review row U1. `make signoff`
-runs end to end from a clean checkout (run 12), and its verdict is SIGNOFF
-FAIL.
+while 600 to 680 nets must cross three of the rows (run 11, `make row-
+crossings`). The global route therefore overflows by 64,000 to 111,000 after
+placement and by 99,000 to 128,000 after the trees in every attempt (runs 09
+to 12), and only a first routing pass reaches the GDS. Three well-founded
+attempts have missed routing, so it stays listed in `signoff/pending`, and the
+hand-off views come from the first-pass database. A plan with eight macros
+(each coefficient macro holding one tap of every cell, a flat core with three
+columns of three macros less the middle one) halved the overflow in a trial
+and is design review row U1. `make signoff` runs end to end from a clean
+checkout (run 12), and its verdict is SIGNOFF FAIL.
 
 <img src="runs/r12_layout.png" alt="Layout of run 12" width="300">
 
