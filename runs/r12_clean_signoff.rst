@@ -33,8 +33,15 @@ detailed-routing iteration), final database and hand-off views 4, the
 
 The checks that ``signoff/pending`` lists stand as open, and the record check
 failed because setup slack moved from run 10's -5.91 ns to -1.81 ns, more
-than the 2% that it allows against ``runs/signoff.csv`` (this run did not
-renew the file). The lock check does not apply in a clone outside the
+than the 2% that it allows against ``runs/signoff.csv``, which this run did
+not renew. A second ``signoff run --record`` on 12a's database (7 cores, 40
+minutes) wrote the file anew and gave::
+
+    SIGNOFF OPEN lecce_pru (not signed off): 20 passed; open: routing,
+    antenna, drc, lvs, slack, clocks, electrical, goals; not applicable:
+    lock, frozen, rebuilt, levels, faults, record
+
+so every failing check is one that ``signoff/pending`` lists. The lock check does not apply in a clone outside the
 project's workspace, where the locked limits are not beside it. Main figures
 from the command's report:
 
