@@ -312,6 +312,13 @@ by global placement, because their cells reach the rest of the block only
 through the ends of the centre column and their rows lie under the port-0
 wires of the outer macro rows.
 
+This arrangement cannot be routed on met1 to met4. Each macro row leaves
+257.6 um of free width, which carries about 550 vertical wires after the
+global router's adjustments, while 600 to 680 nets cross three of the rows
+(``make row-crossings``). Design review row U1 gives the eight-macro plan
+that is to replace it, and until then the layout stops at a first routing
+pass.
+
 Manufacturability rules
 -----------------------
 
