@@ -69,6 +69,35 @@ proc set_layers {} {
     }
 }
 
+# Split the clock nets into trunk and leaf nets
+# A clock net that reaches a flop or SRAM clock pin is a leaf net. Every other
+# clock net with two or more pins belongs to the trunk, from the clock port to
+# the last buffer ahead of the leaves. Clock gates are latches, so
+# -edge_triggered leaves them in the trunk. Returns the two lists of nets.
+proc clock_trunk_and_leaves {} {
+    set sink_ids [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        dict set sink_ids [[sta::sta_to_db_pin $pin] getId] 1
+    }
+    set trunk {}
+    set leaves {}
+    foreach net [sta::find_all_clk_nets] {
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $sink_ids [$iterm getId]]} {
+                set leaf 1
+                break
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend trunk $net
+        }
+    }
+    return [list $trunk $leaves]
+}
+
 # Append a slack table of both corners to a report
 proc write_slack_table {path title} {
     set handle [open $path a]

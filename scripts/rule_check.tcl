@@ -48,32 +48,15 @@ proc report_count {title count detail examples} {
 # Trunk wires off met3 and met4
 
 # Find the trunk nets
-# A clock net that reaches no flop or SRAM clock pin is part of the trunk.
-# Clock gates are latches, so -edge_triggered leaves them in the trunk. A
-# net with a single pin has nothing to route and is left out.
+# The flow's own split of the clock nets is used, so that the check counts
+# the same nets that the routing stage routes first.
 puts "rule_check: tracing the clock nets in the func mode"
 set trunk_nets {}
 set leaf_nets 0
 if {[catch {
     load_mode func
-    set sink_ids [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        dict set sink_ids [[sta::sta_to_db_pin $pin] getId] 1
-    }
-    foreach net [sta::find_all_clk_nets] {
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {[dict exists $sink_ids [$iterm getId]]} {
-                set leaf 1
-                break
-            }
-        }
-        if {$leaf} {
-            incr leaf_nets
-        } elseif {[connected_terms $net] > 1} {
-            lappend trunk_nets $net
-        }
-    }
+    lassign [clock_trunk_and_leaves] trunk_nets leaves
+    set leaf_nets [llength $leaves]
 } message]} {
     set trunk_error "the clock network could not be traced ($message)"
 } elseif {![llength $trunk_nets]} {
