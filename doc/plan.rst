@@ -386,9 +386,11 @@ three from one clock.
 The trunk, from each clock pin to the last buffer ahead of the leaf flops, is
 routed before any signal. The routing stage takes every other net's pins off
 their nets, routes the trunk alone with met3 as the lowest layer, so that its
-pins are reached by via stacks, and holds it as special nets while the leaf
-nets and the signals are routed. A trunk net that keeps a violation is left
-to the signal pass and counted by the rule check.
+pins are reached by via stacks, and then routes the leaf nets and the
+signals around the trunk's wires, which the detailed router keeps as the
+trunk nets' routing (run 13). The stage reports how many trunk nets changed
+since the trunk pass. A trunk net that keeps a violation is left to the
+signal pass and counted by the rule check.
 
 Budgets
 -------
