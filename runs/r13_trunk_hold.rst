@@ -69,7 +69,9 @@ Findings
 
 * The routing stage now leaves the trunk as ordinary nets with their routed
   wires (commit 2295796). It compares each trunk wire with the trunk pass's
-  at the end and reports the count of changed nets in ``route.rpt``.
+  at the end and reports the count of changed nets in ``route.rpt``. On
+  200 trunk nets of the set-up database it counts 0 changed, and 1 after
+  one of their wires is removed.
 * Run 12c's record put its higher overflow (128,212 against 101,197 in run
   12a) down to the held trunk. Both trials give 128,143, once with the
   trunk's metal in the router's view as special wires and once routed as
