@@ -81,9 +81,8 @@ Findings
   hold margin. Counted on the two tree databases (fill, taps and decaps
   left out), 12c has 54,397 cells against 12a's 52,336: 1,230 more
   ``dlygate4sd3`` hold cells (3,082), 551 more buffers and 248 more clock
-  buffers, each a new net, mostly on register-to-register paths in the
-  crowded bands. Whether they account for the whole rise was not traced
-  further.
+  buffers, each a new net. Whether they account for the whole rise was
+  not traced further.
 * 947 entries of the violation report name a trunk net: the router routed
   signals into and beside the trunk's wires (616 spacing, 325 shorts) where
   the global route overflows, and kept the trunk as it was. A first pass
