@@ -140,8 +140,11 @@ build/route/inputs.sha256: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ flow/route.tcl $(FLOW_HELPERS) $(SDC_FILES) $(CTS_ODB) $(TECH_OUT) -- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) $(TOOL_VERSIONS)
 
+# The trunk pass and the signal pass run in sessions of their own.
 $(ROUTE_ODB): build/route/inputs.sha256
-	$(OPENROAD) flow/route.tcl 2>&1 | tee build/route/openroad.log
+	for step in trunk signals; do \
+		ROUTE_STEP=$$step $(OPENROAD) flow/route.tcl 2>&1 | tee build/route/openroad_$$step.log; \
+	done
 
 build/final/inputs.sha256: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
