@@ -6,7 +6,8 @@ its first detailed-routing iteration reached 10% after 16 minutes and no
 further after 50, where run 12a's reached 90% in 42. The detailed router
 reads a special net's special wires only, never its routed wire, so the
 trunk that run 12c marked special had no metal in the router's view. This
-run tries two ways to hold the trunk that the router does see.
+run tries two ways to hold the trunk that the router does see. (The
+slowness itself had another cause, found in run 14: see the findings.)
 
 Set-up
 ------
@@ -83,6 +84,14 @@ Findings
   ``dlygate4sd3`` hold cells (3,082), 551 more buffers and 248 more clock
   buffers, each a new net. Whether they account for the whole rise was
   not traced further.
+* Both trials read the trunk pass's database in a session of their own, and
+  both ran their first iteration at run 12a's pace. Run 12c and the
+  first attempt of run 14 ran the trunk pass and the signal pass in one
+  session; there the signal pass found no planar pin access (0 access
+  points against 274 to 285 in a fresh session) and its first iteration
+  crawled, so run 12c's slowness came from the shared session rather than
+  from the special nets. The routing stage runs the two passes in sessions
+  of their own since commit d464560.
 * 947 entries of the violation report name a trunk net: the router routed
   signals into and beside the trunk's wires (616 spacing, 325 shorts) where
   the global route overflows, and kept the trunk as it was. A first pass
