@@ -5,7 +5,7 @@ These notes are for the chip integrator. The ports, registers and the
 behaviour at each port are given in the Lecce-PRU interface document. The
 hand-off views (GDS, LEF abstract, Liberty at the slow and fast corners,
 netlist, SPEF, and the SDC of each mode) are built by ``make handoff`` into
-``build/handoff`` and ``build/final``. The views of run 12 come from a first
+``build/handoff`` and ``build/final``. The views of run 14b come from a first
 routing pass of a floorplan that cannot be routed clean (see the README and
 design review row U1), so they serve floorplanning and early timing only. A
 routable plan with eight macros would change the outline to a flat core of
@@ -56,9 +56,12 @@ Reserved met4 tracks
 --------------------
 
 Every fourth met4 track (x = 0.46 + 3.68 k um from the block origin) is
-reserved for the chip's bias and trigger-sum routes. The block keeps its own
-met4 shapes at least 0.45 um from each reserved centre line, except inside the
-SRAM footprints, whose own obstructions cover met1 to met4. Routes of the chip
+reserved for the chip's bias and trigger-sum routes. The floorplan keeps the
+block's met4 straps and pins at least 0.45 um from each reserved centre line
+and blocks each reserved track for the router, except inside the SRAM
+footprints, whose own obstructions cover met1 to met4. The first-pass route
+does not yet keep clear: 600 of its met4 shapes come within 0.45 um of a
+reserved track outside the SRAMs (run 14b, listed as a miss). Routes of the chip
 can therefore cross the block only on the reserved tracks that lie in channels
 and strips between the macros. This falls short of the requirement, which
 reserves every fourth track across the whole block, because the kit's SRAMs

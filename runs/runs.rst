@@ -20,6 +20,7 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 11  global route, trials  bcab15e    n/a   n/a   n/a    32,127   n/a    0.427 mm2
 12a make signoff, clean   bcab15e    -1.81 -13.2 -0.230 101,197  76,024 0.640 mm2
 13  detailed route, trial 2295796    n/a   n/a   n/a    128,143  n/a    0.427 mm2
+14b make signoff, clean   d464560    -12.3 -181  -0.021 127,646  86,351 0.656 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -38,6 +39,8 @@ area without fill and taps); run 11, the row count of the ten-macro floorplan
 and four more trials (the row gives trial M, the eight-macro sketch, which is
 not the design); run 12, make signoff from a clean checkout (figures as in
 run 10); run 13, two ways to hold the routed trunk while the signals are
-routed (the row gives trial R, the flow since commit 2295796). Slack of runs 03
+routed (the row gives trial R, the flow since commit 2295796); run 14, make
+signoff from a clean checkout with the trunk routed first (figures as in run
+10). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.

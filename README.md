@@ -18,16 +18,18 @@ the 64-cycle requirement. The new plan was reviewed (design review rows T1 to
 T17). Every macro row leaves 257.6 um of free width, about 550 vertical wires,
 while 600 to 680 nets must cross three of the rows (run 11, `make row-
 crossings`). The global route therefore overflows by 64,000 to 111,000 after
-placement and by 99,000 to 128,000 after the trees in every attempt (runs 09
-to 12), and only a first routing pass reaches the GDS. Three well-founded
+placement and by 99,000 to 130,000 after the trees in every attempt (runs 09
+to 14), and only a first routing pass reaches the GDS. Three well-founded
 attempts have missed routing, so it stays listed in `signoff/pending`, and the
 hand-off views come from the first-pass database. A plan with eight macros
 (each coefficient macro holding one tap of every cell, a flat core with three
 columns of three macros less the middle one) halved the overflow in a trial
 and is design review row U1. `make signoff` runs end to end from a clean
-checkout (run 12), and its verdict is SIGNOFF FAIL.
+checkout (run 14b, 104 minutes on 12 threads), and its verdict is SIGNOFF
+FAIL. The clock trunk is routed alone on met3 and met4 before the signals
+and stays there on the final database (run 14b).
 
-<img src="runs/r12_layout.png" alt="Layout of run 12" width="300">
+<img src="runs/r14_layout.png" alt="Layout of run 14b" width="300">
 
 ## Targets and results
 
@@ -35,24 +37,25 @@ checkout (run 12), and its verdict is SIGNOFF FAIL.
 |---|---|---|---|
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,542 now | run 01, commit 1bd7e3f; run 05, commit a5926e2 |
 | Event time | at most 64 core cycles | 88.00 cycles (missed, three lanes) | `make bench`, commit 67b7d92 |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics of the first-pass route: setup WNS -1.81 ns (15 endpoints, lane result queue to output formatter over detoured nets), hold -0.23 ns (register-bridge scan path, ss) and -0.13 ns (ff); after the trees with estimated wires setup was +0.78 ns and hold met (run 10) | run 12a (`signoff`) |
-| Outline and utilization | 1.5:1 at 45% | 1,623.80 x 2,434.40 um (1.499 upright), 45.00% starting and 57.81% final | run 12a, `make utilization` |
-| Routing | no overflow, no violations | not routable with ten macros (run 11): global route overflow 101,197 after the trees; one detailed-routing iteration left 41,666 violations in the router's report and 0 unrouted nets; sign-off counts 29,222 router violations, 74,627 shorts, 76,024 DRC violations, 1,335 LVS shorts and 685 antenna nets | run 12a |
-| Static IR drop | 2% per rail | 3.84 mV (0.213%) at 142.4 mW of workload power | run 12a (`signoff`) |
-| Core-domain skew | 0.6 ns | 1.186 ns (ss) with extracted parasitics of the first-pass route (missed); 0.317 and 0.166 ns after the trees with estimated wires (run 10) | run 12a, `make skew-final` |
-| Idle standard-cell power | at most 15% of full load | 9.48% (4.94 mW idle against 52.13 mW on the workload, standard cells, typical Liberty, slow-corner extraction of the first-pass route) | run 12a, `make idle-power` |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 7,016 in 1,900 of 1,921 trunk nets with the trunk routed among the signals (run 12a), 0 of 2,164 trunk nets after the trunk is routed first (run 12c, trunk pass only); padded cells with a neighbour within one site: 0 of 2,947; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 589 | run 12a (by hand, see its record), run 12c, `make rule-check` |
-| Scan | 8 balanced chains | 8 chains of 1,319 or 1,320 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist | run 12a, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate`, run 12a |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics of the first-pass route, no repair after routing: setup WNS -12.29 ns (58 endpoints, lane 2 quality unit, one-drive cells on detoured wires), hold -0.021 ns (ff) and -0.009 ns (tt), met at ss; after the trees with estimated wires setup was +0.78 ns and hold met (run 10) | run 14b (`signoff`) |
+| Outline and utilization | 1.5:1 at 45% | 1,623.80 x 2,434.40 um (1.499 upright), 45.00% starting and 59.23% final | run 14b, `make utilization` |
+| Routing | no overflow, no violations | not routable with ten macros (run 11): global route overflow 127,646 after the trees; one detailed-routing iteration left 42,450 violations in the router's report and 0 unrouted nets; sign-off counts 30,046 router violations, 106,730 shorts, 86,351 DRC violations, 1,230 LVS shorts and 722 antenna nets | run 14b |
+| Static IR drop | 2% per rail | 3.96 mV (0.220%) at 143.1 mW of workload power | run 14b (`signoff`) |
+| Core-domain skew | 0.6 ns | 0.985 ns (ss) with extracted parasitics of the first-pass route (missed); 0.317 and 0.166 ns after the trees with estimated wires (run 10) | run 14b, `make skew-final` |
+| Idle standard-cell power | at most 15% of full load | 9.14% (4.83 mW idle against 52.88 mW on the workload, standard cells, typical Liberty, slow-corner extraction of the first-pass route) | run 14b, `make idle-power` |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 2,094 trunk nets (7,016 in run 12a, whose flow routed the trunk among the signals); padded cells with a neighbour within one site: 0 of 3,461; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 600 (missed) | run 14b, `make rule-check` |
+| Scan | 8 balanced chains | 8 chains of 1,319 or 1,320 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist | run 14b, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | `make fourstate`, run 14b |
 | Testbench on RTL | all runs pass | 12 of 12 runs pass | `make bench`, commit 67b7d92 |
-| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 12a (`signoff`) |
-| Equivalence | final netlist equal to the synthesised one and the RTL | pass (scan held off) | run 12a (`signoff`) |
+| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 14b (`signoff`) |
+| Equivalence | final netlist equal to the synthesised one and the RTL | pass (scan held off) | run 14b (`signoff`) |
 | Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.64% of branches | `make bench`, commit 67b7d92 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20 | `make bench`, commit 67b7d92 |
 
-The sign-off verdict of run 12 and every miss, with its figure, are in
+The sign-off verdict of run 14b and every miss, with its figure, are in
 `signoff/pending` and `runs/signoff.csv`. Run 10's record gives the worst
-paths of each mode and corner of the first full pass.
+paths of each mode and corner of the first full pass, and run 14b's the
+worst setup and hold paths of the landing flow.
 
 The reserved met4 tracks fall short of the requirement: the SRAMs' own met4
 obstructions close every reserved track inside their footprints, so of the
@@ -130,9 +133,14 @@ cores. Other targets:
 | `make skew-final`, `make utilization`, `make idle-power` | core-domain skew on extracted parasitics, starting and final utilization, and the idle-power ratio of the final netlist |
 | `make signoff ROUTE_FIRST_PASS=1` | the whole flow to GDS and hand-off views, the full `signoff` run and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-A whole `make signoff ROUTE_FIRST_PASS=1 THREADS=6 SIGNOFF_CORES=6` from a
-clean checkout took 122 minutes (run 12a), half of it in the routing stage
-and a quarter in the `signoff` run. It ends with a failure, because the
+A whole `make signoff ROUTE_FIRST_PASS=1 THREADS=12 SIGNOFF_CORES=12` from a
+clean checkout took 104 minutes (run 14b), 39 of them in the routing stage
+and 35 in the `signoff` run. The routing stage runs its trunk pass and its
+signal pass in OpenROAD sessions of their own, because the detailed router
+keeps the first call's settings within a session (run 14a). Synthesis
+does not repeat exactly from run to run (two netlists of one commit differed
+in about 110 lines, run 14), so two builds of one commit differ in detail,
+and each figure names the run that made it. It ends with a failure, because the
 sign-off verdict and the skew and rule checks fail. The global route
 overflows, so only a first pass (`ROUTE_FIRST_PASS=1`) reaches the GDS, and
 the same value must be given to every later `make` call, since the routing
