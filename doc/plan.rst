@@ -45,8 +45,9 @@ Data flow
        of every coefficient macro in each cycle.
    * - ``coef_port``
      - core
-     - Gives port 1 of one coefficient macro to the lane that owns the cycle
-       and captures the read data beside the macro. One per tap.
+     - Gives port 1 of one coefficient macro to the lane that owns the cycle,
+       or to the register bridge in the idle cycle, and captures the read data
+       beside the macro. One per tap.
    * - ``shape_port``
      - core
      - Gives port 1 of one shape bank to every lane in a fixed rotation.
@@ -58,7 +59,8 @@ Data flow
      - Register-port handshake, request toggle into the core.
    * - ``reg_bridge``
      - core
-     - Register file, bank access on port 0, counters.
+     - Register file, bank writes and shape reads on port 0, coefficient
+       reads through ``coef_port``, counters.
 
 The wrappers ``sram_512x32``, ``sram_bank``, ``clock_gate``, ``sync_2ff`` and
 ``reset_sync`` hold every kit macro, clock gate and synchroniser, so that the
@@ -232,38 +234,57 @@ in the same way: bank j holds the words of taps 2j and 2j+1 for all 32 cells
 and serves every lane in a fixed rotation. The block has eight macros, and
 every macro word is a word that a lane reads.
 
-Port 1 (read only) serves the datapath and port 0 serves the register port or
-the record writes. Both ports are clocked by ``clk_core``. The macro gives read
+Port 1 (read only) serves the datapath and the register port's coefficient
+reads. Port 0 serves the record writes and the register port's other accesses.
+Both ports are clocked by ``clk_core``. The macro gives read
 data about 0.4 to 0.55 ns after the falling edge (typical view only), so the
 data is captured by flops beside the macro at the next rising edge. After the
 10% derate and the 0.40 ns uncertainty, 5.66 ns of the half cycle are left for
 the wire, the setup and the skew between the macro's clock pin and the
 capture flop. A coefficient macro is read only when its owner lane's read
-flag is set, so an empty slot reads nothing. The register bridge captures each macro's
-port-0 read data beside the macro in the same way and selects the macro in
-the next cycle.
+flag is set, so an empty slot reads nothing. The register bridge captures the
+port-0 read data of each shape macro beside the macro in the same way and
+selects the macro in the next cycle.
 
-A register-port write must never meet a port-1 read of the same address at
-one edge, since the macro then gives undefined data. The register bridge
-writes a coefficient macro only in that macro's idle cycle, which the table
-above gives as the cycle where the count equals the tap (p = t). The bridge
-decides one cycle ahead from the count, so ``csb0`` and ``web0`` come straight
-from its flops and no address compare sits in front of the pins. A write waits
-at most three cycles, against an access of about 80 core cycles. With four
-lanes, which the RTL keeps only for the size count, no macro has an idle
-cycle. A shape macro has no idle cycle, because the shape port reads every
-cycle that a lane asks for. The shape port decides its next port-1 address one
-cycle ahead, and the bridge compares it with its write address in that cycle
-and registers the result, so a write to the word that the shape port reads
-next is held back by one cycle. The cycle after belongs to another lane in the
-shape port's rotation, and that lane reads a word of one of its own cells, so
-the held write always goes in then. A register-port read on port 0 of a word
-that a lane reads on port 1 in the same cycle is two reads and needs no hold.
-The port-0 address, data and mask flops carry no reset, and ``csb0`` and
-``web0`` are cleared by a reset that is taken at a clock edge, so a core reset
-that falls close to an edge never leaves a half-changed write on the pins.
-A wrapper assertion fails any simulation in which a port-0 write and a port-1
-read of one address meet at one edge.
+A register-port write must never meet a port-1 read of the same address at one
+edge, since the macro then gives undefined data. The register bridge writes a
+coefficient macro only in that macro's idle cycle, which the table above gives
+as the cycle where the count equals the tap (p = t). The bridge decides one
+cycle ahead from the count, so ``csb0`` and ``web0`` come straight from its
+flops and no address compare sits in front of the pins. A write waits at most
+three cycles, against an access of about 80 core cycles. With four lanes,
+which the RTL keeps only for the size count, no macro has an idle cycle, so a
+coefficient write can meet a lane read. A shape macro has no idle cycle,
+because the shape port reads every cycle that a lane asks for. The shape port
+decides its next port-1 address one cycle ahead, and the bridge compares it
+with its write address in that cycle and registers the result, so a write to
+the word that the shape port reads next is held back by one cycle. The cycle
+after belongs to another lane in the shape port's rotation, and that lane
+reads a word of one of its own cells, so the held write always goes in then. A
+register-port read of a shape word on port 0 in the cycle in which a lane
+reads it on port 1 is two reads and needs no hold. The port-0 address, data
+and mask flops carry no reset, and ``csb0`` and ``web0`` are cleared by a
+reset that is taken at a clock edge, so a core reset that falls close to an
+edge never leaves a half-changed write on the pins. A wrapper assertion fails
+any simulation in which a port-0 write and a port-1 read of one address meet
+at one edge.
+
+A register-port read of a coefficient word takes the macro's idle cycle on
+port 1. The bridge decides it one cycle ahead in the same way and sends a
+select and an address from its flops to the macro's ``coef_port``, which
+passes them to ``csb1`` and ``addr1`` in the idle cycle as it passes a lane's
+request in the other cycles. The select is blocked while ``web0`` is low, and
+the address is passed only with the select, so that the arbitrary flop states
+at power-up, which the first edge sees before the core reset has acted, cannot
+make the bridge read the word that it writes. The word is captured beside the
+macro as for a lane and is held in the cycle in which lane 3 would pick it,
+two cycles after the idle cycle, and the bridge picks it in that cycle. Lane 2
+picks its own word from the same flops one cycle earlier, so a bridge read
+never delays or changes a lane read. With four lanes a coefficient read
+returns the word that a lane last read from the macro. Port 0 of a coefficient
+macro is only written. Its ``dout0`` pins are left unconnected, because their
+128 wires to the bridge crossed the most congested channel and their pin
+access put met4 shapes on reserved tracks.
 
 While ``scan_en`` is high, both ports of every macro are held deselected in
 the SRAM wrapper, so that shifting writes no random words into the banks and

@@ -86,6 +86,7 @@ module lecce_pru #(
     wire [TAPS-1:0]            coef_read_csb;
     wire [TAPS*9-1:0]          coef_read_addr;
     wire [TAPS*32-1:0]         coef_read_dout;
+    wire [TAPS-1:0]            coef_bridge_csb;
     wire [LANES-1:0]           shape_grant;
     wire [LANES-1:0]           shape_csb;
     wire [LANES*9-1:0]         shape_addr;
@@ -97,7 +98,6 @@ module lecce_pru #(
     wire                       bank_p0_web;
     wire [8:0]                 bank_p0_addr;
     wire [31:0]                bank_p0_din;
-    wire [TAPS*32-1:0]         coef_p0_dout;
     wire [SHAPE_BANKS*32-1:0]  shape_p0_dout;
     wire                       shape_read_csb;
     wire [8:0]                 shape_read_addr;
@@ -243,16 +243,18 @@ module lecce_pru #(
     // Coefficient banks, one per tap and read by every lane in turn
     for (genvar t = 0; t < TAPS; t++) begin : g_coef
         coef_port #(.LANES(LANES), .TAP(t)) u_coef_port (
-            .clk        (clk_core),
-            .rst_n      (core_rst_n),
-            .scan_en    (scan_en),
-            .last_phase (last_phase),
-            .lane_csb   (coef_csb),
-            .lane_addr  (coef_addr),
-            .word       (coef_words[32*t +: 32]),
-            .sram_csb   (coef_read_csb[t]),
-            .sram_addr  (coef_read_addr[9*t +: 9]),
-            .sram_dout  (coef_read_dout[32*t +: 32])
+            .clk         (clk_core),
+            .rst_n       (core_rst_n),
+            .scan_en     (scan_en),
+            .last_phase  (last_phase),
+            .lane_csb    (coef_csb),
+            .lane_addr   (coef_addr),
+            .word        (coef_words[32*t +: 32]),
+            .bridge_csb  (coef_bridge_csb[t]),
+            .bridge_addr (bank_p0_addr),
+            .sram_csb    (coef_read_csb[t]),
+            .sram_addr   (coef_read_addr[9*t +: 9]),
+            .sram_dout   (coef_read_dout[32*t +: 32])
         );
 
         sram_bank #(.WORDS(512)) u_coef_bank (
@@ -264,7 +266,7 @@ module lecce_pru #(
             .p0_wmask (4'hf),
             .p0_addr  (bank_p0_addr),
             .p0_din   (bank_p0_din),
-            .p0_dout  (coef_p0_dout[32*t +: 32]),
+            .p0_dout  (),
             .p1_csb   (coef_read_csb[t]),
             .p1_addr  (coef_read_addr[9*t +: 9]),
             .p1_dout  (coef_read_dout[32*t +: 32])
@@ -370,8 +372,9 @@ module lecce_pru #(
         .bank_web        (bank_p0_web),
         .bank_addr       (bank_p0_addr),
         .bank_din        (bank_p0_din),
-        .coef_dout       (coef_p0_dout),
         .shape_dout      (shape_p0_dout),
+        .coef_read_csb   (coef_bridge_csb),
+        .coef_words      (coef_words),
         .phase           (phase),
         .shape_next_csb  (shape_next_csb),
         .shape_next_addr (shape_next_addr)

@@ -40,8 +40,10 @@ module reg_bridge #(
     output wire                       bank_web,
     output wire [8:0]                 bank_addr,
     output wire [31:0]                bank_din,
-    input  wire [127:0]               coef_dout,
     input  wire [63:0]                shape_dout,
+
+    output wire [3:0]                 coef_read_csb,
+    input  wire [127:0]               coef_words,
 
     input  wire  [1:0]                phase,
     input  wire                       shape_next_csb,
@@ -90,6 +92,7 @@ module reg_bridge #(
     wire [1:0]   coef_tap   = access_addr_q[10:9];
     wire         shape_bank = access_addr_q[9];
     logic        coef_hit;
+    logic        coef_read;
     logic        shape_hit;
     logic        bank_hit;
     logic        pedestal_hit;
@@ -99,6 +102,7 @@ module reg_bridge #(
 
     // Banks, one macro each
     logic [MACROS-1:0]    bank_csb_q;
+    logic [TAPS-1:0]      coef_read_csb_q;
     logic                 bank_web_q;
     logic [8:0]           bank_addr_q;
     logic [31:0]          bank_din_q;
@@ -108,9 +112,8 @@ module reg_bridge #(
     wire                  bank_wait;
     logic                 issued_q;
 
-    // Bank reads, captured per macro and then picked per group
-    wire  [31:0]          macro_dout [MACROS];
-    wire  [31:0]          captured [MACROS];
+    // Bank reads, shape words captured per macro, then picked per group
+    wire  [31:0]          captured [2];
     wire  [31:0]          group_word [GROUPS];
     wire                  capture_clk;
     wire                  pick_clk;
@@ -170,6 +173,7 @@ module reg_bridge #(
     // Decode the address
     always_comb begin
         coef_hit     = access_addr_q[13:11] == 3'b000;
+        coef_read    = coef_hit & ~access_write_q;
         shape_hit    = access_addr_q[13:10] == 4'b0100;
         bank_hit     = coef_hit | shape_hit;
         pedestal_hit = access_addr_q[13:6] == 8'h80;
@@ -240,9 +244,10 @@ module reg_bridge #(
     // A coefficient macro is accessed only in its idle cycle, where the
     // phase equals its tap, and a shape access waits while the shape port
     // reads the same word. Both are decided a cycle ahead, so that the
-    // port-0 controls come straight from flops. With four lanes no
-    // coefficient macro has an idle cycle; that setting serves only the size
-    // count.
+    // port-0 controls and the read requests come from flops. With four lanes
+    // no coefficient macro has an idle cycle, so a coefficient write may meet
+    // a lane read and a coefficient read returns a lane's word. That setting
+    // serves only the size count.
     always_comb begin
         for (int t = 0; t < TAPS; t++)
             may_go[t] = phase + 2'd1 == 2'(t);
@@ -252,23 +257,28 @@ module reg_bridge #(
 
     assign bank_wait = (decode && bank_hit) || (state_q == BANK && !issued_q);
 
-    // Drive the port-0 chip selects and write enable. They take the reset
-    // at a clock edge, never asynchronously, so that a core reset asserted
-    // close to an edge cannot cut a write short on the macro pins. The state
-    // is cleared at once, so no write starts in the cycle of the assertion.
+    // Drive the port-0 chip selects and write enable, and the coefficient
+    // read requests, which go to port 1 through the coefficient ports. They
+    // take the reset at a clock edge, never asynchronously, so that a core
+    // reset asserted close to an edge cannot cut a write short on the macro
+    // pins. The state is cleared at once, so no write starts in the cycle of
+    // the assertion.
     always_ff @(posedge clk) begin
         if (!rst_n || hold) begin
-            bank_csb_q <= '1;
-            bank_web_q <= 1'b1;
-            issued_q   <= 1'b0;
+            bank_csb_q      <= '1;
+            coef_read_csb_q <= '1;
+            bank_web_q      <= 1'b1;
+            issued_q        <= 1'b0;
         end else if (bank_wait && (macro_target & may_go) != '0) begin
-            bank_csb_q <= ~macro_target;
-            bank_web_q <= ~access_write_q;
-            issued_q   <= 1'b1;
+            bank_csb_q      <= coef_read ? '1 : ~macro_target;
+            coef_read_csb_q <= coef_read ? ~macro_target[TAPS-1:0] : '1;
+            bank_web_q      <= ~access_write_q;
+            issued_q        <= 1'b1;
         end else begin
-            bank_csb_q <= '1;
-            bank_web_q <= 1'b1;
-            issued_q   <= 1'b0;
+            bank_csb_q      <= '1;
+            coef_read_csb_q <= '1;
+            bank_web_q      <= 1'b1;
+            issued_q        <= 1'b0;
         end
     end
 
@@ -292,17 +302,16 @@ module reg_bridge #(
     assign bank_addr = bank_addr_q;
     assign bank_din  = bank_din_q;
 
-    // Capture port-0 data beside each macro. The macro gives it after the
-    // falling edge, and the half cycle left cannot reach the register file
-    // across the die, so every macro has its own capture register.
-    for (genvar t = 0; t < TAPS; t++) begin : g_coef_dout
-        assign macro_dout[t] = coef_dout[32*t +: 32];
-    end
+    // Block the read requests while the write enable is low. The port-0
+    // selects and the read requests exclude each other after any clock edge,
+    // but at power-up both can start active on one address, and the first
+    // edge comes before the core reset has acted.
+    assign coef_read_csb = coef_read_csb_q | {TAPS{~bank_web_q}};
 
-    for (genvar k = 0; k < 2; k++) begin : g_shape_dout
-        assign macro_dout[TAPS + k] = shape_dout[32*k +: 32];
-    end
-
+    // Capture port-0 data beside each shape macro. The macro gives it after
+    // the falling edge, and the half cycle left cannot reach the register
+    // file across the die, so every macro has its own capture register.
+    // A coefficient word is captured by its coefficient port instead.
     clock_gate u_capture_gate (
         .clk         (clk),
         .enable      (state_q == READ),
@@ -310,19 +319,21 @@ module reg_bridge #(
         .gated_clk   (capture_clk)
     );
 
-    for (genvar i = 0; i < MACROS; i++) begin : g_capture
+    for (genvar k = 0; k < 2; k++) begin : g_capture
         logic [31:0] capture_q;
 
         always_ff @(posedge capture_clk) begin
-            capture_q <= macro_dout[i];
+            capture_q <= shape_dout[32*k +: 32];
         end
 
-        assign captured[i] = capture_q;
+        assign captured[k] = capture_q;
     end
 
     // Pick the addressed macro of each group (a coefficient macro or the
-    // shape pair) one cycle after the capture. A group that was not
-    // addressed loads 0, so the last stage is a plain OR of the group words.
+    // shape pair) one cycle after the capture. A coefficient port holds the
+    // bridge's word only in this cycle, two after the macro's idle cycle,
+    // and a lane's word in the others. A group that was not addressed loads
+    // 0, so the last stage is a plain OR of the group words.
     clock_gate u_pick_gate (
         .clk         (clk),
         .enable      (state_q == PICK),
@@ -331,16 +342,17 @@ module reg_bridge #(
     );
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-        localparam int FIRST = g;
-        localparam int PARTS = g < TAPS ? 1 : 2;
-
         logic [31:0] pick;
         logic [31:0] word_q;
 
-        always_comb begin
-            pick = 32'd0;
-            for (int m = 0; m < PARTS; m++)
-                if (macro_select_q[FIRST+m]) pick = pick | captured[FIRST+m];
+        if (g < TAPS) begin : g_coef
+            assign pick = macro_select_q[g] ? coef_words[32*g +: 32] : 32'd0;
+        end else begin : g_shape
+            always_comb begin
+                pick = 32'd0;
+                for (int k = 0; k < 2; k++)
+                    if (macro_select_q[TAPS+k]) pick = pick | captured[k];
+            end
         end
 
         always_ff @(posedge pick_clk) begin
