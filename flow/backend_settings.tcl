@@ -18,13 +18,12 @@ set clock_pad_window 0.15
 set setup_margin 0.05
 
 # Hold margins by mode
-# Sign-off also times the typical corner, which the flow does not load, and
-# the routed wires differ from the estimates that the repair after the tree
-# sees. With 0.10 ns in both modes, run 10 missed hold by up to 0.027 ns in
-# the functional mode, so that mode keeps 0.15 ns. Shift mode keeps 0.10 ns,
-# because at 0.30 ns every scan path needed a buffer (8,027 of them) and
-# legalisation failed (DPL-0036, run 12).
-set hold_margins {func 0.15 shift 0.10}
+# The routing stage repairs hold again on global-route parasitics, so the
+# tree's repair keeps a small margin. At 0.15 ns in the functional mode the
+# repair after the tree inserted 2,086 hold buffers on run 19's placement and
+# took the slow corner's setup from +0.69 to -1.09 ns; at 0.05 ns it inserted
+# 434 and setup stayed at +0.74 ns.
+set hold_margins {func 0.05 shift 0.05}
 set hold_margin [dict get $hold_margins func]
 
 # Routing
