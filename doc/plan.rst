@@ -490,41 +490,56 @@ buffer chains. The tree builder's own balancing is off, and the flow pads the
 early subtrees with delay cells behind their clock gates, so the gates stay
 near the root.
 
-The latency that the core tree needs follows from its stages at the slow
-corner, for a south-edge pin and a core of about 2.25 x 1.50 mm:
+The gates come in two levels. A lane's gate sits on the core tree and stops
+the whole lane when it is idle, and the lane's record, slot, bin-select,
+divider, quality and result-queue gates sit behind it (46 per lane). The
+other units' gates sit on the core tree. The tree builder gives every gated
+net a tree of its own and balances none against its parent, so a nested gate
+lands at the bottom of its parent's tree. The flow therefore takes each nested
+gate off its leaf net and drives it from the parent gate's output through two
+``clkbuf_16`` stages, one beside the parent and one for each group of up to
+eight gates.
+
+The latency of the core tree follows from the stages that the sinks of a
+lane need at the slow corner. A ``clkbuf_16`` stage takes 0.40 to 0.55 ns
+there with the load that the builder gives it, and the core tree needs four
+levels to keep each level within the buffer's load across a 2.25 x 1.50 mm
+core:
 
 =================================================== ==============
 Stage                                               Delay at ss
 =================================================== ==============
 Clock pin and port buffer (``clkbuf_16`` on met3)   0.55 ns
-Trunk to the far corner, two buffer stages          1.0 ns
-Lane clock gate (``sdlclkp_4``)                     0.35 to 0.46 ns
-Lane subtree, two to three levels                   0.9 to 1.3 ns
-Entry or slot clock gate                            0.33 ns
-Leaf subtree, one to two levels                     0.4 to 0.75 ns
-Total                                               3.5 to 4.4 ns
+Core tree, four levels to the lane gates            2.0 to 2.5 ns
+Lane clock gate (``sdlclkp_4``)                     0.35 ns
+Two buffers to a nested gate                        0.7 to 1.0 ns
+Nested gate                                         0.35 ns
+Leaf tree, two levels                               0.8 to 1.2 ns
+Total                                               4.8 to 6.0 ns
 =================================================== ==============
 
-The table counts one subtree behind each gate level. The tree builder gives
-every gate a small tree of its own and balances none against its parent, so
-each gate level adds two to four ``clkbuf_16`` stages beyond that. On run 14's placement the sinks behind two gates arrived at 5.9 to
-6.9 ns, those behind one gate at 3.8 to 5.5 ns and those behind none at 2.4 to
-3.3 ns, and the latest (the shape words of a lane's quality stage, 72 flops on
-one gated net spread over 0.54 x 0.97 mm) sat 12 buffers deep. The skew limit
-of 0.6 ns leaves about 0.15 ns of window and 0.33 ns for the trimming step of
-the padding, with the rest for the route. The flow therefore pads only the
-early branches of ``clk_core`` up to 0.15 ns below its own latest sink, not
-up to the latest sink of all three clocks. The SRAM clock pins, which need no
-gate, land on the early side of that window. That gives the read capture
-more time, and costs up to 0.48 ns on the full-cycle paths into the macro
-pins (the lane address register through the ``coef_port`` multiplexer).
+The lane's own flops behind the lane gate see a four-level tree of 817 sinks
+instead of the two nested stages, and arrive in the same range. Built this
+way, the core sinks arrive between 2.48 and 6.01 ns before padding on run 19's
+placement, against 6.46 ns with the nested gates at the bottom of their
+parents' trees, and the padding takes 417 cells instead of 1,041 (run 20).
+Latency below about 4.5 ns would need a core tree of two or three levels,
+which the builder does not make at this size, and that remains open.
+
+The skew limit of 0.6 ns leaves about 0.15 ns of window and 0.33 ns for the
+trimming step of the padding, with the rest for the route. The flow therefore
+pads only the early branches of ``clk_core`` up to 0.15 ns below its own
+latest sink, not up to the latest sink of all three clocks. The SRAM clock
+pins, which need no gate, land on the early side of that window. That gives
+the read capture more time, and costs up to 0.48 ns on the full-cycle paths
+into the macro pins (the lane address register through the ``coef_port``
+multiplexer).
 
 The port budgets count from the mean clock arrival at the block's registers
 (see the integration notes), so the tree's latency does not come out of the
 result link's 6.0 ns budget. It costs setup elsewhere: 5% OCV on the unshared
-part of the tree, about 6.3 ns between two sinks at 6.9 ns, takes about
-0.64 ns from every register-to-register path at the slow corner, which
-shallower gate subtrees would give back.
+part of the tree, about 5.5 ns between two sinks at 6.0 ns, takes about
+0.55 ns from every register-to-register path at the slow corner.
 
 ``clk_sample`` and ``clk_reg`` are padded to the same floor, with one chain
 at the top of each tree. The lock-up latches protect the scan paths, but the

@@ -42,6 +42,142 @@ if {$step eq "tree"} {
     report_cts -out_file [file join $cts_dir clock_tree.rpt]
     puts "cts: trees built after [elapsed]"
 
+    # Hang nested clock gates from their parent gate
+    # The builder gives each gated net a tree of its own, so a gate behind
+    # another gate sits at the bottom of its parent's tree, three to four
+    # clkbuf_16 stages below the parent's output, and every sink behind it
+    # arrives that much later (6.46 ns at the slow corner in run 19). Each
+    # nested gate is therefore taken off its leaf net and driven from the
+    # parent's output through two buffers, one beside the parent and one for
+    # each group of at most eight gates, grouped by location. On run 19's
+    # placement the latest sink moved to 6.01 ns. Tree buffers left without
+    # a load are removed.
+    set clock_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+    set nested [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set stages 0
+        set parent ""
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set driving [$driver getInst]
+            set driving_master [[$driving getMaster] getName]
+            if {$driving_master eq $clock_gate_cell} {
+                set parent $driving
+                break
+            }
+            if {![string match *clkbuf_* $driving_master]} {
+                break
+            }
+            incr stages
+            set net [[$driving findITerm A] getNet]
+        }
+        if {$parent ne "" && $stages > 0} {
+            dict lappend nested [$parent getName] $inst
+        }
+    }
+
+    proc split_gates {gates limit} {
+        if {[llength $gates] <= $limit} {
+            return [list $gates]
+        }
+        set xs {}
+        set ys {}
+        foreach gate $gates {
+            lassign [$gate getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$span_x >= $span_y ? 0 : 1}]
+        set sorted [lsort -command [list compare_axis $axis] $gates]
+        set half [expr {[llength $sorted] / 2}]
+        return [concat [split_gates [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_gates [lrange $sorted $half end] $limit]]
+    }
+
+    proc compare_axis {axis a b} {
+        return [expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}]
+    }
+
+    set hoist_index 0
+    dict for {parent_name gates} $nested {
+        set parent [$block findInst $parent_name]
+        set name clock_hoist_[incr hoist_index]
+        set root [odb::dbInst_create $block $clock_buffer_master $name]
+        lassign [$parent getLocation] parent_x parent_y
+        $root setLocation $parent_x $parent_y
+        $root setPlacementStatus PLACED
+        set parent_net [odb::dbNet_create $block ${name}_net]
+        $parent_net setSigType CLOCK
+        [$root findITerm A] connect [[$parent findITerm GCLK] getNet]
+        [$root findITerm X] connect $parent_net
+        foreach group [split_gates $gates 8] {
+            set x 0
+            set y 0
+            foreach gate $group {
+                lassign [$gate getLocation] gate_x gate_y
+                incr x $gate_x
+                incr y $gate_y
+            }
+            set name clock_hoist_[incr hoist_index]
+            set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            foreach gate $group {
+                set clk [$gate findITerm CLK]
+                $clk disconnect
+                $clk connect $net
+            }
+            [$buffer findITerm A] connect $parent_net
+            [$buffer findITerm X] connect $net
+        }
+    }
+
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm X]
+            set net [$output getNet]
+            set loads 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$loads == 0} {
+                odb::dbInst_destroy $inst
+                if {$net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+                incr removed
+                set found 1
+            }
+        }
+    }
+    puts "cts: [dict size $nested] parent gates, [llength [concat {*}[dict values $nested]]] nested gates hung from them by $hoist_index buffers, $removed tree buffers removed"
+
     # Buffer each clock port at its pin
     # Otherwise the port's driver reaches the root buffer across half the
     # core, which costs about 1.5 ns at the slow corner.
@@ -270,6 +406,7 @@ if {$step eq "tree"} {
         set master [[$inst getMaster] getName]
         if {[$inst getPlacementStatus] eq "PLACED" && ($master eq $clock_gate_cell
             || [string match clock_pad_* $name] || [string match clkbuf_* $name]
+            || [string match clock_hoist_* $name]
             || [string match *_port_buffer* $name])} {
             $inst setPlacementStatus FIRM
             incr held
