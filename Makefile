@@ -106,7 +106,8 @@ $(PLACE_ODB): build/place/inputs.sha256
 # Clock trees, routing, final database and hand-off views
 CTS_ODB := build/cts/4_cts.odb
 ROUTE_FIRST_PASS ?= 0
-export ROUTE_FIRST_PASS
+ROUTE_ROUNDS ?= 3
+export ROUTE_FIRST_PASS ROUTE_ROUNDS
 ROUTE_ODB := build/route/5_route.odb
 FINAL_GDS := build/final/lecce_pru.gds
 FINAL_OUT := build/final/6_final.odb build/final/6_final.def build/final/lecce_pru.v $(FINAL_GDS)
@@ -138,7 +139,7 @@ skew: $(CTS_ODB)
 
 build/route/inputs.sha256: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/route.tcl $(FLOW_HELPERS) $(SDC_FILES) $(CTS_ODB) $(TECH_OUT) -- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) $(TOOL_VERSIONS)
+	@$(STAMP) $@ flow/route.tcl $(FLOW_HELPERS) $(SDC_FILES) $(CTS_ODB) $(TECH_OUT) -- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) ROUTE_ROUNDS=$(ROUTE_ROUNDS) $(TOOL_VERSIONS)
 
 # The trunk pass and the signal pass run in sessions of their own.
 $(ROUTE_ODB): build/route/inputs.sha256
