@@ -10,7 +10,9 @@ pair). Row U1 comes from the routing runs rather than a review. Rows E1 to
 E3 come from the review of the eight-macro proposal that U1 made, and rows V1
 to V9 from the review of the eight-macro plan (coefficient macros by tap,
 lanes one cycle apart), and rows W1 to W13 from the review of its floorplan,
-power grid and clock trees. A row whose cover is still to run says so.
+power grid and clock trees. Rows X1 to X7 come from the review of two later
+changes, the coefficient read-back on port 1 and the nested clock gates hung
+from their parent gate. A row whose cover is still to run says so.
 
 .. list-table::
    :header-rows: 1
@@ -548,3 +550,52 @@ power grid and clock trees. A row whose cover is still to run says so.
        0.75 ns on every pin replaces the SRAM Liberty's 0.04 ns, which is
        the limit that sign-off applies at the SRAM pins (run 14b).
      - Rule check and sign-off ``electrical`` of run 18.
+   * - X1
+     - The coefficient words that the bridge reads back now come from the
+       captured words beside the macros, whose read edges face the upper
+       channel and the strips, so 96 nets cross the middle row toward the
+       bridge where 32 did before.
+     - medium
+     - Open. The bridge's pick stage takes the captured words, which also
+       run to every lane's operand multiplexer, and the placer decides where
+       the pick sits. The dout0 wires that it replaces are gone.
+     - Global-route overflow and congestion map of run 21.
+   * - X2
+     - A core reset that falls just after a read is acknowledged could
+       return 0 on ``rp_rdata`` with ``rp_ack`` high.
+     - medium
+     - Already handled: the bridge's read-data register carries no reset, so
+       the word stays while the acknowledge crosses.
+     - Bench runs ``reset_traffic`` and ``bank_reset``.
+   * - X3
+     - If ``web0`` stayed low after a write, every later coefficient read
+       request would stay blocked and the access would never be acknowledged.
+     - low
+     - Already handled: ``web0`` is high in every cycle without a write.
+     - Bench run ``registers`` (write and read-back of every bank).
+   * - X4
+     - At power-up, before the core reset acts, a lane read flag can meet a
+       pending bridge write on one address.
+     - low
+     - Already handled: the wrapper assertion acts only while the core reset
+       is released, and the macro contents are undefined at power-up anyway.
+       The bridge's own read is blocked while ``web0`` is low.
+     - Bench run ``reset_minimum`` from random start states.
+   * - X5
+     - With four lanes a coefficient write meets a lane read and a read
+       returns a lane's word.
+     - low
+     - Already handled: four lanes serve only the size count, and the plan
+       says so.
+     - ``make count``.
+   * - X6
+     - The latency table's rows did not follow from its own stage delay.
+     - low
+     - The table now gives the measured stages of the latest sink.
+     - Tree trial of run 20.
+   * - X7
+     - A nested gate's clock now arrives about 1.1 ns before the flops that
+       launch its enable, which takes that time from the enable path.
+     - low
+     - Open, judged by the sign-off gating checks.
+     - Sign-off ``slack`` (gating) of run 21.

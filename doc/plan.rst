@@ -126,7 +126,7 @@ pass therefore starts only in a cycle where ``(p - k) mod 4 = 0``, and the
 lane's frame position follows the count, not a counter of its own, because the
 lane clock is gated while the lane is idle. One cycle later the address
 register drives the ``coef_port`` of that tap, which passes it to the macro
-pins through a 3:1 multiplexer. In a cycle in which the count is p, macro t
+pins through an AND-OR multiplexer of the three lanes and the register bridge. In a cycle in which the count is p, macro t
 takes the address of lane ``(p - 1 - t) mod 4``, and takes none when that
 value is 3:
 
@@ -500,26 +500,27 @@ gate off its leaf net and drives it from the parent gate's output through two
 ``clkbuf_16`` stages, one beside the parent and one for each group of up to
 eight gates.
 
-The latency of the core tree follows from the stages that the sinks of a
-lane need at the slow corner. A ``clkbuf_16`` stage takes 0.40 to 0.55 ns
-there with the load that the builder gives it, and the core tree needs four
-levels to keep each level within the buffer's load across a 2.25 x 1.50 mm
-core:
+The latency of the core tree follows from the stages that the latest sinks
+of a lane pass at the slow corner. The builder needs four levels of
+``clkbuf_16`` to reach the 219 sinks of the core tree across a 2.25 x 1.50 mm
+core, and each stage takes 0.40 to 0.87 ns there with the load and wire that
+the builder gives it. The table gives the stages of the latest sink on run
+19's placement with the flow of run 20:
 
 =================================================== ==============
 Stage                                               Delay at ss
 =================================================== ==============
-Clock pin and port buffer (``clkbuf_16`` on met3)   0.55 ns
-Core tree, four levels to the lane gates            2.0 to 2.5 ns
-Lane clock gate (``sdlclkp_4``)                     0.35 ns
-Two buffers to a nested gate                        0.7 to 1.0 ns
-Nested gate                                         0.35 ns
-Leaf tree, two levels                               0.8 to 1.2 ns
-Total                                               4.8 to 6.0 ns
+Clock pin and port buffer (``clkbuf_16`` on met3)   0.58 ns
+Core tree, four levels to the lane gate             2.48 ns
+Lane clock gate (``sdlclkp_4``)                     0.39 ns
+Two buffers to a nested gate                        1.34 ns
+Nested gate                                         0.38 ns
+Leaf tree, two levels                               0.85 ns
+Total                                               6.01 ns
 =================================================== ==============
 
 The lane's own flops behind the lane gate see a four-level tree of 817 sinks
-instead of the two nested stages, and arrive in the same range. Built this
+instead of the two nested stages, and arrive at 5.3 to 5.8 ns. Built this
 way, the core sinks arrive between 2.48 and 6.01 ns before padding on run 19's
 placement, against 6.46 ns with the nested gates at the bottom of their
 parents' trees, and the padding takes 417 cells instead of 1,041 (run 20).
