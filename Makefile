@@ -141,9 +141,9 @@ build/route/inputs.sha256: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ flow/route.tcl $(FLOW_HELPERS) $(SDC_FILES) $(CTS_ODB) $(TECH_OUT) -- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) ROUTE_ROUNDS=$(ROUTE_ROUNDS) $(TOOL_VERSIONS)
 
-# The trunk pass and the signal pass run in sessions of their own.
+# The trunk pass, the global route and the detailed route run in sessions of their own.
 $(ROUTE_ODB): build/route/inputs.sha256
-	for step in trunk signals; do \
+	for step in trunk global detail; do \
 		ROUTE_STEP=$$step $(OPENROAD) flow/route.tcl 2>&1 | tee build/route/openroad_$$step.log; \
 	done
 
