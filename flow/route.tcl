@@ -253,7 +253,12 @@ if {$step eq "global"} {
         # Repair antennas
         # A few extra iterations and a 30% margin on the ratio cover the
         # SRAM input pins, whose run-time LEF gives them a gate area.
+        # The trunk's pins are taken off its nets meanwhile, because the
+        # repair otherwise rerouted 52 trunk nets for their diodes, and the
+        # signal pass would then route them on any layer (run 20).
+        set held [hold_pins $held_trunk]
         repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+        release_pins $held
         check_placement -verbose
         global_connect
         puts "route: antennas repaired on the global route after [elapsed]"
