@@ -256,9 +256,13 @@ if {$step eq "global"} {
         # The trunk's pins are taken off its nets meanwhile, because the
         # repair otherwise rerouted 52 trunk nets for their diodes, and the
         # signal pass would then route them on any layer (run 20).
+        # The repair's own legalisation can leave a padded cell beside a
+        # diode, so the cells are legalised again with their padding.
         set held [hold_pins $held_trunk]
         repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
         release_pins $held
+        source $padding_tcl
+        detailed_placement -max_displacement {1000 200}
         check_placement -verbose
         global_connect
         puts "route: antennas repaired on the global route after [elapsed]"
