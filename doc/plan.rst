@@ -335,9 +335,10 @@ Floorplan
 The starting utilization is the synthesised standard-cell area, with the scan
 flops that replace the plain ones, over the core area less the macro area. At
 45% the free area is 2.22 times the cell area. The eight-macro netlist has
-0.495 mm2 of cells once the floorplan has swapped in the scan flops, so the free area is 1.10 mm2, and with the
-eight macros (2.276 mm2) the core is 3.38 mm2: a 1.5:1 rectangle lying flat,
-2,253.08 x 1,498.72 um (aspect 1.503, 45.0%). The width is a multiple of the
+0.492 mm2 of cells once the floorplan has swapped in the scan flops, so the
+free area is 1.09 mm2, and with the eight macros (2.276 mm2) the core is
+3.37 mm2: a 1.5:1 rectangle lying flat, 2,253.08 x 1,496.00 um (aspect 1.506,
+44.96%). The width is a multiple of the
 3.68 um strap grid plus 0.92 um and the height a whole number of rows, and
 the floorplan script searches both grids for the pair nearest 45.00% within
 0.5% of the aspect. Three macros across take 2,049 um of the width and three
@@ -346,9 +347,9 @@ the centre:
 
 ::
 
-    north strip 15.7 um: record writes, tap-0 reads
+    north strip 19.9 um: record writes, tap-0 reads
     [ derand low, R180 ]  gap 97   [ coef 0, R0 ]  gap 100  [ derand high, MX ]
-    upper channel 101 um: derandomizer reads, dispatch, tap-1 and tap-2 reads
+    upper channel 94 um: derandomizer reads, dispatch, tap-1 and tap-2 reads
     [ pocket 161 um ] [ coef 1, R0 ]   centre 722 x 417 um   [ coef 2, R0 ]
     lower channel 101 um: port-0 wiring of five macros, register bridge, results
     [ shape 0, R180 ]  gap 20   [ coef 3, MX ]  gap 174   [ shape 1, MX ]
@@ -406,7 +407,9 @@ row-crossings``, which counts the logical nets through every gap between
 macros against its usable tracks). The strips carried no more than 50 nets in
 the first arrangement while the channels were loaded to 80 to 104%, so the
 strips were cut to 15.7 and 31.5 um and both channels widened to 101 um
-(run 15). With the orientations above (run 17) the centre carries 708 nets
+(run 15). The core of the RTL of run 21 is 2.72 um lower, and the top edges'
+6.9 um grid moves the north row down by one step, so the north strip is
+19.9 um and the upper channel 94 um there. With the orientations above (run 17) the centre carries 708 nets
 across the middle row, the wide south gap 212 against 371 usable tracks, and
 the lower channel peaks at 64%. Standard-cell density after placement is 73%
 in the centre, 67% in the lower channel, 53% in the upper channel and 60% in

@@ -258,10 +258,10 @@ if {$step eq "global"} {
         # signal pass would then route them on any layer (run 20).
         # The repair's own legalisation can leave a padded cell beside a
         # diode, so the cells are legalised again with their padding, and
-        # the design is routed globally once more, because the detailed
-        # router spent most of an hour on the guides of moved cells and
-        # rerouted jumpers (run 21). Jumpers live only in the global route,
-        # so the repair places diodes alone.
+        # the design is routed globally once more. Without that, the
+        # detailed router met guides that no longer matched the cells and
+        # took about an hour a round (run 21). Jumpers live only in the
+        # global route, so the repair places diodes alone.
         set held [hold_pins $held_trunk]
         repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
         release_pins $held

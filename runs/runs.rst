@@ -26,6 +26,8 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 17  global route, trials  6dc280e    n/a   n/a   n/a    33,385   n/a    0.425 mm2
 18  make signoff, clean   6dc280e    -3.04 -27.4 +0.074 38,231   27,782 0.629 mm2
 19  make signoff, clean   938a25a    -3.19 -25.6 -0.069 39,209   29,965 0.630 mm2
+20  tree and route trials 721c774    +1.10 0.00  +0.036 28,827   n/a    0.425 mm2
+21  route, stopped        97490dd    +0.43 0.00  +0.008 31,304   n/a    0.422 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -53,6 +55,10 @@ overflow of the signal pass's global route); run 17, attempt 4 on the macro
 faces (the row gives trial B1 after the trees); run 18, make signoff of the
 eight-macro design from a clean checkout (figures as in run 10); run 19,
 the same with the phase count decoded once (commit 938a25a, taken into the
-main line as 007d543). Slack of runs 03
+main line as 007d543); run 20, trials of the clock trees, the hold margin and
+the routing stage on run 19's netlist (the row gives the trial with the flow
+of commit 721c774 after the trees); run 21, make signoff of the RTL of
+commit 0244eff with the full routing pass, stopped in the detailed router
+(slack and hold on global-route parasitics after the repairs). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.
