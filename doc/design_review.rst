@@ -558,8 +558,11 @@ from their parent gate. A row whose cover is still to run says so.
      - medium
      - Open. The bridge's pick stage takes the captured words, which also
        run to every lane's operand multiplexer, and the placer decides where
-       the pick sits. The dout0 wires that it replaces are gone.
-     - Global-route overflow and congestion map of run 21.
+       the pick sits. The dout0 wires that it replaces are gone. Run 22
+       counts 841 nets across the middle row through the centre, against
+       708 in run 17, while the routing stage's overflow fell from 39,209
+       (run 19) to 31,304 with the tree and hold changes of run 20.
+     - Row-crossing count and global route of run 22.
    * - X2
      - A core reset that falls just after a read is acknowledged could
        return 0 on ``rp_rdata`` with ``rp_ack`` high.
@@ -598,4 +601,4 @@ from their parent gate. A row whose cover is still to run says so.
        launch its enable, which takes that time from the enable path.
      - low
      - Open, judged by the sign-off gating checks.
-     - Sign-off ``slack`` (gating) of run 21.
+     - Sign-off ``slack`` (gating) of run 22.

@@ -28,6 +28,8 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 19  make signoff, clean   938a25a    -3.19 -25.6 -0.069 39,209   29,965 0.630 mm2
 20  tree and route trials 721c774    +1.10 0.00  +0.036 28,827   n/a    0.425 mm2
 21  route, stopped        97490dd    +0.43 0.00  +0.008 31,304   n/a    0.422 mm2
+22  make signoff, clean   97490dd    -1.11 -7.65 -0.114 31,304   23,580 0.605 mm2
+23  route, stopped        74eaf95    +0.47 0.00  +0.042 31,053   n/a    0.422 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -59,6 +61,9 @@ main line as 007d543); run 20, trials of the clock trees, the hold margin and
 the routing stage on run 19's netlist (the row gives the trial with the flow
 of commit 721c774 after the trees); run 21, make signoff of the RTL of
 commit 0244eff with the full routing pass, stopped in the detailed router
-(slack and hold on global-route parasitics after the repairs). Slack of runs 03
+(slack and hold on global-route parasitics after the repairs); run 22, make
+signoff of the same commit with a first routing pass (figures as in run 10);
+run 23, the full pass with a global route after the antenna diodes, stopped
+in the detailed router (figures as in run 21). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.

@@ -16,49 +16,50 @@ coefficient bank of two macros per lane, could not be routed (runs 09 to 14),
 so the coefficient words were split by tap into four macros that every lane
 reads, with the lanes running one cycle apart, and the block went back to
 the eight macros of the requirements (design review rows U1, E1 to E3, V1 to
-V9 and W1 to W13). Three lanes take 88 core cycles per 32-cell event, which
-caps the sustained trigger rate near 852 kHz, below the 1 MHz that four lanes
-would sustain. The specification's throughput goal for three lanes is 88
-cycles. The eight macros stand in three rows of three less the centre of a
-flat 1.5:1 core. Four attempts on that arrangement (runs 15 and 17) brought
-the global-route overflow after the clock trees from 40,007 to 33,385 in the
-trials (38,231 in the routing stage of run 18, where the trunk holds its
-tracks), but not to zero, so routing stays listed and only a first routing
-pass reaches the GDS. `make signoff` runs end to end from a clean checkout
-(runs 18 and 19, 86 and 92 minutes on 12 threads). Routing and the checks that rest
-on it stay open: setup misses by about 3.1 ns on unrepaired detoured wires,
-and hold and the core-domain skew met the limits in run 18 but not in run 19,
-where one leaf wire was detoured further. The register match against the RTL
-passes since the phase count is decoded once (run 19), and the clock trunk
-stays on met3 and met4.
+V9, W1 to W13 and X1 to X7). Three lanes take 88 core cycles per 32-cell
+event, which caps the sustained trigger rate near 852 kHz, below the 1 MHz
+that four lanes would sustain. The specification's throughput goal for three
+lanes is 88 cycles. The eight macros stand in three rows of three less the
+centre of a flat 1.5:1 core. Four attempts on that arrangement (runs 15 and
+17) and the tree, hold and read-back changes of runs 20 and 22 brought the
+global-route overflow of the routing stage from 39,209 (run 19) to 31,304,
+but not to zero, so routing stays listed. `make signoff` runs end to end
+from a clean checkout with a first routing pass (run 22, 86 minutes on
+10 threads). The full routing pass, with repairs and antenna diodes on the
+global route, reaches the detailed router, whose first round then runs about
+four times slower than on the unrepaired design, so it has not yet finished
+a run (runs 21 and 23). Routing and the checks that rest on it stay open:
+setup misses by 1.11 ns on 16 endpoints and hold by up to 0.114 ns on
+unrepaired detoured wires. The clock trunk stays on met3 and met4.
 
-<img src="runs/r19_layout.png" alt="Layout of run 19" width="400">
+<img src="runs/r22_layout.png" alt="Layout of run 22" width="400">
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,350 with the frozen eight-macro RTL (52,111 with four lanes at commit 621d9ce) | run 01, commit 1bd7e3f; run 19; `make count` |
-| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 19 (`signoff`, goals pass) |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics of the first-pass route, no repair after routing: setup WNS -3.19 ns (20 endpoints, lane 0 result queue to the output formatter over detoured wires); hold -0.069 ns (tt) and -0.037 ns (ff) on one scan path whose clock pin sees 942 ps of slew (run 18 met hold everywhere) | run 19 (`signoff`) |
-| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,498.72 um core (1.503, flat), 45.01% starting and 57.21% final | run 19, `make utilization` |
-| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,047 after placement (run 17) and 39,209 after the trees; one detailed-routing iteration left 33,704 violations in the router's report and 0 unrouted nets; sign-off counts 20,422 router violations, 33,438 shorts, 29,965 DRC violations, 1,476 LVS shorts and 763 antenna nets | run 19 |
-| Static IR drop | 2% per rail | 6.81 mV (0.379%) at 123.6 mW of workload power | run 19 (`signoff`) |
-| Core-domain skew | 0.6 ns | 0.876 ns (ss, missed) and 0.479 ns (ff) with extracted parasitics of the first-pass route, set by one flop on a detoured leaf wire; 0.566 ns (ss) in run 18 | run 19, `make skew-final` |
-| Idle standard-cell power | at most 15% of full load | 9.40% (4.87 mW idle against 51.87 mW on the workload, standard cells, typical Liberty, slow-corner extraction of the first-pass route) | run 19, `make idle-power` |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,512 trunk nets; padded cells with a neighbour within one site: 0 of 3,700; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 377 (missed, at SRAM pin access) | run 19, `make rule-check` |
-| Scan | 8 balanced chains | 8 chains of 1,298 or 1,299 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each shift edge | run 19, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 19, `make fourstate` |
-| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 19 (`signoff`) |
-| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 19 (`signoff`) |
-| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL (the RTL match failed in run 18 behind merged flops, and passes since the phase count is decoded once) | run 19 (`signoff`; `rtl` run again with the stale pending row removed) |
-| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.64% of branches | run 19 (`signoff`) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | run 19 (`signoff`) |
+| Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,315 with the frozen eight-macro RTL (52,169 with four lanes) | run 01, commit 1bd7e3f; run 22; `make count` |
+| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 22 (`signoff`, goals pass) |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics of the first-pass route, no repair after routing: setup WNS -1.11 ns (16 endpoints, lane 1 result queue to the output formatter); hold -0.018 ns (ss), -0.114 ns (tt) and -0.100 ns (ff) on scan paths into the register bridge's write data, 12 endpoints at most | run 22 (`signoff`) |
+| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 55.27% final | run 22, `make utilization` |
+| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20) and 31,304 in the routing stage; one detailed-routing round left 32,337 violations in the router's report and 0 unrouted nets; sign-off counts 19,769 router violations, 25,406 shorts, 23,580 DRC violations, 1,445 LVS shorts and 659 antenna nets | run 22 |
+| Static IR drop | 2% per rail | 6.26 mV (0.348%) at 120.7 mW of workload power | run 22 (`signoff`) |
+| Core-domain skew | 0.6 ns | 0.831 ns (ss, missed) and 0.281 ns (ff) with extracted parasitics of the first-pass route, set by one capture flop of the register bridge on a detoured leaf wire | run 22, `make skew-final` |
+| Idle standard-cell power | at most 15% of full load | 9.57% (4.69 mW idle against 48.98 mW on the workload, standard cells, typical Liberty, slow-corner extraction of the first-pass route) | run 22, `make idle-power` |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,069 trunk nets; padded cells with a neighbour within one site: 0 of 3,716; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 298 (missed, at SRAM pin access; 377 in run 19) | run 22, `make rule-check` |
+| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 22, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 22, `make fourstate` |
+| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 22 (`signoff`) |
+| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 22 (`signoff`) |
+| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 22 (`signoff`) |
+| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 22 (`signoff`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | run 22 (`signoff`) |
 
-The sign-off verdict of run 19 and every miss, with its figure, are in
-`signoff/pending` and `runs/signoff.csv`. The records of runs 18 and 19 give
-the worst setup and hold paths of each mode and corner and the stage times,
-and runs 15 and 17 the floorplan attempts.
+The sign-off verdict of run 22 and every miss, with its figure, are in
+`signoff/pending` and `runs/signoff.csv`. The record of run 22 gives the
+worst setup and hold paths of each mode and corner and the stage times, runs
+15 and 17 the floorplan attempts, and run 20 the trials of the clock trees,
+the hold margin and the routing stage.
 
 The reserved met4 tracks fall short of the requirement: the SRAMs' own met4
 obstructions close every reserved track inside their footprints, so of the
@@ -70,14 +71,24 @@ outside the SRAM footprints in the floorplan (floorplan check).
 
 ## Known weaknesses
 
-- A first routing pass repairs nothing after routing, inserts no antenna
-  diodes and runs one detailed-routing iteration, so the setup, slew,
-  capacitance and antenna figures of runs 18 and 19 are those of an unrepaired
-  route. The full routing mode stops on the overflow.
-- The clock trees reach about 6.5 ns of latency at ss, against 3.5 to 4.4 ns
-  that the plan derives, because every gate level gets its own subtree.
-  Skew is within the limit, but 5% OCV on the unshared part costs about
-  0.6 ns of setup.
+- The floorplan overflows the global route, so the detailed router ends with
+  violations that no repair after routing removes. The full routing pass
+  repairs slew, setup and hold on the global route and places antenna diodes
+  there, then gives the detailed router three rounds, but its first round
+  ran about four times slower on the repaired design, and no full pass has
+  finished (runs 21 and 23). The figures of run 22 therefore come from a
+  first pass with no repair on the route and no diodes. Nothing is repaired
+  after detailed routing, because the router stopped on pins of moved cells
+  when it was run in the session that moved them (run 20).
+- The clock trees reach about 6.0 ns of latency at ss. The plan derives it
+  from the stages that the tree builder makes: a four-level core tree, the
+  lane gate, two stages to a nested gate and a two-level leaf tree. A core
+  tree of two or three levels would need a hand-built trunk, which was not
+  tried. 5% OCV on the unshared part costs about 0.55 ns of setup.
+- The met4 access stubs of SRAM pins that lie on reserved tracks cannot be
+  avoided: the macros' met3 obstruction leaves no room for a via under such a
+  pin, and no x offset of a macro puts fewer of its connected pins there
+  (run 20).
 - The wrapper assertion that catches a port-0 write meeting a port-1 read of
   one address acts in the RTL runs only. Mutant runs leave assertions out, so
   a mutant of the write wait would survive on the data alone.
@@ -85,7 +96,9 @@ outside the SRAM footprints in the floorplan (floorplan check).
   of the first stage of the register clock's reset synchroniser, and the lost
   reset of a coefficient port's read flag, whose effect lies between an
   asynchronous core reset and the next clock edge and which no test reached.
-- Placement does not repeat exactly (the mirroring of a few cells).
+- Placement is not shown to repeat in general: two clean runs on 12 threads
+  gave identical placements (run 21), an earlier pair differed in the
+  mirroring of 4 cells.
 - The idle-power ratio uses the typical Liberty with the slow-corner
   extraction, and the SRAMs have a typical view only, so power and IR drop
   are estimates.
@@ -94,14 +107,18 @@ outside the SRAM footprints in the floorplan (floorplan check).
 ## RTL freeze
 
 The RTL was frozen at commit a5926e2 and reopened once, for the eight-macro
-plan, with the row-crossing count of run 11 as the reason. It is frozen again
-at commit 007d543, whose synthesis gives 41,350 cells and 424,680 um2 of
-standard cells (run 19). That commit changed the RTL of commit 501c3bc in one
-place, for a failing sign-off check of run 18: the phase count is decoded once
-for every coefficient port, so that synthesis finds no equal flops to merge. Coverage of at least 90% of
-lines and branches and the mutants are judged in CI by `make bench`. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, given in its commit and in its run record.
+plan, with the row-crossing count of run 11 as the reason. It was frozen
+again at commit 007d543 and changed since in one place, with run 19's rule
+check and congestion map as the reason: the register bridge reads
+coefficient words back on port 1 of each macro in its idle cycle, so that
+the four coefficient macros' `dout0` pins are unused and their wires and
+pin-access stubs leave the lower channel and the reserved tracks (commit
+0244eff, design review rows X1 to X5). The RTL is frozen at that commit,
+whose synthesis gives 41,315 cells and 422,207 um2 of standard cells
+(run 21). Coverage of at least 90% of lines and branches and the mutants are
+judged in CI by `make bench`. From here on an RTL change needs a reason from
+a report, a review or a failing test, given in its commit and in its run
+record.
 
 Open items and their figures are listed in `signoff/pending`.
 
@@ -159,29 +176,37 @@ HOME took 10 minutes on 15 cores, beside a `make signoff` run. Other targets:
 | `make check-synth`, `make ci-flow` | constraints on the synthesised netlist; constraints, macros, supplies, floorplan and scan on the placed database |
 | `make scan-shift-place`, `make scan-shift` | scan shift simulation of the placed or the final netlist |
 | `make cts`, `make skew` | clock trees with repair in both modes, and the own core-domain skew check |
-| `make route`, `make final`, `make handoff` | routing, final database and stream, hand-off views; `ROUTE_FIRST_PASS=1` carries a congested design through for first figures |
+| `make route`, `make final`, `make handoff` | routing, final database and stream, hand-off views; `ROUTE_ROUNDS` sets the detailed router's rounds (3), and `ROUTE_FIRST_PASS=1` skips the repairs and stops after one round for quick first figures |
 | `make row-crossings` | logical nets through every gap between macros of the placed database, with the usable tracks there |
 | `make rule-check` | own manufacturability rule check (trunk layers, padded neighbours, reserved tracks) on the final database |
 | `make skew-final`, `make utilization`, `make idle-power` | core-domain skew on extracted parasitics, starting and final utilization, and the idle-power ratio of the final netlist |
-| `make signoff ROUTE_FIRST_PASS=1` | the whole flow to GDS and hand-off views, the full `signoff` run and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to GDS and hand-off views, the full `signoff` run and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-A whole `make signoff ROUTE_FIRST_PASS=1 THREADS=12 SIGNOFF_CORES=12` from a
-clean checkout took 86 and 92 minutes (runs 18 and 19). The routing stage runs its trunk pass
-and its signal pass in OpenROAD sessions of their own, because the detailed
-router keeps the first call's settings within a session (run 14a). Synthesis
-repeats exactly: two clean syntheses of commit 621d9ce gave byte-identical
-netlists, after a `sort` that puts the design in name order ahead of the
-final clean-up (`splitnets` had ordered new wires by memory address). The
-placement does not yet repeat exactly: two placements of one netlist
-differed in the mirroring of 4 cells, which the detailed placer or its
-mirroring step decides, so two builds of one commit can still differ in
-detail after placement, and each figure names the run that made it. The run
+A whole `make signoff ROUTE_FIRST_PASS=1 THREADS=10 SIGNOFF_CORES=10` from a
+clean checkout took 86 minutes (run 22), beside the stopped run 23. A
+first pass skips the repairs on the global route and the antenna diodes and
+gives the detailed router one round, and the same `ROUTE_FIRST_PASS` must be
+given to every later `make` call, because the routing stage is rebuilt when
+it changes. The full pass (the default) has not yet finished a run: its
+detailed router's first round took about four times as long as a first
+pass's on the repaired design (runs 21 and 23). The
+routing stage runs its trunk pass, its global route with the repairs on it,
+and its detailed route in OpenROAD sessions of their own, because the
+detailed router keeps the first call's settings within a session (run 14a)
+and stopped on pins of cells that an earlier command in its session had
+moved (run 20). The routing stage goes on past global-route overflow and
+router violations and reports them, and sign-off judges them. Synthesis
+repeats exactly, after a `sort` that puts the design in name order ahead of
+the final clean-up (`splitnets` had ordered new wires by memory address):
+two clean syntheses of commit 621d9ce gave byte-identical netlists, and so
+did three of the frozen RTL (run 21, the stopped clean run before it and the
+RTL change's own check). The placements of run 21 and of the stopped run,
+both on 12 threads, gave identical DEF files, but an earlier pair of
+placements of one netlist differed in the mirroring of 4 cells, so each
+figure names the run that made it. The run
 ends with a failure, because the sign-off verdict and some own checks fail.
-The global route overflows, so only a first pass (`ROUTE_FIRST_PASS=1`)
-reaches the GDS, and the same value must be given to every later `make` call,
-since the routing stage is rebuilt when it changes. `make row-crossings`
-counts the logical nets through every gap between macros against the usable
-tracks there. The clock-pin slew check of the requirements applies only where
+`make row-crossings` counts the logical nets through every gap between
+macros against the usable tracks there. The clock-pin slew check of the requirements applies only where
 the constraints set `set_max_transition -clock_path`; they do not, so
 `signoff`'s own clock slew limit stands alone.
 
