@@ -7,8 +7,8 @@ hold margin of run 20) ran in an empty build folder::
     make signoff ROUTE_FIRST_PASS=1 THREADS=10 SIGNOFF_CORES=10
 
 and took 86 minutes, beside the stopped run 23 in its first hour.
-Synthesis gave the netlist of run 21 (41,315 cells, 422,207 um2), and the
-trees came out as in run 21 (core sinks 5.653 to 6.055 ns at ss after
+Synthesis and placement gave byte-identical files to run 21's on 12
+threads (41,315 cells, 422,207 um2), and the trees came out as in run 21 (core sinks 5.653 to 6.055 ns at ss after
 padding, 574 padding cells, 387 and 202 hold buffers). The routing stage
 took 21 minutes: the trunk pass, a global route that overflowed by 31,304,
 and one detailed-routing round of 15 minutes that left 32,337 violations in

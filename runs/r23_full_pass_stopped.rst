@@ -31,8 +31,12 @@ stopped to give its cores to run 22.
 What was not checked
 --------------------
 
-The cause of the warnings is still open: they come with the repaired and
-diode-bearing design, not with the separate session, and the diodes, the
-repair buffers and the resized cells were not tried apart. No detailed
+The cause of the warnings is still open. They come with the repaired
+design, not with the separate session. With the 3,738 diodes removed from
+this run's database and the design routed globally again, the first round
+still printed 28,124 warnings by 10% of the round, which it reached after 2
+minutes on 12 threads, and the trial was then stopped, so whether the round
+would have been slow was not seen. The repair buffers, the resized cells and
+the legalisation after the repair were not tried apart. No detailed
 route, sign-off or own check ran on this build, so the full pass has no
 figures after global routing.

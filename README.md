@@ -96,9 +96,9 @@ outside the SRAM footprints in the floorplan (floorplan check).
   of the first stage of the register clock's reset synchroniser, and the lost
   reset of a coefficient port's read flag, whose effect lies between an
   asynchronous core reset and the next clock edge and which no test reached.
-- Placement is not shown to repeat in general: two clean runs on 12 threads
-  gave identical placements (run 21), an earlier pair differed in the
-  mirroring of 4 cells.
+- Placement repeated exactly in the four clean runs of the frozen RTL, but
+  an earlier pair of placements differed in the mirroring of 4 cells, and
+  the cause of that difference was not found.
 - The idle-power ratio uses the typical Liberty with the slow-corner
   extraction, and the SRAMs have a typical view only, so power and IR drop
   are estimates.
@@ -160,8 +160,8 @@ legalisation), holds both modes' constraints, the macros and the supplies to
 the placed database, checks the floorplan and scan targets, runs
 `signoff run --early` on the placed database and flushes every scan chain of
 the placed netlist, including the check that every SRAM port stays
-deselected during shift. A clean-clone run of commit 007d543 with an empty
-HOME took 10 minutes on 15 cores, beside a `make signoff` run. Other targets:
+deselected during shift. A clean-clone run of commit c349f89 with an empty
+HOME took 13 minutes on 15 cores, beside a routing trial. Other targets:
 
 | Target | Result |
 |---|---|
@@ -199,11 +199,10 @@ router violations and reports them, and sign-off judges them. Synthesis
 repeats exactly, after a `sort` that puts the design in name order ahead of
 the final clean-up (`splitnets` had ordered new wires by memory address):
 two clean syntheses of commit 621d9ce gave byte-identical netlists, and so
-did three of the frozen RTL (run 21, the stopped clean run before it and the
-RTL change's own check). The placements of run 21 and of the stopped run,
-both on 12 threads, gave identical DEF files, but an earlier pair of
-placements of one netlist differed in the mirroring of 4 cells, so each
-figure names the run that made it. The run
+did the four clean runs of the frozen RTL (runs 21 to 23 and a run stopped
+before them), on 6, 10 and 12 threads, whose placements were byte-identical
+too. An earlier pair of placements of one netlist had differed in the
+mirroring of 4 cells, so each figure still names the run that made it. The run
 ends with a failure, because the sign-off verdict and some own checks fail.
 `make row-crossings` counts the logical nets through every gap between
 macros against the usable tracks there. The clock-pin slew check of the requirements applies only where
