@@ -406,17 +406,18 @@ The strips and channels are sized from the nets that cross them (``make
 row-crossings``, which counts the logical nets through every gap between
 macros against its usable tracks). The strips carried no more than 50 nets in
 the first arrangement while the channels were loaded to 80 to 104%, so the
-strips were cut to 15.7 and 31.5 um and both channels widened to 101 um
-(run 15). The core of the RTL of run 21 is 2.72 um lower, and the top edges'
-6.9 um grid moves the north row down by one step, so the north strip is
-19.9 um and the upper channel 94 um there. With the orientations above (run 17) the centre carries 708 nets
-across the middle row, the wide south gap 212 against 371 usable tracks, and
-the lower channel peaks at 64%. Standard-cell density after placement is 73%
-in the centre, 67% in the lower channel, 53% in the upper channel and 60% in
-the pocket, and under 25% in the strips and the north gaps.
+strips were cut to 15.7 and 31.5 um and both channels widened to 101 um (run
+15). The core of the RTL of run 22 is 2.72 um lower, and the top edges' 6.9 um
+grid moves the north row down by one step, so the north strip is 19.9 um and
+the upper channel 94 um there. With the orientations above (run 17) the centre
+carries 708 nets across the middle row, the wide south gap 212 against 371
+usable tracks, and the lower channel peaks at 64%. Standard-cell density after
+placement is 73% in the centre, 67% in the lower channel, 53% in the upper
+channel and 60% in the pocket, and under 25% in the strips and the north gaps.
 
 This arrangement does not yet route: the global route overflows by 17,047
-after placement and by 33,385 after the clock trees (run 17). The overflow
+after placement and by 33,385 after the clock trees (run 17), and by 31,304
+in the routing stage of run 22, with the trees and hold margin of run 20. The overflow
 sits in the lower channel and at the south-west corner of the centre, where
 the channels meet it, and spills over coefficient macros 3 and 1.
 

@@ -115,7 +115,7 @@ the four coefficient macros' `dout0` pins are unused and their wires and
 pin-access stubs leave the lower channel and the reserved tracks (commit
 0244eff, design review rows X1 to X5). The RTL is frozen at that commit,
 whose synthesis gives 41,315 cells and 422,207 um2 of standard cells
-(run 21). Coverage of at least 90% of lines and branches and the mutants are
+(run 22). Coverage of at least 90% of lines and branches and the mutants are
 judged in CI by `make bench`. From here on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit and in its run
 record.
