@@ -158,7 +158,7 @@ build/eco/inputs.sha256: $(ROUTE_ODB) FORCE
 
 # Extraction at each corner, the repair and the detailed route run in sessions of their own.
 $(ECO_ODB): build/eco/inputs.sha256
-	for step in slow fast repair detail; do \
+	for step in slow fast shift repair detail; do \
 		ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco/openroad_$$step.log; \
 	done
 

@@ -5,16 +5,34 @@ source [file join [file dirname [info script]] route_helpers.tcl]
 file mkdir $eco_dir
 set start [clock seconds]
 
-# The stage runs in four sessions on the routed database. ECO_STEP=slow and
-# ECO_STEP=fast extract its parasitics at one corner each, ECO_STEP=repair
-# places diodes on the antenna misses and repairs slew, capacitance, hold
-# and setup on the extracted parasitics, and ECO_STEP=detail routes the
-# signal nets again in detail around the trunk.
+# The stage runs in five sessions on the routed database. ECO_STEP=slow and
+# ECO_STEP=fast extract its parasitics at one corner each. ECO_STEP=shift
+# repairs hold in shift mode, which the functional repair cannot see, since
+# each mode needs a session of its own. ECO_STEP=repair
+# trims the clock padding above the latest sinks, places diodes on the
+# antenna misses, repairs slew, capacitance, hold and setup on the extracted
+# parasitics, and routes the changed nets globally. ECO_STEP=detail routes
+# them in detail around the wires of every other net.
 set step $::env(ECO_STEP)
-if {$step ni {slow fast repair detail}} {
-    error "eco: ECO_STEP must be slow, fast, repair or detail, not $step"
+if {$step ni {slow fast shift repair detail}} {
+    error "eco: ECO_STEP must be slow, fast, shift, repair or detail, not $step"
 }
+set eco_shift_odb [file join $eco_dir 5_1_eco_shift.odb]
+set eco_shift_nets [file join $eco_dir shift_touched_nets.tcl]
 set eco_global_odb [file join $eco_dir 5_2_eco_global.odb]
+
+# Clock trim: the margin under the skew limit that the trim aims for, the
+# least distance that a trimmed sink keeps from its clock's earliest sink, and
+# the delay that a padding cell's load adds to the cell above it once the
+# padding cell is out (ns)
+set clock_trim_margin 0.12
+set clock_trim_guard 0.05
+set clock_trim_load_penalty 0.15
+
+# Padding for the earliest sinks, and its delay at the slow corner in front of
+# a tree cell (0.21 to 0.23 ns in run 25) (ns)
+set clock_pad_cell sky130_fd_sc_hd__clkbuf_4
+set clock_pad_delay 0.22
 set eco_report [file join $eco_dir eco.rpt]
 set trunk_wire_file [file join $route_dir trunk_wires.tcl]
 
@@ -35,34 +53,60 @@ if {$step in {slow fast}} {
     exit
 }
 
-read_db [dict get [list repair $route_odb detail $eco_global_odb] $step]
+read_db [dict get [list shift $route_odb repair $eco_shift_odb detail $eco_global_odb] $step]
 set clock_tree_built 1
-load_mode func
+load_mode [expr {$step eq "shift" ? "shift" : "func"}]
 source $rc_tcl
 set_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 source $trunk_wire_file
-set trunk_nets {}
-foreach name [dict keys $trunk_wires] {
-    lappend trunk_nets [$block findNet $name]
-}
 
-# Pins of every net, with their cells' places
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names [$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]
-        }
-        dict set pins [$net getName] [lsort $names]
+# Place and orientation of every cell, with its master
+proc cell_records {} {
+    set records [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    return $pins
+    return $records
 }
 
-if {$step eq "repair"} {
+# Legalise the new and resized cells alone
+# Every other cell is locked, so that its routed pins stay where they are.
+proc legalise_changed_cells {records} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $records $name]
+            && [dict get $records $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    source $::padding_tcl
+    detailed_placement -max_displacement {1000 200}
+    check_placement -verbose
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: [llength $locked] cells locked while the changed cells were legalised"
+}
+
+# Names of the nets whose pins differ from a record, or that are new
+proc nets_changed_since {pins_before} {
+    set changed {}
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# Repair hold in shift mode
+# The scan paths are timed in shift mode alone; the functional repair below
+# does not see them (run 25 left -0.035 ns at the typical corner on one).
+if {$step eq "shift"} {
     foreach scene {slow fast} {
         read_spef -corner $scene [file join $eco_dir route_$scene.spef]
     }
@@ -70,19 +114,334 @@ if {$step eq "repair"} {
     set handle [open $slack_report w]
     puts $handle "# Generated by flow/eco.tcl"
     close $handle
-    write_slack_table $slack_report "Routed database, extracted parasitics"
+    write_slack_table $slack_report "Shift mode, routed database, extracted parasitics"
+    set pins_before [net_pins]
+    set records [cell_records]
+    lassign [clock_trunk_and_leaves] trunk_nets leaf_nets
+    set trunk_before [net_pins $trunk_nets]
+    set held_cells [hold_cells $trunk_nets]
+    repair_timing -hold -hold_margin [dict get $hold_margins shift] -setup_margin $setup_margin
+    release_cells $held_cells
+    write_slack_table $slack_report "Shift mode, after its hold repair, on its own estimate"
+    legalise_changed_cells $records
+    set trunk_changed [changed_nets $trunk_before]
+    if {[llength $trunk_changed]} {
+        error "eco: the shift-mode repair changed the pins of [llength $trunk_changed] trunk nets, for example [lindex $trunk_changed 0]"
+    }
+    set touched [nets_changed_since $pins_before]
+    write_db $eco_shift_odb
+    set handle [open $eco_shift_nets w]
+    puts $handle "# Generated by flow/eco.tcl"
+    puts $handle [list set shift_touched $touched]
+    close $handle
+    puts [exec cat $slack_report]
+    puts "eco: [llength $touched] nets touched by the shift-mode hold repair; wrote $eco_shift_odb after [elapsed]"
+    exit
+}
+
+# Clock cells from a sink up to its clock's port, nearest first
+proc clock_path_cells {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend cells $inst
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+            set input [$inst findITerm CLK]
+        } else {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+# Trim the clock padding above the latest sinks
+# The tree's padding was sized on placement estimates, and the routed wires
+# add 0.15 to 0.47 ns to a sink's latency (5th to 95th percentile, run 25),
+# more where a trunk or leaf wire detours. The latest sinks are therefore
+# brought down on the extracted parasitics: while a sink lies more than the
+# skew limit less the margin above its clock's earliest sink, the padding
+# cell on its path with the largest delay is taken out, provided that no
+# sink below that cell then comes within the guard of the earliest one. A
+# padding cell that drives sinks hands its load to the cell above it, which
+# is counted as a penalty on its gain. Returns the removed cells.
+proc trim_clock_padding {limit margin guard load_penalty report} {
+    set block [ord::get_db_block]
+    set by_clock [clock_sink_latencies slow iterm]
+    set removed {}
+    set handle [open $report w]
+    puts $handle "# Generated by flow/eco.tcl"
+    dict for {clock pins} $by_clock {
+        set latency [dict create]
+        set below [dict create]
+        set path_of [dict create]
+        dict for {id value} $pins {
+            dict set latency $id $value
+            set cells [clock_path_cells [odb::dbITerm_getITerm $block $id]]
+            dict set path_of $id $cells
+            foreach inst $cells {
+                dict lappend below [$inst getName] $id
+            }
+        }
+        set values [dict values $latency]
+        set floor [tcl::mathfunc::min {*}$values]
+        set ceiling [expr {$floor + $limit - $margin}]
+        set before [expr {[tcl::mathfunc::max {*}$values] - $floor}]
+        set given_up [dict create]
+        set count 0
+        while {1} {
+            set worst ""
+            set worst_value -1e9
+            dict for {id value} $latency {
+                if {$value > $ceiling && $value > $worst_value && ![dict exists $given_up $id]} {
+                    set worst $id
+                    set worst_value $value
+                }
+            }
+            if {$worst eq ""} {
+                break
+            }
+            set best ""
+            set best_gain 0.0
+            foreach inst [dict get $path_of $worst] {
+                set name [$inst getName]
+                if {![string match clock_pad_* $name] || $name in $removed} {
+                    continue
+                }
+                set delay [expr {[get_property [get_pins $name/X] arrival_max_rise]
+                    - [get_property [get_pins $name/A] arrival_max_rise]}]
+                set drives_sinks 0
+                foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                    if {[dict exists $latency [$iterm getId]]} {
+                        set drives_sinks 1
+                    }
+                }
+                set gain [expr {$drives_sinks ? $delay - $load_penalty : $delay}]
+                set lowest 1e9
+                foreach id [dict get $below $name] {
+                    set lowest [expr {min($lowest, [dict get $latency $id])}]
+                }
+                if {$lowest - $gain < $floor + $guard || $gain <= $best_gain} {
+                    continue
+                }
+                set best $inst
+                set best_gain $gain
+            }
+            if {$best eq ""} {
+                dict set given_up $worst 1
+                continue
+            }
+            set name [$best getName]
+            foreach id [dict get $below $name] {
+                dict set latency $id [expr {[dict get $latency $id] - $best_gain}]
+            }
+            lappend removed $name
+            incr count
+            puts $handle [format "%s: %s out, gain %.3f ns for %d sinks, latest sink %.3f ns" \
+                $clock $name $best_gain [llength [dict get $below $name]] $worst_value]
+        }
+        set values [dict values $latency]
+        set after [expr {[tcl::mathfunc::max {*}$values] - $floor}]
+        puts $handle [format "%s: skew %.3f ns before, %.3f ns estimated after %d cells out; %d sinks above %.3f ns have no padding to take out" \
+            $clock $before $after $count [dict size $given_up] $ceiling]
+        set path_names [dict create]
+        dict for {id cells} $path_of {
+            set names {}
+            foreach inst $cells {
+                lappend names [$inst getName]
+            }
+            dict set path_names $id $names
+        }
+        dict set ::clock_estimate $clock [list $latency $below $path_names]
+    }
+    close $handle
+    foreach name $removed {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        lappend ::clock_edit_nets [$input getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    return $removed
+}
+
+# Pad the earliest sinks
+# Once the trim is done, a sink that lies more than the skew limit less the
+# margin below its clock's latest sink gets padding cells in front of the
+# highest tree cell or gate above it whose sinks all stay at least the guard
+# below the latest one with the padding added. The estimates are the trim's.
+# Returns the number of cells added.
+proc pad_early_sinks {limit margin guard cell cell_delay report} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set handle [open $report a]
+    set added 0
+    dict for {clock estimate} $::clock_estimate {
+        lassign $estimate latency below path_of
+        set values [dict values $latency]
+        set latest [tcl::mathfunc::max {*}$values]
+        set target [expr {$latest - $limit + $margin}]
+        set before [expr {$latest - [tcl::mathfunc::min {*}$values]}]
+        set given_up [dict create]
+        set count 0
+        while {1} {
+            set early ""
+            set early_value 1e9
+            dict for {id value} $latency {
+                if {$value < $target && $value < $early_value && ![dict exists $given_up $id]} {
+                    set early $id
+                    set early_value $value
+                }
+            }
+            if {$early eq ""} {
+                break
+            }
+            set cells [expr {int(ceil(($target - $early_value) / $cell_delay))}]
+            set chosen ""
+            foreach name [dict get $path_of $early] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                if {[string match *_port_buffer* $name] || [string match clkbuf_0_clk* $name]} {
+                    break
+                }
+                set highest -1e9
+                foreach id [dict get $below $name] {
+                    set highest [expr {max($highest, [dict get $latency $id])}]
+                }
+                set fit [expr {min($cells, int(floor(($latest - $guard - $highest) / $cell_delay)))}]
+                if {$fit >= 1} {
+                    set chosen [list $inst $fit $name]
+                }
+            }
+            if {$chosen eq ""} {
+                dict set given_up $early 1
+                continue
+            }
+            lassign $chosen inst fit name
+            if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+                set input [$inst findITerm CLK]
+            } else {
+                set input [$inst findITerm A]
+            }
+            lassign [$inst getLocation] x y
+            for {set k 0} {$k < $fit} {incr k} {
+                set driven [$input getNet]
+                set pad_name clock_pad_eco_[incr ::eco_pad_index]
+                set pad [odb::dbInst_create $block $master $pad_name]
+                $pad setLocation $x $y
+                $pad setPlacementStatus PLACED
+                set net [odb::dbNet_create $block ${pad_name}_net]
+                $net setSigType CLOCK
+                $input disconnect
+                $input connect $net
+                [$pad findITerm A] connect $driven
+                [$pad findITerm X] connect $net
+                lappend ::clock_edit_nets [$driven getName] [$net getName]
+                incr added
+            }
+            foreach id [dict get $below $name] {
+                dict set latency $id [expr {[dict get $latency $id] + $fit * $cell_delay}]
+            }
+            incr count $fit
+            puts $handle [format "%s: %d cells in front of %s, %d sinks, earliest sink %.3f ns" \
+                $clock $fit $name [llength [dict get $below $name]] $early_value]
+        }
+        set values [dict values $latency]
+        set after [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        puts $handle [format "%s: skew %.3f ns after the trim, %.3f ns estimated after %d cells in; %d sinks below %.3f ns have no room above them" \
+            $clock $before $after $count [dict size $given_up] $target]
+    }
+    close $handle
+    return $added
+}
+set eco_pad_index 0
+set clock_edit_nets {}
+
+if {$step eq "repair"} {
+    foreach scene {slow fast} {
+        read_spef -corner $scene [file join $eco_dir route_$scene.spef]
+    }
+    set slack_report [file join $eco_dir slack.rpt]
+    write_slack_table $slack_report "Functional mode, routed database and the shift-mode repair"
     set slew_before [sta::max_slew_violation_count]
     set capacitance_before [sta::max_capacitance_violation_count]
 
+    # Record the pins and cells before any change
+    # The global router's listener records the nets that change from here.
+    # The nets that the shift-mode repair changed are disconnected from one
+    # pin and connected again, so that the listener records them too.
+    global_route -start_incremental
     set pins_before [net_pins]
+    set records [cell_records]
+    source $eco_shift_nets
+    foreach name $shift_touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        dict set pins_before $name {}
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+
+    # Take padding out above the latest sinks
+    set removed [trim_clock_padding $clock_skew_limit $clock_trim_margin $clock_trim_guard \
+        $clock_trim_load_penalty [file join $eco_dir clock_trim.rpt]]
+    set padded [pad_early_sinks $clock_skew_limit $clock_trim_margin $clock_trim_guard \
+        $clock_pad_cell $clock_pad_delay [file join $eco_dir clock_trim.rpt]]
+    puts [exec cat [file join $eco_dir clock_trim.rpt]]
+    puts "eco: [llength $removed] padding cells taken out and $padded put in after [elapsed]"
+
+    # Find the trunk again, since the trim merged some of its nets
+    # The repairs below are kept off its cells and nets. The padding cells
+    # put in are legalised with the repair's cells, so the nets of the trim
+    # are left out of the check on the trunk's pins.
+    lassign [clock_trunk_and_leaves] trunk_nets leaf_nets
+    set kept_trunk {}
+    foreach net $trunk_nets {
+        if {[$net getName] ni $clock_edit_nets} {
+            lappend kept_trunk $net
+        }
+    }
+    set trunk_before [net_pins $kept_trunk]
 
     # Place diodes on the antenna misses of the detailed route
     # The trunk's pins are taken off its nets meanwhile, as in the routing
-    # stage, so that no trunk net gets a diode and loses its wires.
+    # stage, so that no trunk net gets a diode.
     set antenna_report [file join $eco_dir antenna_route.rpt]
     set antenna_nets [check_antennas -report_file $antenna_report]
     set held [hold_pins $trunk_nets]
-    repair_antennas $diode_cell -iterations 1 -ratio_margin 30 -diode_only
+    repair_antennas_keep_fixed $diode_cell -iterations 1 -ratio_margin 30 -diode_only
     release_pins $held
     set diodes 0
     foreach inst [$block getInsts] {
@@ -92,74 +451,67 @@ if {$step eq "repair"} {
     }
 
     # Repair on the extracted parasitics
+    set held_cells [hold_cells $trunk_nets]
     repair_design_free_test_ports
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     write_slack_table $slack_report "After the repair, on its own estimate"
     set slew_after [sta::max_slew_violation_count]
     set capacitance_after [sta::max_capacitance_violation_count]
+    release_cells $held_cells
 
-    # Legalise the new and resized cells around the trunk's cells
-    # The trunk's wires stay from the trunk pass, so its cells must not move.
-    set firm {}
-    foreach net $trunk_nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus FIRM
-                lappend firm $inst
-            }
-        }
-    }
-    source $padding_tcl
-    detailed_placement -max_displacement {1000 200}
-    check_placement -verbose
-    foreach inst $firm {
-        $inst setPlacementStatus PLACED
-    }
+    legalise_changed_cells $records
 
-    # Count the nets whose pins changed or moved, and remove every signal wire
-    # An incremental detailed route of the touched nets alone stopped in its
-    # third round on pins without access points of nets that the ECO had not
-    # touched (DRT-1231, run 24), so every net but the trunk is routed again
-    # from fresh guides. A trunk net that the repair changed would then be
-    # routed on any layer, so the stage stops on one.
+    # Remove the wires of every net whose pins changed or moved
+    set trunk_changed [changed_nets $trunk_before]
+    if {[llength $trunk_changed]} {
+        error "eco: the repair changed the pins of [llength $trunk_changed] trunk nets: [join [lrange $trunk_changed 0 9] {, }]"
+    }
     set pins_after [net_pins]
-    set touched 0
+    set touched {}
     foreach name [dict keys $pins_after] {
         if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} {
             continue
         }
-        if {[dict exists $trunk_wires $name]} {
-            error "eco: the repair changed the pins of trunk net $name"
-        }
-        incr touched
-    }
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL" && ![dict exists $trunk_wires [$net getName]]} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        lappend touched $name
     }
-    puts "eco: $touched nets touched after [elapsed]"
+    set trimmed_trunk 0
+    foreach name $touched {
+        if {[$block findNet $name] in $trunk_nets} {
+            incr trimmed_trunk
+        }
+    }
+    puts "eco: [llength $touched] nets touched, $trimmed_trunk of them in the trunk, after [elapsed]"
 
-    # Route globally for the guides and read the overflow
+    # Route the touched nets globally
+    # Clock nets keep to the trunk's layers here, as in the routing stage.
     global_connect
     utl::teeStringBegin
-    global_route -congestion_iterations 10 -congestion_report_file [file join $eco_dir congestion.rpt] \
-        -allow_congestion -verbose
+    global_route -end_incremental -congestion_report_file [file join $eco_dir congestion.rpt] -allow_congestion -verbose
     set text [utl::teeStringEnd]
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
-        error "eco: no overflow total in the global routing report"
+        set overflow "not reported by the incremental global route"
     }
     write_db $eco_global_odb
+    set handle [open [file join $eco_dir touched_nets.tcl] w]
+    puts $handle "# Generated by flow/eco.tcl"
+    puts $handle [list set touched_nets $touched]
+    close $handle
 
     set handle [open $eco_report w]
     puts $handle "# Generated by flow/eco.tcl"
+    puts $handle "padding cells taken out [llength $removed]"
+    puts $handle "padding cells put in $padded"
     puts $handle "pins over the slew limit, before and after the repair $slew_before $slew_after"
     puts $handle "pins over the capacitance limit, before and after the repair $capacitance_before $capacitance_after"
     puts $handle "antenna nets on the detailed route $antenna_nets"
     puts $handle "diodes after the repair $diodes"
-    puts $handle "nets touched $touched"
+    puts $handle "nets touched [llength $touched]"
+    puts $handle "trunk nets touched by the trim $trimmed_trunk"
     puts $handle "global routing overflow $overflow"
     close $handle
     puts [exec cat $slack_report]
@@ -167,18 +519,52 @@ if {$step eq "repair"} {
     exit
 }
 
-# Route again in detail
-# The routing stage's rounds apply, and the trunk keeps its wires.
+# Route the touched nets in detail
+# The router keeps the wires of every other net and routes the nets that
+# have none. It can stop on a pin without an access point on a net that the
+# ECO did not touch (DRT-1231, run 24); that net then loses its wires too,
+# and the router starts again.
+source [file join $eco_dir touched_nets.tcl]
 set drc_report [file join $eco_dir drc.rpt]
 set first_pass [expr {[info exists ::env(ROUTE_FIRST_PASS)] && $::env(ROUTE_FIRST_PASS)}]
 set last_round [expr {$first_pass ? 0 : $::env(ROUTE_ROUNDS) - 1}]
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 -droute_end_iter $last_round
-puts "eco: detailed routing done after [elapsed]"
+set attempts 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
+        -droute_end_iter $last_round} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || [incr attempts] > 3} {
+        error "eco: detailed routing failed: $message"
+    }
+    foreach {-> pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no cell for $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[dict exists $trunk_wires [$net getName]]} {
+            error "eco: trunk net [$net getName] has a pin without an access point"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: removed the wires of [$net getName] for $pin, routing again"
+    }
+}
+puts "eco: detailed routing done after [elapsed], $attempts restarts"
 
 # Check the trunk and the antennas
+# A trunk net that the trim did not touch must keep the trunk pass's wires.
 set trunk_changed 0
-foreach net $trunk_nets {
-    if {[wire_signature $net] ne [dict get $trunk_wires [$net getName]]} {
+foreach name [dict keys $trunk_wires] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $name ni $touched_nets && [wire_signature $net] ne [dict get $trunk_wires $name]} {
         incr trunk_changed
     }
 }
@@ -201,7 +587,8 @@ foreach net [$block getNets] {
 }
 set handle [open $eco_report a]
 puts $handle "routing violations $violations"
-puts $handle "trunk nets changed $trunk_changed"
+puts $handle "detailed routing restarts for pins without access points $attempts"
+puts $handle "untouched trunk nets changed $trunk_changed"
 puts $handle "antenna nets after the ECO $antenna_nets"
 puts $handle "unrouted nets $unrouted"
 close $handle

@@ -172,6 +172,20 @@ proc route_globally {report} {
 }
 
 if {$step eq "global"} {
+    # Cells that the tree fixed in place stay fixed through every
+    # legalisation of this step, whatever a repair did to their status.
+    set fixed_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend fixed_cells $inst
+        }
+    }
+    proc refix {} {
+        foreach inst $::fixed_cells {
+            $inst setPlacementStatus FIRM
+        }
+    }
+
     set overflow [route_globally [file join $route_dir congestion.rpt]]
     set overflow_first $overflow
     puts "route: global routing overflow $overflow after [elapsed]"
@@ -194,9 +208,13 @@ if {$step eq "global"} {
         # The incremental router ran single threaded for over ten minutes
         # on the congested design (run 08), so the repaired design is routed
         # afresh.
+        set trunk_pins [net_pins $held_trunk]
+        set held_cells [hold_cells $held_trunk]
         repair_design_free_test_ports
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+        release_cells $held_cells
+        refix
         source $padding_tcl
         detailed_placement -max_displacement {1000 200}
         optimize_mirroring
@@ -220,7 +238,7 @@ if {$step eq "global"} {
         # took about an hour a round (run 21). Jumpers live only in the
         # global route, so the repair places diodes alone.
         set held [hold_pins $held_trunk]
-        repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
+        repair_antennas_keep_fixed $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
         release_pins $held
 
         # Remove the wires that the antenna check leaves behind
@@ -237,11 +255,16 @@ if {$step eq "global"} {
             }
         }
         puts "route: removed the wires of $stray nets left by the antenna check"
+        refix
         source $padding_tcl
         detailed_placement -max_displacement {1000 200}
         check_placement -verbose
         global_connect
         puts "route: antennas repaired on the global route after [elapsed]"
+        set moved [changed_nets $trunk_pins]
+        if {[llength $moved]} {
+            error "route: the repairs changed the pins of [llength $moved] routed trunk nets, for example [lindex $moved 0]"
+        }
         set overflow [route_globally [file join $route_dir congestion_antenna.rpt]]
         puts "route: global routing overflow $overflow after the diodes, after [elapsed]"
     }

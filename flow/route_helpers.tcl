@@ -22,6 +22,95 @@ proc release_pins {held} {
     }
 }
 
+# Pins of nets, with their cells' masters and places
+# A resized cell keeps its name and place but not its pin shapes, so the
+# master is part of the record. Without nets, every net is recorded.
+proc net_pins {{nets {}}} {
+    if {![llength $nets]} {
+        set nets [[ord::get_db_block] getNets]
+    }
+    set pins [dict create]
+    foreach net $nets {
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Names of the recorded nets whose pins differ now
+proc changed_nets {before} {
+    set block [ord::get_db_block]
+    set changed {}
+    dict for {name pins} $before {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict get [net_pins [list $net]] $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# Keep the repairs off a list of nets and their cells
+# A repair that resized or moved a cell of the routed trunk would leave its
+# wires short of the new pins, so the nets and their buffers are marked
+# untouchable.
+# A clock gate has enable and test pins on signal nets, which the repair
+# must be free to buffer, so the gates are kept by barring their masters
+# from resizing instead; the bar lasts for the rest of the session.
+proc hold_cells {nets} {
+    set insts {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+                lappend insts $inst
+            }
+        }
+    }
+    set insts [lsort -unique $insts]
+    foreach inst $insts {
+        $inst setDoNotTouch 1
+    }
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
+    set_dont_use [regsub {_\d+$} $::clock_gate_cell {_*}]
+    return [list $insts $nets]
+}
+
+proc release_cells {held} {
+    lassign $held insts nets
+    foreach inst $insts {
+        $inst setDoNotTouch 0
+    }
+    foreach net $nets {
+        $net setDoNotTouch 0
+    }
+}
+
+# Place antenna diodes and keep the fixed cells fixed
+# The antenna repair fixes every placed cell while it puts its diodes in and
+# then releases every cell as placed, so cells that the tree had fixed could
+# move in the next legalisation: in run 25 a clock gate of the register
+# bridge moved that way and left two trunk nets open. The fixed cells are
+# fixed again afterwards. The arguments are those of repair_antennas.
+proc repair_antennas_keep_fixed {args} {
+    set fixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend fixed $inst
+        }
+    }
+    repair_antennas {*}$args
+    foreach inst $fixed {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Repair slew and capacitance with the test ports free
 # The functional constraints hold scan_en and scan_mode at 0, and the repair
 # then leaves the scan-enable tree alone, while sign-off checks its slew in
