@@ -564,11 +564,38 @@ trunk nets' routing (run 13). The stage reports how many trunk nets changed
 since the trunk pass. A trunk net that keeps a violation is left to the
 signal pass and counted by the rule check.
 
-The ECO stage after routing repairs on the extracted parasitics of the
-routed database and then routes every signal net again around the trunk.
-The trunk's cells are held in place while the new and resized cells are
-legalised, so that its wires stay valid, and a repair that changes the pins
-of a trunk net stops the stage.
+The repairs of the routing stage keep off the trunk: its nets and buffers
+are marked untouchable, the clock-gate masters are barred from resizing, and
+the cells that the tree fixed in place are fixed again before every
+legalisation. In run 25 the antenna repair released a fixed clock gate, the
+next legalisation moved it 6.6 um, and its two trunk nets were left open at
+sign-off. A repair that changes the pins of a trunk net now stops the stage.
+
+The ECO stage after routing works on the extracted parasitics of the routed
+database and keeps the wires of every net that it does not change. It repairs
+hold in shift mode first, in a session of its own, since the functional
+repair does not time the scan paths. The functional session then corrects
+the tree for its routed wires, which add 0.15 to 0.47 ns to a sink's latency
+(5th to 95th percentile in run 25, against the placement estimate of the
+tree stage) and more where a trunk or leaf wire detours:
+
+- while a sink lies more than the skew limit less 0.12 ns above its clock's
+  earliest sink, the padding cell on its path with the largest delay is
+  taken out, unless a sink below that cell would then come within 0.05 ns
+  of the earliest one;
+- then each sink that lies more than the same distance below the latest one
+  gets ``clkbuf_4`` cells (0.22 ns each at ss) in front of the highest tree
+  cell or gate above it whose sinks all stay 0.05 ns below the latest sink.
+
+On run 25's database this took 16 cells out and put 17 in, for an estimated
+skew of 0.477 ns against 0.833 ns. The stage then places diodes on the
+antenna misses and repairs slew, capacitance, hold and setup with the trunk
+held as in the routing stage. Every unchanged cell is locked while the new
+and resized cells are legalised, the changed nets alone lose their wires,
+and the incremental global router routes them, with the clock nets on met3
+and met4. The detailed router keeps every other net's wires. If it stops on
+a pin without an access point (DRT-1231, run 24), that pin's net loses its
+wires too and the router starts again.
 
 Budgets
 -------

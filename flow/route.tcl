@@ -263,6 +263,8 @@ if {$step eq "global"} {
         puts "route: antennas repaired on the global route after [elapsed]"
         set moved [changed_nets $trunk_pins]
         if {[llength $moved]} {
+            puts [pin_changes $trunk_pins $moved]
+            write_db [file join $route_dir 5_1_global_failed.odb]
             error "route: the repairs changed the pins of [llength $moved] routed trunk nets, for example [lindex $moved 0]"
         }
         set overflow [route_globally [file join $route_dir congestion_antenna.rpt]]

@@ -54,6 +54,28 @@ proc changed_nets {before} {
     return $changed
 }
 
+# Describe how the pins of some recorded nets changed
+proc pin_changes {before names} {
+    set block [ord::get_db_block]
+    set lines {}
+    foreach name $names {
+        set net [$block findNet $name]
+        set now [expr {$net eq "NULL" ? {} : [dict get [net_pins [list $net]] $name]}]
+        set was [dict get $before $name]
+        foreach pin $was {
+            if {$pin ni $now} {
+                lappend lines "$name: was $pin"
+            }
+        }
+        foreach pin $now {
+            if {$pin ni $was} {
+                lappend lines "$name: now $pin"
+            }
+        }
+    }
+    return [join $lines "\n"]
+}
+
 # Keep the repairs off a list of nets and their cells
 # A repair that resized or moved a cell of the routed trunk would leave its
 # wires short of the new pins, so the nets and their buffers are marked
@@ -92,23 +114,32 @@ proc release_cells {held} {
     }
 }
 
-# Place antenna diodes and keep the fixed cells fixed
-# The antenna repair fixes every placed cell while it puts its diodes in and
-# then releases every cell as placed, so cells that the tree had fixed could
-# move in the next legalisation: in run 25 a clock gate of the register
-# bridge moved that way and left two trunk nets open. The fixed cells are
-# fixed again afterwards. The arguments are those of repair_antennas.
+# Place antenna diodes and keep the fixed cells where they were
+# The antenna repair releases and moves the cells beside which it puts a
+# diode, fixed ones too: a clock gate's enable pin is a signal pin, and in
+# runs 25 and 26 gates that the tree had fixed moved up to 25 um, which left
+# their trunk wires short of the pins. Every fixed cell is put back where it
+# was and fixed again, and the next legalisation moves the diodes instead.
+# The arguments are those of repair_antennas.
 proc repair_antennas_keep_fixed {args} {
     set fixed {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "FIRM"} {
-            lappend fixed $inst
+            lappend fixed [list $inst [$inst getLocation] [$inst getOrient]]
         }
     }
     repair_antennas {*}$args
-    foreach inst $fixed {
+    set moved 0
+    foreach record $fixed {
+        lassign $record inst location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            incr moved
+        }
         $inst setPlacementStatus FIRM
     }
+    puts "route: $moved fixed cells put back after the antenna repair"
 }
 
 # Repair slew and capacitance with the test ports free
