@@ -591,11 +591,15 @@ On run 25's database this took 16 cells out and put 17 in, for an estimated
 skew of 0.477 ns against 0.833 ns. The stage then places diodes on the
 antenna misses and repairs slew, capacitance, hold and setup with the trunk
 held as in the routing stage. Every unchanged cell is locked while the new
-and resized cells are legalised, the changed nets alone lose their wires,
-and the incremental global router routes them, with the clock nets on met3
-and met4. The detailed router keeps every other net's wires. If it stops on
-a pin without an access point (DRT-1231, run 24), that pin's net loses its
-wires too and the router starts again.
+and resized cells are legalised, and the incremental global router routes
+the changed nets, with the clock nets on met3 and met4, while every other
+net keeps its guide. Every net but the untouched trunk then loses its wires
+and is routed again in detail on those guides: around the old wires, the
+new cells under them left the detailed router 221,323 violations after its
+first round and 181,032 after its second, against 102,351 at the end of the
+routing stage (a trial on run 25's database). If the router stops on a pin
+without an access point (DRT-1231, run 24), that pin's net loses its wires
+too and the router starts again.
 
 Budgets
 -------
