@@ -62,6 +62,13 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 source $trunk_wire_file
 
+# Let the global router go on past congestion in every call
+# The repairs route the nets that they change through the global router,
+# which otherwise stops on the block's congestion (GRT-0232 after the
+# legalisation of run 26's shift-mode repair). Every global_route call below
+# passes the flag too, since each call sets it anew.
+grt::set_allow_congestion 1
+
 # Signal nets of two or more pins that have neither wires nor guides
 proc nets_without_guides {} {
     set nets {}
@@ -450,7 +457,7 @@ if {$step eq "repair"} {
     # The global router's listener records the nets that change from here.
     # The nets that the shift-mode repair changed are disconnected from one
     # pin and connected again, so that the listener records them too.
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set pins_before [net_pins]
     set records [cell_records]
     source $eco_shift_nets
@@ -579,7 +586,7 @@ if {$step eq "repair"} {
     set unguided [nets_without_guides]
     set boxed 0
     if {[llength $unguided]} {
-        global_route -start_incremental
+        global_route -start_incremental -allow_congestion
         foreach net $unguided {
             set iterm [lindex [$net getITerms] 0]
             $iterm disconnect
