@@ -418,8 +418,8 @@ channel and 60% in the pocket, and under 25% in the strips and the north gaps.
 This arrangement does not yet route: the global route overflows by 17,047
 after placement and by 33,385 after the clock trees (run 17), and by 31,304
 in the routing stage of run 22, with the trees and hold margin of run 20
-(31,053 in run 25, and 41,388 in its ECO stage after the repairs and
-diodes). The overflow
+(31,053 in runs 25 and 26, and 41,388 in run 25's ECO stage after the
+repairs and diodes). The overflow
 sits in the lower channel and at the south-west corner of the centre, where
 the channels meet it, and spills over coefficient macros 3 and 1.
 
@@ -600,6 +600,17 @@ first round and 181,032 after its second, against 102,351 at the end of the
 routing stage (a trial on run 25's database). If the router stops on a pin
 without an access point (DRT-1231, run 24), that pin's net loses its wires
 too and the router starts again.
+
+Run 26 shows that this stage is not yet right. Its incremental global route
+gave every net new guides, the trunk's included (652,106 guide boxes against
+585,937 in the routing stage), so the detailed router routed the trunk again
+on every layer and left 172,202 violations in its count against 110,527
+after the routing stage. The detours undid the setup repair and the clock
+trim (skew 2.761 ns at ss against 0.476 ns on the trim's estimate). The
+trim also moved the register bridge's capture clock after the shift-mode
+hold repair, so the trim has to come first. The untouched trunk nets need
+their guides taken off before the detailed route, as in the routing stage,
+where the router then kept every trunk wire.
 
 Budgets
 -------

@@ -25,43 +25,44 @@ centre of a flat 1.5:1 core. Four attempts on that arrangement (runs 15 and
 global-route overflow of the routing stage from 39,209 (run 19) to 31,053,
 but not to zero, so routing stays listed. `make signoff` runs end to end
 from a clean checkout with the full routing pass and the ECO stage
-(run 25, 3 hours 55 minutes from routing on 9 threads): repairs and antenna diodes on the
-global route, three detailed-routing rounds, then a repair on the
-extracted parasitics of the routed database and a new detailed route
-around the clock trunk. The full pass had been stopped twice (runs 21 and
-23), because the antenna repair left wires on about 11,600 nets that slowed the
-detailed router; they are now removed (run 24). Routing and the checks that
-rest on it stay open: after the ECO stage, setup misses by 0.87 ns on 17
-endpoints and hold by up to 0.035 ns, two clock nets are left open, and one
-trunk net has 13 segments off met3 and met4.
+(run 26): repairs and antenna diodes on the global route with the clock
+trunk held, three detailed-routing rounds, then a shift-mode hold repair, a
+clock trim, a repair on the extracted parasitics of the routed database and
+a new detailed route. The routing stage now keeps every trunk net and no
+net is open, but the ECO stage's route of run 26 gave the trunk guides and
+routed it again on every layer, and detoured the signals more than run 25's:
+setup misses by 10.54 ns at ss, hold by 0.585 ns, core skew is 2.761 ns, and
+5,293 trunk segments lie off met3 and met4. Routing and the checks that rest
+on it stay open.
 
-<img src="runs/r25_layout.png" alt="Layout of run 25" width="400">
+<img src="runs/r26_layout.png" alt="Layout of run 26" width="400">
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,315 with the frozen eight-macro RTL (52,169 with four lanes) | run 01, commit 1bd7e3f; run 25; `make count` |
-| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 25 (`signoff`, goals pass) |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -0.87 ns (17 endpoints, lane 2 result queue to the output formatter); hold +0.110 ns (ss), -0.035 ns (tt) and -0.034 ns (ff) on one register-bridge scan path, 2 endpoints at most | run 25 (`signoff`) |
-| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.65% final | run 25, `make utilization` |
-| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage and 41,388 in the ECO stage; the detailed routes left 20,840 violations in the router's report; sign-off counts 19,567 router violations, 24,349 shorts, 2 open clock nets, 30,085 DRC violations, 1,208 LVS shorts and 198 antenna nets | run 25 |
-| Static IR drop | 2% per rail | 6.34 mV (0.352%) at 121.6 mW of workload power | run 25 (`signoff`) |
-| Core-domain skew | 0.6 ns | 0.840 ns (ss, missed) and 0.314 ns (ff) with extracted parasitics, set by one capture flop of the register bridge on a detoured leaf wire | run 25, `make skew-final` |
+| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 26 (`signoff`, goals pass) |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -10.54 ns at ss (35 endpoints, register-bridge pedestal words) and -0.261 ns at tt; hold -0.585 ns (ss, dispatch), -0.429 ns (tt) and -0.313 ns (ff, register-bridge capture scan path) | run 26 (`signoff`) |
+| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.81% final | run 26, `make utilization` |
+| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (39,311 after the diodes); the routing stage left 20,752 violations in the router's report and the ECO stage 21,229; sign-off counts 19,593 router violations, 43,370 shorts, 0 open nets, 37,961 DRC violations, 1,175 LVS shorts and 146 antenna nets | run 26 |
+| Static IR drop | 2% per rail | 6.41 mV (0.356%) at 122.7 mW of workload power | run 26 (`signoff`) |
+| Core-domain skew | 0.6 ns | 2.761 ns (ss, missed) and 1.258 ns (ff) with extracted parasitics, set by a lane 1 flop behind a leaf wire that the ECO stage's route detoured; the ECO's clock trim had estimated 0.476 ns before that route | run 26, `make skew-final` |
 | Idle standard-cell power | at most 15% of full load | 9.47% (4.72 mW idle against 49.91 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 25, `make idle-power` |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 13, in 1 of 1,069 trunk nets (missed, moved by the ECO stage's route; 0 in run 22); padded cells with a neighbour within one site: 0 of 3,708; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 306 (missed, at SRAM pin access) | run 25, `make rule-check` |
-| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 25, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 25, `make fourstate` |
-| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 25 (`signoff`) |
-| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 25 (`signoff`) |
-| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 25 (`signoff`) |
-| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 25 (`signoff`) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | run 25 (`signoff`) |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 5,293, in 1,067 of 1,072 trunk nets (missed, routed again by the ECO stage; 0 trunk nets changed in the routing stage); padded cells with a neighbour within one site: 0 of 3,708; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 300 (missed, at SRAM pin access) | run 26, `make rule-check` |
+| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 26, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 26, `make fourstate` |
+| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 26 (`signoff`) |
+| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 26 (`signoff`) |
+| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 26 (`signoff`) |
+| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 26 (`signoff`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | run 26 (`signoff`) |
 
-The sign-off verdict of run 25 and every miss, with its figure, are in
-`signoff/pending` and `runs/signoff.csv`. The record of run 25 gives the
-worst setup and hold paths of each mode and corner and the stage results,
-run 24 the routing and ECO trials, runs 15 and 17 the floorplan attempts,
+The sign-off verdict of run 26 and every miss, with its figure, are in
+`signoff/pending` and `runs/signoff.csv`. The record of run 26 gives the
+worst setup and hold paths of each mode and corner, the stage results and
+the trials of its changes, run 25 the previous ECO stage, run 24 the routing
+and ECO trials, runs 15 and 17 the floorplan attempts,
 and run 20 the trials of the clock trees, the hold margin and the routing
 stage.
 
@@ -76,14 +77,20 @@ outside the SRAM footprints in the floorplan (floorplan check).
 ## Known weaknesses
 
 - The floorplan overflows the global route, so the detailed router ends with
-  violations that neither its rounds nor the ECO stage remove. The ECO
-  stage routes every signal net again after its repair, because an
-  incremental route of the touched nets stopped on pins without access
-  points of untouched nets (run 24), so the route after the ECO is a new
-  route whose figures differ from the routing stage's. In run 25 it
-  detoured the lane-to-formatter paths again (setup -0.87 ns after +0.068 ns
-  on the repair's estimate), left two clock nets open and moved one trunk
-  net onto met1 and met2, for causes not yet found.
+  violations that neither its rounds nor the ECO stage remove.
+- The ECO stage's route of run 26 is worse than the routing stage's and
+  than run 25's: its incremental global route gave every net new guides,
+  the trunk included, so the detailed router routed the trunk again on every
+  layer (5,293 segments off met3 and met4) and detoured the signals (172,202
+  violations in the router's count against 110,527 after the routing stage),
+  which undid the setup repair and the clock trim (skew 2.761 ns against
+  0.476 ns on the trim's estimate). The shift-mode hold repair runs before the
+  trim, which then moved the register bridge's capture clock, so a scan path
+  misses hold again. An incremental route around the old wires was tried on
+  run 25's database and ended worse still (181,032 after two rounds, with
+  restarts on pins without access points). The next ECO needs the untouched
+  trunk nets' guides taken off before the detailed route, as in the routing
+  stage, and the trim ahead of the shift-mode repair.
 - The clock trees reach about 6.0 ns of latency at ss. The plan derives it
   from the stages that the tree builder makes: a four-level core tree, the
   lane gate, two stages to a nested gate and a two-level leaf tree. A core
@@ -186,11 +193,11 @@ HOME took 13 minutes on 15 cores, beside a routing trial. Other targets:
 | `make skew-final`, `make utilization`, `make idle-power` | core-domain skew on extracted parasitics, starting and final utilization, and the idle-power ratio of the final netlist |
 | `make signoff` | the whole flow to GDS and hand-off views, the full `signoff` run and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-`make signoff THREADS=9 SIGNOFF_CORES=9` took 3 hours 55 minutes from the
-routing stage on (run 25): 2 minutes for the trunk pass, 17 for the global
-route with its repairs and diodes, 68 for three detailed-routing rounds,
-95 for the ECO stage and 47 for the final database, the
-hand-off views and sign-off. The stages up to the clock trees take about 13
+`make signoff` took 92 minutes for the routing stage on 9 threads (run 26:
+2.6 minutes for the trunk pass, 17 for the global route with its repairs
+and diodes, 73 for three detailed-routing rounds), and 72 minutes for the
+ECO stage and about 45 for the final database, the hand-off views,
+sign-off and the own checks on 14 threads. The stages up to the clock trees take about 13
 minutes on 8 threads (run 24). `ROUTE_FIRST_PASS=1` skips the repairs on the
 global route and the antenna diodes and gives the detailed router one round
 in the routing stage and in the ECO stage, for quick first figures (run 22,
@@ -202,10 +209,13 @@ and its detailed route in OpenROAD sessions of their own, because the
 detailed router keeps the first call's settings within a session (run 14a)
 and stopped on pins of cells that an earlier command in its session had
 moved (run 20). The ECO stage extracts the routed database at both
-corners, places diodes on the antenna misses, repairs slew, capacitance,
-hold and setup on the extracted parasitics with the trunk's cells held in
-place, and routes every signal net again, each step in a session of its
-own. Both stages go on past global-route overflow and router violations
+corners, repairs hold in shift mode, trims the clock padding above the
+latest sinks and pads the earliest ones on the extracted parasitics, places
+diodes on the antenna misses, repairs slew, capacitance, hold and setup with
+the trunk held, legalises the new and resized cells with every other cell
+locked, routes the changed nets globally around the kept guides and then
+routes every signal net again in detail around the untouched trunk, each
+step in a session of its own. Both stages go on past global-route overflow and router violations
 and report them, and sign-off judges them. Synthesis
 repeats exactly, after a `sort` that puts the design in name order ahead of
 the final clean-up (`splitnets` had ordered new wires by memory address):
