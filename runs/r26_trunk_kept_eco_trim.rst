@@ -164,6 +164,7 @@ reserved-track shapes (rule check)     306                   300
 trunk segments off met3/met4           13, in 1 of 1,069     5,293, in 1,067 of 1,072
 padded cells beside a neighbour        0 of 3,708            0 of 3,708
 utilization, final                     57.65%                57.81%
+idle power                             9.47%                 9.71%
 ====================================== ===================== =====================
 
 .. image:: r26_congestion.png

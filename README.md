@@ -48,7 +48,7 @@ on it stay open.
 | Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (39,311 after the diodes); the routing stage left 20,752 violations in the router's report and the ECO stage 21,229; sign-off counts 19,593 router violations, 43,370 shorts, 0 open nets, 37,961 DRC violations, 1,175 LVS shorts and 146 antenna nets | run 26 |
 | Static IR drop | 2% per rail | 6.41 mV (0.356%) at 122.7 mW of workload power | run 26 (`signoff`) |
 | Core-domain skew | 0.6 ns | 2.761 ns (ss, missed) and 1.258 ns (ff) with extracted parasitics, set by a lane 1 flop behind a leaf wire that the ECO stage's route detoured; the ECO's clock trim had estimated 0.476 ns before that route | run 26, `make skew-final` |
-| Idle standard-cell power | at most 15% of full load | 9.47% (4.72 mW idle against 49.91 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 25, `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 9.71% (4.97 mW idle against 51.16 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 26, `make idle-power` |
 | Manufacturability rule check | zero in each count | trunk segments off met3/met4: 5,293, in 1,067 of 1,072 trunk nets (missed, routed again by the ECO stage; 0 trunk nets changed in the routing stage); padded cells with a neighbour within one site: 0 of 3,708; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 300 (missed, at SRAM pin access) | run 26, `make rule-check` |
 | Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 26, `make scan-shift` |
 | No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 26, `make fourstate` |
