@@ -6,9 +6,10 @@ folder::
 
     make signoff THREADS=9 SIGNOFF_CORES=9 SIGNOFF_FLAGS=--record
 
-It stopped three times, and each time the fix was committed, taken into the
-clone and ``make signoff`` was called again in the same folder, so that make
-rebuilt only the stages whose inputs had changed:
+It stopped twice on errors of the flow. Each fix was committed and taken
+into the clone, and ``make signoff`` was called again in the same folder, so
+that make rebuilt only the stages whose inputs had changed; one more change
+was taken in while the routing stage ran:
 
 - the routing stage's new trunk check stopped the global step: the antenna
   repair had moved two clock gates beside their diodes (commit 4745056 puts
