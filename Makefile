@@ -156,9 +156,10 @@ build/eco/inputs.sha256: $(ROUTE_ODB) FORCE
 	@$(STAMP) $@ flow/eco.tcl $(ROUTE_HELPERS) $(FLOW_HELPERS) $(SDC_FILES) $(ROUTE_ODB) build/route/trunk_wires.tcl $(TECH_OUT) \
 		-- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) ROUTE_ROUNDS=$(ROUTE_ROUNDS) $(TOOL_VERSIONS)
 
-# Extraction at each corner, the repair and the detailed route run in sessions of their own.
+# Extraction at each corner, the clock trim, the shift-mode and functional repairs, the
+# trunk pass with the global route, and the detailed route run in sessions of their own.
 $(ECO_ODB): build/eco/inputs.sha256
-	for step in slow fast shift repair detail; do \
+	for step in slow fast trim shift repair trunk detail; do \
 		ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco/openroad_$$step.log; \
 	done
 
