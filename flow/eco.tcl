@@ -585,11 +585,13 @@ if {$step eq "repair"} {
 
     # Place diodes on the antenna misses of the detailed route
     # The trunk's pins are taken off its nets meanwhile, as in the routing
-    # stage, so that no trunk net gets a diode.
+    # stage, so that no trunk net gets a diode. The repair routes the block
+    # globally for its own check, which stops on the congestion unless it
+    # is allowed (GRT-0232).
     set antenna_report [file join $eco_dir antenna_route.rpt]
     set antenna_nets [check_antennas -report_file $antenna_report]
     set held [hold_pins $trunk_nets]
-    repair_antennas_keep_fixed $diode_cell -iterations 1 -ratio_margin 30 -diode_only
+    repair_antennas_keep_fixed $diode_cell -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
     release_pins $held
     set diodes 0
     foreach inst [$block getInsts] {
