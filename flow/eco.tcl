@@ -144,10 +144,19 @@ proc cell_records {} {
 }
 
 # Legalise the new and resized cells alone
-# Every other cell is locked, so that its routed pins stay where they are.
+# Every other cell is locked, so that its pins stay where the routing
+# stage's guides expect them. In the dense register-bridge and lane areas a
+# cell that the repair upsized found no room nearby and moved up to 476 um
+# (run 26), which put a long wire on the very path that it was upsized for.
+# A resized cell that moves further than the limit below therefore gets its
+# old master and place back, and the new cells are legalised around it.
+set resize_move_limit 20.0
+
 proc legalise_changed_cells {records} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $records $name]
             && [dict get $records $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -157,11 +166,41 @@ proc legalise_changed_cells {records} {
     }
     source $::padding_tcl
     detailed_placement -max_displacement {1000 200}
+
+    # Undo the resizes that moved too far
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $records $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [dict get $records $name] master location
+        lassign $location x y
+        lassign [$inst getLocation] now_x now_y
+        set moved [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]
+        if {$master ne [[$inst getMaster] getName] && $moved > $::resize_move_limit} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setLocation $x $y
+            incr reverted
+        }
+    }
+    if {$reverted} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $records $name]
+                && [dict get $records $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement -max_displacement {1000 200}
+    }
     check_placement -verbose
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    puts "eco: [llength $locked] cells locked while the changed cells were legalised"
+    puts "eco: [llength [lsort -unique $locked]] cells locked while the changed cells were legalised, $reverted resizes undone after moving over $::resize_move_limit um"
+    return $reverted
 }
 
 # Names of the nets whose pins differ from a record, or that are new
@@ -610,19 +649,16 @@ if {$step eq "repair"} {
     set capacitance_after [sta::max_capacitance_violation_count]
     release_cells $held_cells
 
-    legalise_changed_cells $records
+    set reverted [legalise_changed_cells $records]
 
-    # Report the cells that the legalisation moved furthest
-    set moves {}
+    # Count the new cells
+    set new_cells 0
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $records $name]} {
-            continue
+        if {![dict exists $records [$inst getName]]} {
+            incr new_cells
         }
-        set box [$inst getBBox]
-        lappend moves [list $name [[$inst getMaster] getName] [$box xMin] [$box yMin]]
     }
-    puts "eco: [llength $moves] new cells placed"
+    puts "eco: $new_cells new cells placed"
 
     set trunk_changed [changed_nets $trunk_before]
     if {[llength $trunk_changed]} {
@@ -689,7 +725,8 @@ if {$step eq "repair"} {
     puts $handle "pins over the capacitance limit, before and after the repair $capacitance_before $capacitance_after"
     puts $handle "antenna nets on the detailed route $antenna_nets"
     puts $handle "diodes after the repair $diodes"
-    puts $handle "new cells [llength $moves]"
+    puts $handle "new cells $new_cells"
+    puts $handle "resizes undone after moving over $resize_move_limit um $reverted"
     puts $handle "nets touched [llength $touched]"
     puts $handle "trunk nets touched $touched_trunk"
     puts $handle "nets whose wires were removed $cleared"
