@@ -168,7 +168,7 @@ proc legalise_changed_cells {records} {
     detailed_placement -max_displacement {1000 200}
 
     # Undo the resizes that moved too far
-    set reverted 0
+    set reverted {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $records $name] || [$inst getPlacementStatus] ne "PLACED"} {
@@ -181,10 +181,10 @@ proc legalise_changed_cells {records} {
         if {$master ne [[$inst getMaster] getName] && $moved > $::resize_move_limit} {
             $inst swapMaster [[ord::get_db] findMaster $master]
             $inst setLocation $x $y
-            incr reverted
+            lappend reverted $inst
         }
     }
-    if {$reverted} {
+    if {[llength $reverted]} {
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $records $name]
@@ -199,7 +199,7 @@ proc legalise_changed_cells {records} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    puts "eco: [llength [lsort -unique $locked]] cells locked while the changed cells were legalised, $reverted resizes undone after moving over $::resize_move_limit um"
+    puts "eco: [llength [lsort -unique $locked]] cells locked while the changed cells were legalised, [llength $reverted] resizes undone after moving over $::resize_move_limit um"
     return $reverted
 }
 
@@ -645,11 +645,36 @@ if {$step eq "repair"} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     write_slack_table $slack_report "After the repair, on its own estimate"
+
+    # Legalise, and repair again around the cells that cannot grow
+    # The legalisation undid 284 of the repair's resizes in a trial on run
+    # 26's database, which left -0.785 ns of the -1.05 ns before the repair.
+    # Those cells keep their size, and the repair looks for other changes.
+    set reverted 0
+    set kept_size {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set undone [legalise_changed_cells $records]
+        incr reverted [llength $undone]
+        if {![llength $undone]} {
+            break
+        }
+        foreach inst $undone {
+            $inst setDoNotTouch 1
+            lappend kept_size $inst
+        }
+        write_slack_table $slack_report "After round $round of the legalisation, [llength $undone] resizes undone"
+        if {$round < 3} {
+            repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+            repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+            write_slack_table $slack_report "After round [expr {$round + 1}] of the repair, on its own estimate"
+        }
+    }
+    foreach inst $kept_size {
+        $inst setDoNotTouch 0
+    }
     set slew_after [sta::max_slew_violation_count]
     set capacitance_after [sta::max_capacitance_violation_count]
     release_cells $held_cells
-
-    set reverted [legalise_changed_cells $records]
 
     # Count the new cells
     set new_cells 0
