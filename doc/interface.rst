@@ -326,7 +326,11 @@ falls until the core reset has ended. An access that is acknowledged in that
 window was completed before the reset. A core reset does not lower an
 ``rp_ack`` that is already high. A request that is still raised when
 the resets have ended is then performed and acknowledged as usual, so an
-access cut by a reset is repeated.
+access cut by a reset is repeated. After a register reset alone, such a
+request is taken on the fifth ``clk_reg`` edge after ``rst_reg_n`` rises (the
+release on the second edge, then two edges to clear the crossing with the
+core), and is acknowledged as many edges after that as an access that
+starts with the port idle.
 
 When ``scan_mode`` is 1, every internal reset is held inactive so that scan
 shift and capture control every register.

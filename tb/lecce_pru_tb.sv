@@ -592,8 +592,17 @@ module lecce_pru_tb;
   bit reg_reset_seen;
   int core_fall_reg_edges;
   int core_rise_reg_edges;
+  int reg_edges;
+  int request_edge;
+  int ack_edge;
+  int reg_release_edge;
 
   always @(posedge clk_reg) begin
+    reg_edges++;
+    if (rp_req && !previous_req)
+      request_edge = reg_edges;
+    if (rp_ack && !previous_ack)
+      ack_edge = reg_edges;
     if (!rst_core_n)
       core_fall_reg_edges++;
     if (core_rise_reg_edges < 1000)
@@ -667,6 +676,9 @@ module lecce_pru_tb;
     core_rise_sample_edges = 0;
     core_rise_reg_edges = 0;
   end
+
+  always @(posedge rst_reg_n)
+    reg_release_edge = reg_edges;
 
   always @(negedge rst_reg_n) begin
     reg_reset_seen = 1;
@@ -2183,6 +2195,10 @@ module lecce_pru_tb;
         fail("rp_rdata changed by a write");
       check_counters("after the register reset");
 
+      // Cut a read with a register reset at three points before its acknowledge
+      for (int delay = 0; delay < 3; delay++)
+        held_read_across_reset(delay);
+
       // Core reset restores every register and keeps the banks
       $display("registers: core reset at %0.1f ns", $realtime);
       register_write(ADDR_WIDTH, 32'd9);
@@ -2199,6 +2215,40 @@ module lecce_pru_tb;
       register_check(ADDR_RESULTS, 32'd0, "results counter after the core reset");
       check_model_register(coefficient_address(TAPS - 1, BANK_WORDS - 1), "coefficient word after the core reset");
       check_model_register(shape_address(1, SHAPE_WORDS - 1), "shape word after the core reset");
+    endtask
+
+    // A read held through a register reset is taken again once the register side is running. The side
+    // leaves reset at the second clk_reg edge after the pin rises, then takes two edges to clear its crossing
+    // with the core and samples the request at the next one, so the acknowledge comes as many edges after
+    // that fifth edge as an ordinary read takes from the edge that samples its request.
+    localparam int HELD_REQUEST_EDGES = 5;
+
+    task held_read_across_reset(int delay);
+      logic [31:0] data;
+      int latency;
+      int expected;
+
+      // Time an ordinary read of the same register
+      register_check(ADDR_CLIP, model.read_register(ADDR_CLIP), "clip before a held read");
+      latency = ack_edge - request_edge;
+
+      // Hold the next read through the reset
+      fork
+        register_read(ADDR_CLIP, data);
+        begin
+          wait (rp_req);
+          repeat (delay) @(posedge clk_reg);
+          pulse_resets(0, 0, 1, 0.0, 0.0, REG_RESET_NS);
+        end
+      join
+      expected = reg_release_edge + HELD_REQUEST_EDGES + latency;
+      $display("registers: read cut by a register reset %0d edges in, acknowledged %0d clk_reg edges after the release",
+               delay, ack_edge - reg_release_edge);
+      if (ack_edge != expected)
+        fail($sformatf("read held through the register reset acknowledged %0d clk_reg edges after rst_reg_n rose, expected %0d",
+                       ack_edge - reg_release_edge, expected - reg_release_edge));
+      if (data !== model.read_register(ADDR_CLIP))
+        fail($sformatf("read held through the register reset returned %h, expected %h", data, model.read_register(ADDR_CLIP)));
     endtask
 
     // Shape words rewritten while the lanes read them
@@ -3045,6 +3095,10 @@ module lecce_pru_tb;
     previous_write = 0;
     previous_rdata = '0;
     reg_reset_seen = 0;
+    reg_edges = 0;
+    request_edge = 0;
+    ack_edge = 0;
+    reg_release_edge = 0;
     last_core_edge = 0.0;
     last_sample_edge = 0.0;
     last_reg_edge = 0.0;
