@@ -572,12 +572,10 @@ next legalisation moved it 6.6 um, and its two trunk nets were left open at
 sign-off. A repair that changes the pins of a trunk net now stops the stage.
 
 The ECO stage after routing works on the extracted parasitics of the routed
-database and keeps the wires of every net that it does not change. It repairs
-hold in shift mode first, in a session of its own, since the functional
-repair does not time the scan paths. The functional session then corrects
-the tree for its routed wires, which add 0.15 to 0.47 ns to a sink's latency
-(5th to 95th percentile in run 25, against the placement estimate of the
-tree stage) and more where a trunk or leaf wire detours:
+database and keeps the wires of the trunk nets that it does not change. It
+first corrects the tree for its routed wires, which add 0.15 to 0.47 ns to a
+sink's latency (5th to 95th percentile in run 25, against the placement
+estimate of the tree stage) and more where a trunk or leaf wire detours:
 
 - while a sink lies more than the skew limit less 0.12 ns above its clock's
   earliest sink, the padding cell on its path with the largest delay is
@@ -587,30 +585,40 @@ tree stage) and more where a trunk or leaf wire detours:
   gets ``clkbuf_4`` cells (0.22 ns each at ss) in front of the highest tree
   cell or gate above it whose sinks all stay 0.05 ns below the latest sink.
 
-On run 25's database this took 16 cells out and put 17 in, for an estimated
-skew of 0.477 ns against 0.833 ns. The stage then places diodes on the
-antenna misses and repairs slew, capacitance, hold and setup with the trunk
-held as in the routing stage. Every unchanged cell is locked while the new
-and resized cells are legalised, and the incremental global router routes
-the changed nets, with the clock nets on met3 and met4, while every other
-net keeps its guide. Every net but the untouched trunk then loses its wires
-and is routed again in detail on those guides: around the old wires, the
-new cells under them left the detailed router 221,323 violations after its
-first round and 181,032 after its second, against 102,351 at the end of the
-routing stage (a trial on run 25's database). If the router stops on a pin
-without an access point (DRT-1231, run 24), that pin's net loses its wires
-too and the router starts again.
+On run 26's database this takes 14 cells out and puts 17 in, for an
+estimated skew of 0.476 ns against 0.834 ns. The trim comes first so that
+both repairs see the trees as they will be routed. In run 26 it came after
+the shift-mode hold repair and moved the register bridge's capture clock, so
+a scan path that the repair had fixed missed hold again.
 
-Run 26 shows that this stage is not yet right. Its incremental global route
-gave every net new guides, the trunk's included (652,106 guide boxes against
-585,937 in the routing stage), so the detailed router routed the trunk again
-on every layer and left 172,202 violations in its count against 110,527
-after the routing stage. The detours undid the setup repair and the clock
-trim (skew 2.761 ns at ss against 0.476 ns on the trim's estimate). The
-trim also moved the register bridge's capture clock after the shift-mode
-hold repair, so the trim has to come first. The untouched trunk nets need
-their guides taken off before the detailed route, as in the routing stage,
-where the router then kept every trunk wire.
+Hold in shift mode is then repaired in a session of its own, since the
+functional repair does not time the scan paths. The functional session
+places diodes on the antenna misses and repairs slew, capacitance, hold and
+setup with the trunk held as in the routing stage. Every unchanged cell is
+locked while the new and resized cells are legalised. Where the logic is
+dense, an upsized cell often finds no room nearby: in run 26 such cells
+moved up to 476 um, onto the very paths that they were upsized for. A
+resized cell that moves more than 20 um therefore gets its old master and
+place back and keeps them, and the repair runs again for other changes, for
+up to three rounds.
+
+Every net but the untouched trunk then loses its wires. The trunk nets that
+the trim changed are routed alone on met3 and met4 as in the trunk pass,
+every other net without wires is routed globally, and every net whose pins
+did not change gets back the guides that the routing stage gave it. The
+detailed router then routes every signal net again. Around the old wires,
+the new cells under them left the router 221,323 violations after its first
+round and 181,032 after its second, against 102,351 at the end of the
+routing stage (a trial on run 25's database), so the stage does not route
+incrementally. If the router stops on a pin without an access point
+(DRT-1231, run 24), that pin's net loses its wires too and the router
+starts again.
+
+The guides matter for the trunk. The detailed router keeps a net's wires
+when they lie on its guides. In run 26 the ECO stage's incremental global
+route gave the trunk nets new guides (25,311 boxes against the trunk pass's
+16,315), and the router routed 1,040 of them again on every layer, with
+detours that broke setup, hold and the skew that the trim had estimated.
 
 Budgets
 -------
