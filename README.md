@@ -103,10 +103,20 @@ outside the SRAM footprints in the floorplan (floorplan check).
 - The wrapper assertion that catches a port-0 write meeting a port-1 read of
   one address acts in the RTL runs only. Mutant runs leave assertions out, so
   a mutant of the write wait would survive on the data alone.
-- Three mutants survive: a carry bit of lane 2's quality tree, the lost reset
-  of the first stage of the register clock's reset synchroniser, and the lost
-  reset of a coefficient port's read flag, whose effect lies between an
-  asynchronous core reset and the next clock edge and which no test reached.
+- Two mutants survive, and neither changes an output. A stuck carry bit in
+  lane 2's quality tree differs only where the quality stage has already
+  saturated the square. A one-off search with a C model of the tree (not
+  kept in the repository, and matched against the RTL on 5,000,000 random
+  vectors only) went over all 2^32 amplitude and shape pairs with sample
+  differences from -4,095 to 4,095 and found no input that brings the
+  residual into the range where the carry shows. The lost reset of
+  coefficient port 1's read flag adds one capture after an asynchronous core
+  reset, and every user of that word overwrites it before reading it; this
+  rests on reading the RTL and on simulations of reset cuts during reads
+  from that macro, in which every output matched the unmutated design. The
+  sign-off's proof does not finish on either, so both stay survivors. The
+  register reset synchroniser's first-stage reset, which had survived, is
+  now caught by a read held through a register reset.
 - Placement repeated exactly in the four clean runs of the frozen RTL, but
   an earlier pair of placements differed in the mirroring of 4 cells, and
   the cause of that difference was not found.
