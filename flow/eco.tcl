@@ -138,7 +138,7 @@ proc guide_over_pins {net} {
 proc cell_records {} {
     set records [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     return $records
 }
@@ -149,7 +149,10 @@ proc cell_records {} {
 # cell that the repair upsized found no room nearby and moved up to 476 um
 # (run 26), which put a long wire on the very path that it was upsized for.
 # A resized cell that moves further than the limit below therefore gets its
-# old master and place back, and the new cells are legalised around it.
+# old master, place and orientation back, and the new cells are legalised
+# around it. The orientation matters: a cell that the legalisation moved to
+# a row of the other parity was flipped, and put back unflipped its power
+# pins miss the rails (292 cells cut off from the grid in run 27).
 set resize_move_limit 20.0
 
 proc legalise_changed_cells {records} {
@@ -159,7 +162,7 @@ proc legalise_changed_cells {records} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $records $name]
-            && [dict get $records $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            && [dict get $records $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -174,12 +177,13 @@ proc legalise_changed_cells {records} {
         if {![dict exists $records $name] || [$inst getPlacementStatus] ne "PLACED"} {
             continue
         }
-        lassign [dict get $records $name] master location
+        lassign [dict get $records $name] master location orient
         lassign $location x y
         lassign [$inst getLocation] now_x now_y
         set moved [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]
         if {$master ne [[$inst getMaster] getName] && $moved > $::resize_move_limit} {
             $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setOrient $orient
             $inst setLocation $x $y
             lappend reverted $inst
         }
@@ -188,7 +192,7 @@ proc legalise_changed_cells {records} {
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $records $name]
-                && [dict get $records $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                && [dict get $records $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
             }
@@ -649,7 +653,10 @@ if {$step eq "repair"} {
     # Legalise, and repair again around the cells that cannot grow
     # The legalisation undid 284 of the repair's resizes in a trial on run
     # 26's database, which left -0.785 ns of the -1.05 ns before the repair.
-    # Those cells keep their size, and the repair looks for other changes.
+    # Those cells keep their size, and the repairs look for other changes.
+    # Most of the undone resizes were slew repairs (2,839 pins over the limit
+    # after run 27's rounds against 499 before the legalisation), so slew is
+    # repaired again in each round too.
     set reverted 0
     set kept_size {}
     for {set round 1} {$round <= 3} {incr round} {
@@ -664,6 +671,7 @@ if {$step eq "repair"} {
         }
         write_slack_table $slack_report "After round $round of the legalisation, [llength $undone] resizes undone"
         if {$round < 3} {
+            repair_design_free_test_ports
             repair_timing -setup -setup_margin $setup_margin -repair_tns 100
             repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
             write_slack_table $slack_report "After round [expr {$round + 1}] of the repair, on its own estimate"
