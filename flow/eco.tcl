@@ -653,10 +653,11 @@ if {$step eq "repair"} {
     # Legalise, and repair again around the cells that cannot grow
     # The legalisation undid 284 of the repair's resizes in a trial on run
     # 26's database, which left -0.785 ns of the -1.05 ns before the repair.
-    # Those cells keep their size, and the repairs look for other changes.
+    # Those cells keep their size, and the repair looks for other changes.
     # Most of the undone resizes were slew repairs (2,839 pins over the limit
-    # after run 27's rounds against 499 before the legalisation), so slew is
-    # repaired again in each round too.
+    # after run 27's rounds against 499 before the legalisation), but the
+    # slew repair cannot run again in the rounds: it stops with RSZ-3006 when
+    # it would buffer in front of a load pin of a cell kept at its size.
     set reverted 0
     set kept_size {}
     for {set round 1} {$round <= 3} {incr round} {
@@ -671,7 +672,6 @@ if {$step eq "repair"} {
         }
         write_slack_table $slack_report "After round $round of the legalisation, [llength $undone] resizes undone"
         if {$round < 3} {
-            repair_design_free_test_ports
             repair_timing -setup -setup_margin $setup_margin -repair_tns 100
             repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
             write_slack_table $slack_report "After round [expr {$round + 1}] of the repair, on its own estimate"
