@@ -598,9 +598,14 @@ setup with the trunk held as in the routing stage. Every unchanged cell is
 locked while the new and resized cells are legalised. Where the logic is
 dense, an upsized cell often finds no room nearby: in run 26 such cells
 moved up to 476 um, onto the very paths that they were upsized for. A
-resized cell that moves more than 20 um therefore gets its old master and
-place back and keeps them, and the repair runs again for other changes, for
-up to three rounds.
+resized cell that moves more than 20 um therefore gets its old master,
+place and orientation back and keeps them, and the repair runs again for
+other changes, for up to three rounds. In run 27 the rounds undid 284, 32
+and 5 resizes and ended at -0.031 ns of setup on the repair's estimate,
+against -1.051 ns before the repair. Most of the undone resizes were slew
+repairs, and the slew repair cannot run again in the rounds, because it
+stops when it would buffer in front of a load pin of a cell kept at its
+size (RSZ-3006).
 
 Every net but the untouched trunk then loses its wires. The trunk nets that
 the trim changed are routed alone on met3 and met4 as in the trunk pass,
@@ -619,6 +624,9 @@ when they lie on its guides. In run 26 the ECO stage's incremental global
 route gave the trunk nets new guides (25,311 boxes against the trunk pass's
 16,315), and the router routed 1,040 of them again on every layer, with
 detours that broke setup, hold and the skew that the trim had estimated.
+With the guides given back, run 27's ECO route ended with 116,688 violations
+in the router's count against 110,527 after the routing stage, every trunk
+net on met3 and met4, and a core skew of 0.602 ns at ss.
 
 Budgets
 -------

@@ -23,48 +23,51 @@ lanes is 88 cycles. The eight macros stand in three rows of three less the
 centre of a flat 1.5:1 core. Four attempts on that arrangement (runs 15 and
 17) and the tree, hold and read-back changes of runs 20 and 22 brought the
 global-route overflow of the routing stage from 39,209 (run 19) to 31,053,
-but not to zero, so routing stays listed. `make signoff` runs end to end
-from a clean checkout with the full routing pass and the ECO stage
-(run 26): repairs and antenna diodes on the global route with the clock
-trunk held, three detailed-routing rounds, then a shift-mode hold repair, a
-clock trim, a repair on the extracted parasitics of the routed database and
-a new detailed route. The routing stage now keeps every trunk net and no
-net is open, but the ECO stage's route of run 26 gave the trunk guides and
-routed it again on every layer, and detoured the signals more than run 25's:
-setup misses by 10.54 ns at ss, hold by 0.585 ns, core skew is 2.761 ns, and
-5,293 trunk segments lie off met3 and met4. Routing and the checks that rest
-on it stay open.
+but not to zero, so routing stays listed. `make signoff` has run end to end
+from a clean checkout with the full routing pass and an ECO stage (run 26).
+The routing stage repairs and places antenna diodes on the global route with
+the clock trunk held and gives the detailed router three rounds. The ECO
+stage then trims the clock trees, repairs hold in shift mode, repairs on the
+extracted parasitics of the routed database, routes the trimmed trunk nets
+alone and routes every signal net again. Run 27 took run 26's
+databases up to the routing stage and ran the rebuilt ECO stage and sign-off
+on them: every trunk net stays on met3 and met4, hold is met at every corner,
+setup misses by 0.920 ns at ss on 21 lane-to-formatter paths, and core skew
+is 0.602 ns against 0.6 ns. The ECO's legalisation put 292 cells back with
+the wrong orientation, which cut them off the power rails (grid and IR
+checks failed); the flow is fixed, but that fix has not yet been through a
+full pass. Routing and the checks that rest on it stay open.
 
-<img src="runs/r26_layout.png" alt="Layout of run 26" width="400">
+<img src="runs/r27_layout.png" alt="Layout of run 27" width="400">
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,315 with the frozen eight-macro RTL (52,169 with four lanes) | run 01, commit 1bd7e3f; run 25; `make count` |
-| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 26 (`signoff`, goals pass) |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -10.54 ns at ss (35 endpoints, register-bridge pedestal words) and -0.261 ns at tt; hold -0.585 ns (ss, dispatch), -0.429 ns (tt) and -0.313 ns (ff, register-bridge capture scan path) | run 26 (`signoff`) |
-| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.81% final | run 26, `make utilization` |
-| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (39,311 after the diodes); the routing stage left 20,752 violations in the router's report and the ECO stage 21,229; sign-off counts 19,593 router violations, 43,370 shorts, 0 open nets, 37,961 DRC violations, 1,175 LVS shorts and 146 antenna nets | run 26 |
-| Static IR drop | 2% per rail | 6.41 mV (0.356%) at 122.7 mW of workload power | run 26 (`signoff`) |
-| Core-domain skew | 0.6 ns | 2.761 ns (ss, missed) and 1.258 ns (ff) with extracted parasitics, set by a lane 1 flop behind a leaf wire that the ECO stage's route detoured; the ECO's clock trim had estimated 0.476 ns before that route | run 26, `make skew-final` |
-| Idle standard-cell power | at most 15% of full load | 9.71% (4.97 mW idle against 51.16 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 26, `make idle-power` |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 5,293, in 1,067 of 1,072 trunk nets (missed, routed again by the ECO stage; 0 trunk nets changed in the routing stage); padded cells with a neighbour within one site: 0 of 3,708; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 300 (missed, at SRAM pin access) | run 26, `make rule-check` |
-| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 26, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 26, `make fourstate` |
-| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 26 (`signoff`) |
-| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 26 (`signoff`) |
-| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 26 (`signoff`) |
-| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 26 (`signoff`) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | run 26 (`signoff`) |
+| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 27 (`signoff`, goals pass) |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -0.920 ns at ss (21 endpoints, lane 1 result queue to the output formatter's word pick, TNS -8.67) and +3.80 ns at tt; hold met at every corner and mode (worst +0.007 ns at ff) | run 27 (`signoff`) |
+| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.67% final | run 27, `make utilization` |
+| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (39,311 after the diodes); the routing stage left 20,752 violations in the router's report and the ECO stage 20,780; sign-off counts 19,226 router violations, 23,955 shorts, 0 open nets, 30,943 DRC violations, 1,203 LVS shorts and 129 antenna nets | run 27 |
+| Static IR drop | 2% per rail | not measured in run 27: 292 cells that the ECO put back with the wrong orientation are cut off the rails, so the check found neither rail in one piece; 6.41 mV (0.356%) at 122.7 mW in run 26 | run 27, run 26 (`signoff`) |
+| Core-domain skew | 0.6 ns | 0.602 ns (ss, missed by 2 ps) and 0.266 ns (ff) with extracted parasitics, between a register-bridge write-data flop and a capture flop; the ECO's clock trim had estimated 0.476 ns on the routed wires, and 0.834 ns before it | run 27, `make skew-final` |
+| Idle standard-cell power | at most 15% of full load | 9.57% (4.78 mW idle against 49.93 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 27, `make idle-power` |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,072 trunk nets; padded cells with a neighbour within one site: 0 of 3,708; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 296 (missed, at SRAM pin access) | run 27, `make rule-check` |
+| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 27, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 27, `make fourstate` |
+| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 27 (`signoff`) |
+| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 27 (`signoff`) |
+| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 27 (`signoff`) |
+| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 27 (`signoff`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 | run 27 (`signoff`) |
 
-The sign-off verdict of run 26 and every miss, with its figure, are in
-`signoff/pending` and `runs/signoff.csv`. The record of run 26 gives the
-worst setup and hold paths of each mode and corner, the stage results and
-the trials of its changes, run 25 the previous ECO stage, run 24 the routing
-and ECO trials, runs 15 and 17 the floorplan attempts,
-and run 20 the trials of the clock trees, the hold margin and the routing
-stage.
+The sign-off verdict of run 27 and every miss, with its figure, are in
+`signoff/pending` and `runs/signoff.csv`. The record of run 27 gives the
+worst setup and hold paths of each mode and corner, the ECO stage's steps
+and the trials of its changes, run 26 the previous ECO stage and the routing
+stage that both runs share, run 24 the routing and ECO trials, runs 15 and
+17 the floorplan attempts, and run 20 the trials of the clock trees, the
+hold margin and the routing stage.
 
 The reserved met4 tracks fall short of the requirement: the SRAMs' own met4
 obstructions close every reserved track inside their footprints, so of the
@@ -78,19 +81,22 @@ outside the SRAM footprints in the floorplan (floorplan check).
 
 - The floorplan overflows the global route, so the detailed router ends with
   violations that neither its rounds nor the ECO stage remove.
-- The ECO stage's route of run 26 is worse than the routing stage's and
-  than run 25's: its incremental global route gave every net new guides,
-  the trunk included, so the detailed router routed the trunk again on every
-  layer (5,293 segments off met3 and met4) and detoured the signals (172,202
-  violations in the router's count against 110,527 after the routing stage),
-  which undid the setup repair and the clock trim (skew 2.761 ns against
-  0.476 ns on the trim's estimate). The shift-mode hold repair runs before the
-  trim, which then moved the register bridge's capture clock, so a scan path
-  misses hold again. An incremental route around the old wires was tried on
-  run 25's database and ended worse still (181,032 after two rounds, with
-  restarts on pins without access points). The next ECO needs the untouched
-  trunk nets' guides taken off before the detailed route, as in the routing
-  stage, and the trim ahead of the shift-mode repair.
+- The ECO stage of run 27 put 321 resized cells that the legalisation had
+  moved more than 20 um back at their old places, but with the orientation
+  of the row that they had been moved to. 292 of them lost their power rails,
+  so sign-off's grid check failed and its IR-drop check could not run. The
+  flow now restores the orientation too (commit c860977), but no full pass
+  has run with it yet.
+- The ECO stage undoes the resizes that cannot grow in place, and most of
+  them were slew repairs: its estimate left 2,839 pins over the slew limit
+  against 499 before the legalisation, and sign-off counts 3,662 at ss. A
+  second slew repair in the rounds stopped on RSZ-3006 (a buffer in front
+  of a load pin of a cell kept at its size), so it was taken out again.
+- The ECO stage routes every signal net again in detail, on the routing
+  stage's guides for the nets that it did not change, because an
+  incremental route around the old wires ended worse (181,032 violations in
+  the router's count after two rounds, run 24). Its route left 116,688 in
+  that count against 110,527 after the routing stage (run 27).
 - The clock trees reach about 6.0 ns of latency at ss. The plan derives it
   from the stages that the tree builder makes: a four-level core tree, the
   lane gate, two stages to a nested gate and a two-level leaf tree. A core
@@ -205,9 +211,10 @@ HOME took 13 minutes on 15 cores, beside a routing trial. Other targets:
 
 `make signoff` took 92 minutes for the routing stage on 9 threads (run 26:
 2.6 minutes for the trunk pass, 17 for the global route with its repairs
-and diodes, 73 for three detailed-routing rounds), and 72 minutes for the
-ECO stage and about 45 for the final database, the hand-off views,
-sign-off and the own checks on 14 threads. The stages up to the clock trees take about 13
+and diodes, 73 for three detailed-routing rounds). The ECO stage took 105
+minutes on 12 threads, 87 of them for three detailed-routing rounds, and the
+final database, the hand-off views, sign-off and the own checks about 57 on
+14 threads (run 27). The stages up to the clock trees take about 13
 minutes on 8 threads (run 24). `ROUTE_FIRST_PASS=1` skips the repairs on the
 global route and the antenna diodes and gives the detailed router one round
 in the routing stage and in the ECO stage, for quick first figures (run 22,
@@ -219,13 +226,15 @@ and its detailed route in OpenROAD sessions of their own, because the
 detailed router keeps the first call's settings within a session (run 14a)
 and stopped on pins of cells that an earlier command in its session had
 moved (run 20). The ECO stage extracts the routed database at both
-corners, repairs hold in shift mode, trims the clock padding above the
-latest sinks and pads the earliest ones on the extracted parasitics, places
+corners, trims the clock padding above the latest sinks and pads the
+earliest ones on the extracted parasitics, repairs hold in shift mode, places
 diodes on the antenna misses, repairs slew, capacitance, hold and setup with
-the trunk held, legalises the new and resized cells with every other cell
-locked, routes the changed nets globally around the kept guides and then
-routes every signal net again in detail around the untouched trunk, each
-step in a session of its own. Both stages go on past global-route overflow and router violations
+the trunk held, and legalises the new and resized cells with every other cell
+locked, undoing a resize that would move more than 20 um and repairing again
+around it. It then routes the trimmed trunk nets alone on met3 and met4,
+routes the changed nets globally, gives every other net its guides of the
+routing stage back, and routes every signal net again in detail around the
+trunk, each step in a session of its own (the plan describes it). Both stages go on past global-route overflow and router violations
 and report them, and sign-off judges them. Synthesis
 repeats exactly, after a `sort` that puts the design in name order ahead of
 the final clean-up (`splitnets` had ordered new wires by memory address):
