@@ -90,8 +90,8 @@ compares each cell's orientation with its row's found 147 such cells on the
 ECO's final database. Commit c860977 restores the orientation too. On the
 ECO's repaired database of the next trial (the same inputs with that fix)
 the script found 0, and the stage touched 1,903 nets instead of 2,337,
-because the undone cells no longer count as changed. That trial had not
-finished its detailed route when this record was written. ``record`` wrote
+because the undone cells no longer count as changed. Run 28 is that trial
+carried through a partial sign-off. ``record`` wrote
 the run's figures to ``runs/signoff.csv``.
 
 Figures

@@ -35,8 +35,9 @@ on them: every trunk net stays on met3 and met4, hold is met at every corner,
 setup misses by 0.920 ns at ss on 21 lane-to-formatter paths, and core skew
 is 0.602 ns against 0.6 ns. The ECO's legalisation put 292 cells back with
 the wrong orientation, which cut them off the power rails (grid and IR
-checks failed); the flow is fixed, but that fix has not yet been through a
-full pass. Routing and the checks that rest on it stay open.
+checks failed). Run 28 repeated the ECO stage with that fixed and passed the
+grid and IR checks in a partial sign-off. Routing and the checks that rest
+on it stay open.
 
 <img src="runs/r27_layout.png" alt="Layout of run 27" width="400">
 
@@ -49,7 +50,7 @@ full pass. Routing and the checks that rest on it stay open.
 | Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -0.920 ns at ss (21 endpoints, lane 1 result queue to the output formatter's word pick, TNS -8.67) and +3.80 ns at tt; hold met at every corner and mode (worst +0.007 ns at ff) | run 27 (`signoff`) |
 | Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.67% final | run 27, `make utilization` |
 | Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (39,311 after the diodes); the routing stage left 20,752 violations in the router's report and the ECO stage 20,780; sign-off counts 19,226 router violations, 23,955 shorts, 0 open nets, 30,943 DRC violations, 1,203 LVS shorts and 129 antenna nets | run 27 |
-| Static IR drop | 2% per rail | not measured in run 27: 292 cells that the ECO put back with the wrong orientation are cut off the rails, so the check found neither rail in one piece; 6.41 mV (0.356%) at 122.7 mW in run 26 | run 27, run 26 (`signoff`) |
+| Static IR drop | 2% per rail | 6.34 mV (0.352%) in run 28 (partial sign-off); not measured in run 27, where 292 cells that the ECO put back with the wrong orientation were cut off the rails | run 28 (`signoff --only`), run 27 |
 | Core-domain skew | 0.6 ns | 0.602 ns (ss, missed by 2 ps) and 0.266 ns (ff) with extracted parasitics, between a register-bridge write-data flop and a capture flop; the ECO's clock trim had estimated 0.476 ns on the routed wires, and 0.834 ns before it | run 27, `make skew-final` |
 | Idle standard-cell power | at most 15% of full load | 9.57% (4.78 mW idle against 49.93 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 27, `make idle-power` |
 | Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,072 trunk nets; padded cells with a neighbour within one site: 0 of 3,708; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 296 (missed, at SRAM pin access) | run 27, `make rule-check` |
@@ -64,7 +65,8 @@ full pass. Routing and the checks that rest on it stay open.
 The sign-off verdict of run 27 and every miss, with its figure, are in
 `signoff/pending` and `runs/signoff.csv`. The record of run 27 gives the
 worst setup and hold paths of each mode and corner, the ECO stage's steps
-and the trials of its changes, run 26 the previous ECO stage and the routing
+and the trials of its changes, run 28 the orientation fix with a partial
+sign-off, run 26 the previous ECO stage and the routing
 stage that both runs share, run 24 the routing and ECO trials, runs 15 and
 17 the floorplan attempts, and run 20 the trials of the clock trees, the
 hold margin and the routing stage.
@@ -85,8 +87,8 @@ outside the SRAM footprints in the floorplan (floorplan check).
   moved more than 20 um back at their old places, but with the orientation
   of the row that they had been moved to. 292 of them lost their power rails,
   so sign-off's grid check failed and its IR-drop check could not run. The
-  flow now restores the orientation too (commit c860977), but no full pass
-  has run with it yet.
+  flow now restores the orientation too (commit c860977). Run 28 passed the
+  grid and IR checks with it, but only part of sign-off ran on run 28.
 - The ECO stage undoes the resizes that cannot grow in place, and most of
   them were slew repairs: its estimate left 2,839 pins over the slew limit
   against 499 before the legalisation, and sign-off counts 3,662 at ss. A
