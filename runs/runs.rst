@@ -34,7 +34,7 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 25  make signoff, clean   1f513e9    -0.87 -6.65 -0.035 31,053   30,085 0.631 mm2
 26  make signoff, clean   d10839a    -10.5 -51.1 -0.585 31,053   37,961 0.633 mm2
 27  ECO and sign-off      2928db7    -0.92 -8.67 +0.007 31,053   30,943 0.631 mm2
-28  ECO, part sign-off  3d42e3d    -0.88 -8.28 +0.007 31,053   n/a    0.631 mm2
+28  ECO, part sign-off    3d42e3d    -0.88 -8.28 +0.007 31,053   n/a    0.631 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
