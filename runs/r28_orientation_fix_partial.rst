@@ -34,11 +34,11 @@ slew and capacitance pins over at ss   3,662 and 4           3,971 and 7
 core-domain skew (own check)           0.602 ns ss, 0.266 ff 0.607 ns ss, 0.275 ff
 trunk segments off met3/met4           0                     0
 padded cells beside a neighbour        0 of 3,708            0 of 3,708
+reserved-track shapes (rule check)     296                   293
 ====================================== ===================== =====================
 
 The worst setup path is again a lane's result queue head select to the
-output formatter's word pick (lane 0 here). The reserved-track count of the
-rule check did not finish before the session's time ran out.
+output formatter's word pick (lane 0 here).
 
 Run 28 shows that the orientation fix closes the grid and IR checks and
 changes little else. Slew stays over the limit for the reason given in run
