@@ -40,6 +40,25 @@ set clock_trim_margin 0.12
 set clock_trim_guard 0.05
 set clock_trim_load_penalty 0.15
 
+# Load slope of each clock-tree master at the slow corner (ns per pF), read
+# from the slow Liberty's cell_rise table of the sky130_fd_sc_hd library at
+# 0.22 ns input slew between about 0.01 and 0.1 pF. When a padding cell is
+# taken out, the cell that drove it takes over its output net, and its delay
+# grows by its slope times that net's capacitance. A master missing here
+# counts with the steepest slope in the table. The cells below a cell taken
+# out see its input slew instead of its output slew, at the slew slope.
+set clock_slew_slope 0.45
+set clock_load_slope {
+    sky130_fd_sc_hd__clkbuf_1 12.85
+    sky130_fd_sc_hd__clkbuf_2 5.79
+    sky130_fd_sc_hd__clkbuf_4 3.38
+    sky130_fd_sc_hd__clkbuf_8 1.94
+    sky130_fd_sc_hd__clkbuf_16 1.42
+    sky130_fd_sc_hd__clkdlybuf4s50_1 9.89
+    sky130_fd_sc_hd__clkdlybuf4s50_2 6.11
+    sky130_fd_sc_hd__sdlclkp_4 3.48
+}
+
 # Padding for the earliest sinks, and its delay at the slow corner in front of
 # a tree cell (0.21 to 0.23 ns in run 25) (ns)
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_4
@@ -316,7 +335,14 @@ proc clock_path_cells {iterm} {
 # cell on its path with the largest delay is taken out, provided that no
 # sink below that cell then comes within the guard of the earliest one. A
 # padding cell that drives sinks hands its load to the cell above it, which
-# is counted as a penalty on its gain. Returns the removed cells.
+# is counted as a penalty on its gain. The cell above also takes over the
+# output net, so its delay grows by its load slope times that net's
+# capacitance, and the cells below see the taken-out cell's input slew. In
+# run 28 the gain of clock_pad_336 was put at 0.593 ns from its own delay
+# alone, while it drove a 0.107 pF wire that the cell above took over; the
+# sinks below came down by about 0.3 ns, and a padding cell put in above
+# them for earlier sinks left core skew at 0.607 ns against an estimate of
+# 0.476 ns. Returns the removed cells.
 proc trim_clock_padding {limit margin guard load_penalty report} {
     set block [ord::get_db_block]
     set by_clock [clock_sink_latencies slow iterm]
@@ -340,6 +366,7 @@ proc trim_clock_padding {limit margin guard load_penalty report} {
         set ceiling [expr {$floor + $limit - $margin}]
         set before [expr {[tcl::mathfunc::max {*}$values] - $floor}]
         set given_up [dict create]
+        set handed_on [dict create]
         set count 0
         while {1} {
             set worst ""
@@ -368,7 +395,46 @@ proc trim_clock_padding {limit margin guard load_penalty report} {
                         set drives_sinks 1
                     }
                 }
-                set gain [expr {$drives_sinks ? $delay - $load_penalty : $delay}]
+                # The cell above takes over this cell's output net, with the
+                # nets of cells already taken out below it
+                set driver_master ""
+                set driver_name ""
+                set upper $inst
+                while {1} {
+                    set driver NULL
+                    foreach iterm [[[$upper findITerm A] getNet] getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            set driver [$iterm getInst]
+                        }
+                    }
+                    if {$driver eq "NULL" || [$driver getName] ni $removed} {
+                        break
+                    }
+                    set upper $driver
+                }
+                if {$driver ne "NULL"} {
+                    set driver_master [[$driver getMaster] getName]
+                    set driver_name [$driver getName]
+                }
+                if {[dict exists $::clock_load_slope $driver_master]} {
+                    set slope [dict get $::clock_load_slope $driver_master]
+                } else {
+                    set slope [tcl::mathfunc::max {*}[dict values $::clock_load_slope]]
+                }
+                set output_net [lindex [get_nets -of_objects [get_pins $name/X]] 0]
+                set handed [expr {1e12 * [$output_net capacitance [sta::find_scene slow] max]}]
+                if {[dict exists $handed_on $name]} {
+                    set handed [expr {$handed + [dict get $handed_on $name]}]
+                }
+                # The cells below it see its input slew, and a cell's delay
+                # grows by about 0.45 ns per ns of input slew (same table)
+                set slew_in [get_property [get_pins $name/A] slew_max_rise]
+                set slew_out [get_property [get_pins $name/X] slew_max_rise]
+                set penalty [expr {$slope * $handed + $::clock_slew_slope * max(0.0, $slew_in - $slew_out)}]
+                if {$drives_sinks} {
+                    set penalty [expr {max($penalty, $load_penalty)}]
+                }
+                set gain [expr {$delay - $penalty}]
                 set lowest 1e9
                 foreach id [dict get $below $name] {
                     set lowest [expr {min($lowest, [dict get $latency $id])}]
@@ -378,19 +444,26 @@ proc trim_clock_padding {limit margin guard load_penalty report} {
                 }
                 set best $inst
                 set best_gain $gain
+                set best_handed [list $driver_name $handed $penalty]
             }
             if {$best eq ""} {
                 dict set given_up $worst 1
                 continue
             }
             set name [$best getName]
+            lassign $best_handed driver_name handed penalty
+            set held $handed
+            if {[dict exists $handed_on $driver_name]} {
+                set held [expr {$held + [dict get $handed_on $driver_name]}]
+            }
+            dict set handed_on $driver_name $held
             foreach id [dict get $below $name] {
                 dict set latency $id [expr {[dict get $latency $id] - $best_gain}]
             }
             lappend removed $name
             incr count
-            puts $handle [format "%s: %s out, gain %.3f ns for %d sinks, latest sink %.3f ns" \
-                $clock $name $best_gain [llength [dict get $below $name]] $worst_value]
+            puts $handle [format "%s: %s out, gain %.3f ns for %d sinks (%s takes %.4f pF, %.3f ns), latest sink %.3f ns" \
+                $clock $name $best_gain [llength [dict get $below $name]] $driver_name $handed $penalty $worst_value]
         }
         set values [dict values $latency]
         set after [expr {[tcl::mathfunc::max {*}$values] - $floor}]
