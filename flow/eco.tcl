@@ -167,12 +167,66 @@ proc cell_records {} {
 # stage's guides expect them. In the dense register-bridge and lane areas a
 # cell that the repair upsized found no room nearby and moved up to 476 um
 # (run 26), which put a long wire on the very path that it was upsized for.
-# A resized cell that moves further than the limit below therefore gets its
-# old master, place and orientation back, and the new cells are legalised
-# around it. The orientation matters: a cell that the legalisation moved to
+# A resized cell that moves further than the limit below is first put back
+# in its place with its new master, and the legalisation runs again with its
+# neighbours free to make room (on run 28's routed database this kept 225 of
+# the 292 resizes of the first round, and the slew estimate after the repair
+# fell from 2,894 to 1,109 pins over the limit). A resize that still moves
+# too far gets its old master, place and orientation back, and the new cells
+# are legalised around it. The orientation matters: a cell that the legalisation moved to
 # a row of the other parity was flipped, and put back unflipped its power
 # pins miss the rails (292 cells cut off from the grid in run 27).
 set resize_move_limit 20.0
+
+# Neighbours that may make room for a resized cell: the locked cells within
+# the window of its row and the rows above and below, other than clock cells,
+# cells on clock nets and cells that the repairs may not touch. They move as
+# little as the legalisation needs, and their nets count as changed.
+set neighbour_window 10.0
+
+proc free_neighbours {insts locked} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set window [expr {round($::neighbour_window * $dbu)}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set by_row [dict create]
+    foreach inst $locked {
+        dict lappend by_row [lindex [$inst getLocation] 1] $inst
+    }
+    set freed [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $window}]
+        set x1 [expr {[$box xMax] + $window}]
+        set y [lindex [$inst getLocation] 1]
+        foreach row_y [list [expr {$y - $row_height}] $y [expr {$y + $row_height}]] {
+            if {![dict exists $by_row $row_y]} {
+                continue
+            }
+            foreach other [dict get $by_row $row_y] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [dict exists $freed $other]} {
+                    continue
+                }
+                if {[$other isDoNotTouch] || [[$other getMaster] getName] eq $::clock_gate_cell} {
+                    continue
+                }
+                set clocked 0
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net isDoNotTouch])} {
+                        set clocked 1
+                        break
+                    }
+                }
+                if {!$clocked} {
+                    dict set freed $other 1
+                }
+            }
+        }
+    }
+    return [dict keys $freed]
+}
 
 proc legalise_changed_cells {records} {
     set block [ord::get_db_block]
@@ -188,6 +242,33 @@ proc legalise_changed_cells {records} {
     }
     source $::padding_tcl
     detailed_placement -max_displacement {1000 200}
+
+    # Give the resizes that moved too far a second try in place, with their
+    # neighbours free to make room
+    set far {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $records $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [dict get $records $name] master location orient
+        lassign $location x y
+        lassign [$inst getLocation] now_x now_y
+        set moved [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]
+        if {$master ne [[$inst getMaster] getName] && $moved > $::resize_move_limit} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            lappend far $inst
+        }
+    }
+    if {[llength $far]} {
+        set freed [free_neighbours $far $locked]
+        foreach inst $freed {
+            $inst setPlacementStatus PLACED
+        }
+        detailed_placement -max_displacement {1000 200}
+        puts "eco: [llength $far] resizes that moved over $::resize_move_limit um tried again in place with [llength $freed] neighbours free"
+    }
 
     # Undo the resizes that moved too far
     set reverted {}
