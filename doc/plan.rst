@@ -578,15 +578,26 @@ sink's latency (5th to 95th percentile in run 25, against the placement
 estimate of the tree stage) and more where a trunk or leaf wire detours:
 
 - while a sink lies more than the skew limit less 0.12 ns above its clock's
-  earliest sink, the padding cell on its path with the largest delay is
+  earliest sink, the padding cell on its path with the largest gain is
   taken out, unless a sink below that cell would then come within 0.05 ns
-  of the earliest one;
+  of the earliest one. A cell's gain is its delay less what the cell above
+  loses by taking over its output net (that cell's load slope from the slow
+  Liberty times the net's capacitance) and less what the cells below lose
+  by seeing its input slew (0.45 ns per ns);
 - then each sink that lies more than the same distance below the latest one
   gets ``clkbuf_4`` cells (0.22 ns each at ss) in front of the highest tree
   cell or gate above it whose sinks all stay 0.05 ns below the latest sink.
 
 On run 26's database this takes 14 cells out and puts 17 in, for an
-estimated skew of 0.476 ns against 0.834 ns. The trim comes first so that
+estimated skew of 0.476 ns against 0.834 ns. That first trim counted a
+cell's own delay as its gain. Run 28 measured 0.607 ns after the ECO:
+``clock_pad_336`` had driven a 0.107 pF wire, and the sinks below it came
+down by about 0.3 ns instead of the estimated 0.593 ns, while a padding
+cell put in higher up for earlier sinks raised them again. With the gain
+above, the trim takes 12 cells out of run 26's routed database and puts 22
+in; latency changes estimated on the placement before and after the trim
+put the result at 0.496 ns, where the same estimate gives 0.668 ns for
+run 28's trim. The trim comes first so that
 both repairs see the trees as they will be routed. In run 26 it came after
 the shift-mode hold repair and moved the register bridge's capture clock, so
 a scan path that the repair had fixed missed hold again.
@@ -598,14 +609,23 @@ setup with the trunk held as in the routing stage. Every unchanged cell is
 locked while the new and resized cells are legalised. Where the logic is
 dense, an upsized cell often finds no room nearby: in run 26 such cells
 moved up to 476 um, onto the very paths that they were upsized for. A
-resized cell that moves more than 20 um therefore gets its old master,
-place and orientation back and keeps them, and the repair runs again for
-other changes, for up to three rounds. In run 27 the rounds undid 284, 32
+resized cell that moves more than 20 um therefore goes back to its place
+with its new master, and the legalisation runs again with its neighbours
+unlocked: the cells within 10 um in its row and the rows above and below,
+other than clock cells and cells on clock or untouchable nets. A resize
+that still moves more than 20 um gets its old master, place and orientation
+back and keeps them, and the repair runs again for other changes, for up to
+three rounds. In run 27, without the neighbours, the rounds undid 284, 32
 and 5 resizes and ended at -0.031 ns of setup on the repair's estimate,
-against -1.051 ns before the repair. Most of the undone resizes were slew
-repairs, and the slew repair cannot run again in the rounds, because it
-stops when it would buffer in front of a load pin of a cell kept at its
-size (RSZ-3006).
+against -1.051 ns before the repair, with 2,839 pins over the slew limit.
+Most of the undone resizes were slew repairs, and the slew repair cannot
+run again in the rounds, because it stops when it would buffer in front of
+a load pin of a cell kept at its size (RSZ-3006). On run 26's routed
+database with the new trim, freeing the neighbours kept 225 of the first
+round's 292 resizes; 67 were undone in all instead of 339, the slew
+estimate fell from 2,894 to 1,109 pins over the limit and setup on the
+repair's estimate from -0.235 to +0.052 ns, for 4,702 changed nets instead
+of 1,963.
 
 Every net but the untouched trunk then loses its wires. The trunk nets that
 the trim changed are routed alone on met3 and met4 as in the trunk pass,

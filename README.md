@@ -232,8 +232,10 @@ corners, trims the clock padding above the latest sinks and pads the
 earliest ones on the extracted parasitics, repairs hold in shift mode, places
 diodes on the antenna misses, repairs slew, capacitance, hold and setup with
 the trunk held, and legalises the new and resized cells with every other cell
-locked, undoing a resize that would move more than 20 um and repairing again
-around it. It then routes the trimmed trunk nets alone on met3 and met4,
+locked. A resize that the legalisation moves more than 20 um goes back to
+its place and is legalised again with its neighbours free to make room;
+one that still moves that far is undone, and the repair runs again around
+it. It then routes the trimmed trunk nets alone on met3 and met4,
 routes the changed nets globally, gives every other net its guides of the
 routing stage back, and routes every signal net again in detail around the
 trunk, each step in a session of its own (the plan describes it). Both stages go on past global-route overflow and router violations
