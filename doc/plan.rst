@@ -597,7 +597,13 @@ cell put in higher up for earlier sinks raised them again. With the gain
 above, the trim takes 12 cells out of run 26's routed database and puts 22
 in; latency changes estimated on the placement before and after the trim
 put the result at 0.496 ns, where the same estimate gives 0.668 ns for
-run 28's trim. The trim comes first so that
+run 28's trim. Run 29 measured 0.658 ns after a trim that it had estimated at
+0.473 ns: two padding cells taken out above 54 register-bridge flops gained
+0.725 ns instead of 0.263 ns, because the delay cell above them took over a
+net that the trunk pass then routed shorter than the two nets together. A
+trim of a delay cell's load needs the rerouted net, not the sum of the old
+ones; the next step is to time the trimmed trees after the ECO's trunk pass
+and pad the earliest sinks there. The trim comes first so that
 both repairs see the trees as they will be routed. In run 26 it came after
 the shift-mode hold repair and moved the register bridge's capture clock, so
 a scan path that the repair had fixed missed hold again.

@@ -35,6 +35,7 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 26  make signoff, clean   d10839a    -10.5 -51.1 -0.585 31,053   37,961 0.633 mm2
 27  ECO and sign-off      2928db7    -0.92 -8.67 +0.007 31,053   30,943 0.631 mm2
 28  ECO, part sign-off    3d42e3d    -0.88 -8.28 +0.007 31,053   n/a    0.631 mm2
+29  make signoff, clean   085319b    -0.93 -6.19 +0.011 31,053   30,434 0.632 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -78,6 +79,8 @@ make signoff with the trunk kept through the routing stage's repairs and the
 ECO stage's clock trim and new route (figures as in run 10); run 27, the
 rebuilt ECO stage and make signoff on run 26's routed database (figures as in
 run 10); run 28, the same with the orientation fix and a partial
-sign-off (DRC not run). Slack of runs 03
+sign-off (DRC not run); run 29, make signoff from a clean checkout with the
+trim's handed-over load and the neighbour pass of the ECO legalisation
+(figures as in run 10). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.

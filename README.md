@@ -36,36 +36,44 @@ setup misses by 0.920 ns at ss on 21 lane-to-formatter paths, and core skew
 is 0.602 ns against 0.6 ns. The ECO's legalisation put 292 cells back with
 the wrong orientation, which cut them off the power rails (grid and IR
 checks failed). Run 28 repeated the ECO stage with that fixed and passed the
-grid and IR checks in a partial sign-off. Routing and the checks that rest
-on it stay open.
+grid and IR checks in a partial sign-off. Run 29 ran `make signoff` from a
+clean checkout into an empty build folder with that fix, a clock trim that
+counts the load handed to the cell above a removed padding cell, and a
+legalisation that lets a resized cell's neighbours make room before its
+resize is undone. Its verdict is SIGNOFF OPEN: 21 checks pass, grid and IR
+among them, and every miss lies under a row of `signoff/pending`. Slew
+misses fell from 3,662 to 2,485 pins at ss, while core skew grew to
+0.658 ns because the trim still misjudges a removed cell behind a delay cell.
+Routing and the checks that rest on it stay open.
 
-<img src="runs/r27_layout.png" alt="Layout of run 27" width="400">
+<img src="runs/r29_layout.png" alt="Layout of run 29" width="400">
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,315 with the frozen eight-macro RTL (52,169 with four lanes) | run 01, commit 1bd7e3f; run 25; `make count` |
-| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 27 (`signoff`, goals pass) |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -0.920 ns at ss (21 endpoints, lane 1 result queue to the output formatter's word pick, TNS -8.67) and +3.80 ns at tt; hold met at every corner and mode (worst +0.007 ns at ff) | run 27 (`signoff`) |
-| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.67% final | run 27, `make utilization` |
-| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (39,311 after the diodes); the routing stage left 20,752 violations in the router's report and the ECO stage 20,780; sign-off counts 19,226 router violations, 23,955 shorts, 0 open nets, 30,943 DRC violations, 1,203 LVS shorts and 129 antenna nets | run 27 |
-| Static IR drop | 2% per rail | 6.34 mV (0.352%) in run 28 (partial sign-off); not measured in run 27, where 292 cells that the ECO put back with the wrong orientation were cut off the rails | run 28 (`signoff --only`), run 27 |
-| Core-domain skew | 0.6 ns | 0.602 ns (ss, missed by 2 ps) and 0.266 ns (ff) with extracted parasitics, between a register-bridge write-data flop and a capture flop; the ECO's clock trim had estimated 0.476 ns on the routed wires, and 0.834 ns before it | run 27, `make skew-final` |
+| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 29 (`signoff`, goals pass) |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -0.932 ns at ss (14 endpoints, lane 0 result queue to the output formatter's word pick, TNS -6.19) and +3.72 ns at tt; hold met at every corner and mode (worst +0.011 ns at ff in shift mode) | run 29 (`signoff`) |
+| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.75% final | run 29, `make utilization` |
+| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (38,606 after the diodes); the routing stage left 20,766 violations in the router's report and the ECO stage 20,774; sign-off counts 19,442 router violations, 26,370 shorts, 0 open nets, 30,434 DRC violations, 1,163 LVS shorts and 129 antenna nets | run 29 |
+| Static IR drop | 2% per rail | 6.35 mV (0.353%) | run 29 (`signoff`) |
+| Core-domain skew | 0.6 ns | 0.658 ns (ss, missed by 58 ps) and 0.272 ns (ff) with extracted parasitics, between a register-bridge write-data flop and a lane 1 result-queue flop; the ECO's clock trim had estimated 0.473 ns, and 0.836 ns before it | run 29, `make skew-final` |
 | Idle standard-cell power | at most 15% of full load | 9.57% (4.78 mW idle against 49.93 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 27, `make idle-power` |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,072 trunk nets; padded cells with a neighbour within one site: 0 of 3,708; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 296 (missed, at SRAM pin access) | run 27, `make rule-check` |
-| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 27, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 27, `make fourstate` |
-| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 27 (`signoff`) |
-| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 27 (`signoff`) |
-| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 27 (`signoff`) |
-| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 27 (`signoff`) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 | run 27 (`signoff`) |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,094 trunk nets; padded cells with a neighbour within one site: 0 of 3,707; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 303 (missed, at SRAM pin access) | run 29, `make rule-check` |
+| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 29, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 29, `make fourstate` |
+| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 29 (`signoff`) |
+| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 29 (`signoff`) |
+| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 29 (`signoff`) |
+| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 29 (`signoff`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 | run 29 (`signoff`) |
 
-The sign-off verdict of run 27 and every miss, with its figure, are in
-`signoff/pending` and `runs/signoff.csv`. The record of run 27 gives the
-worst setup and hold paths of each mode and corner, the ECO stage's steps
-and the trials of its changes, run 28 the orientation fix with a partial
+The sign-off verdict of run 29 and every miss, with its figure, are in
+`signoff/pending` and `runs/signoff.csv`. The record of run 29 gives the
+worst setup and hold paths of each mode and corner, the ECO stage's steps,
+the trials of its changes and the cause of its skew, run 27 the rebuilt
+ECO stage, run 28 the orientation fix with a partial
 sign-off, run 26 the previous ECO stage and the routing
 stage that both runs share, run 24 the routing and ECO trials, runs 15 and
 17 the floorplan attempts, and run 20 the trials of the clock trees, the
@@ -83,22 +91,28 @@ outside the SRAM footprints in the floorplan (floorplan check).
 
 - The floorplan overflows the global route, so the detailed router ends with
   violations that neither its rounds nor the ECO stage remove.
-- The ECO stage of run 27 put 321 resized cells that the legalisation had
-  moved more than 20 um back at their old places, but with the orientation
-  of the row that they had been moved to. 292 of them lost their power rails,
-  so sign-off's grid check failed and its IR-drop check could not run. The
-  flow now restores the orientation too (commit c860977). Run 28 passed the
-  grid and IR checks with it, but only part of sign-off ran on run 28.
-- The ECO stage undoes the resizes that cannot grow in place, and most of
-  them were slew repairs: its estimate left 2,839 pins over the slew limit
-  against 499 before the legalisation, and sign-off counts 3,662 at ss. A
-  second slew repair in the rounds stopped on RSZ-3006 (a buffer in front
-  of a load pin of a cell kept at its size), so it was taken out again.
+- The ECO's clock trim estimates the gain of taking out a padding cell from
+  the capacitance that the cell above takes over. In run 29 a delay cell
+  (9.89 ns per pF) took over a removed cell's net, which was then routed
+  shorter than the sum of the two nets; 54 register-bridge flops came down
+  0.146 ns further than predicted, and core skew is 0.658 ns at ss against
+  0.6 ns. Without them it would still be 0.608 ns.
+- The ECO stage still undoes the resizes that cannot grow in place even
+  with their neighbours free (57 in run 29, against 321 in run 27), and
+  sign-off counts 2,485 pins over the slew limit at ss. A second slew repair
+  in the rounds stopped on RSZ-3006 (a buffer in front of a load pin of a
+  cell kept at its size), so it was taken out again.
+- Clock-pin slew misses at 60 pins (228.7 ps at tt against 150 ps): padding
+  cells built as `clkbuf_8` drive 12 to 19 sinks, and tree buffers drive leaf
+  nets of 0.12 to 0.22 pF. Upsizing the padding cells in the trim was tried
+  on run 26's routed database and not taken: it raised the predicted skew
+  and left the tree buffers over (run 29's record).
 - The ECO stage routes every signal net again in detail, on the routing
   stage's guides for the nets that it did not change, because an
   incremental route around the old wires ended worse (181,032 violations in
-  the router's count after two rounds, run 24). Its route left 116,688 in
-  that count against 110,527 after the routing stage (run 27).
+  the router's count after two rounds, run 24). Its route left 125,377 in
+  that count against 106,456 after the routing stage (run 29); the
+  neighbour pass moves more cells than the ECO of run 27 did (116,688).
 - The clock trees reach about 6.0 ns of latency at ss. The plan derives it
   from the stages that the tree builder makes: a four-level core tree, the
   lane gate, two stages to a nested gate and a two-level leaf tree. A core
@@ -213,10 +227,10 @@ HOME took 13 minutes on 15 cores, beside a routing trial. Other targets:
 
 `make signoff` took 92 minutes for the routing stage on 9 threads (run 26:
 2.6 minutes for the trunk pass, 17 for the global route with its repairs
-and diodes, 73 for three detailed-routing rounds). The ECO stage took 105
-minutes on 12 threads, 87 of them for three detailed-routing rounds, and the
-final database, the hand-off views, sign-off and the own checks about 57 on
-14 threads (run 27). The stages up to the clock trees take about 13
+and diodes, 73 for three detailed-routing rounds). The ECO stage took 106
+minutes on 14 threads, 90 of them for three detailed-routing rounds, and
+the final database, the hand-off views, sign-off and the own checks about
+58 on 14 threads (run 29). The stages up to the clock trees take about 13
 minutes on 8 threads (run 24). `ROUTE_FIRST_PASS=1` skips the repairs on the
 global route and the antenna diodes and gives the detailed router one round
 in the routing stage and in the ECO stage, for quick first figures (run 22,
