@@ -71,7 +71,11 @@ change was not taken.
 Routing stage
 -------------
 
-The routing stage ran from the same netlist as runs 21 to 28. Its global
+Synthesis gave the netlist of runs 21 to 26 (md5 28e2fb4a...), and the
+placement and clock-tree databases were byte-identical to run 26's. The
+routing stage's database was not: the routing helpers changed in commit
+d19a32e, and whether that or something else made the difference was not
+examined. Its global
 route overflowed by 31,053, and by 38,606 after the diodes (run 26:
 39,311). The detailed router's count after its three rounds was 148,270,
 117,393 and 106,456 (run 26: 154,034, 117,223 and 110,527), with 20,766 in
@@ -162,7 +166,7 @@ reserved-track shapes (rule check)     296                   303
 trunk segments off met3/met4           0 of 1,072 nets       0 of 1,094 nets
 padded cells beside a neighbour        0 of 3,708            0 of 3,707
 utilization, final                     57.67%                57.75%
-idle power                             9.57%                 still running
+idle power                             9.57%                 9.63%
 mutants caught                         29 of 30, 19 of 20    29 of 30, 19 of 20
 ====================================== ===================== =====================
 
@@ -171,6 +175,10 @@ mutants caught                         29 of 30, 19 of 20    29 of 30, 19 of 20
 
 .. image:: r29_congestion.png
    :width: 450
+
+``make signoff`` ended with ``signoff: failed: rule-check skew-final``, the
+two own checks that miss (303 reserved-track shapes, 0.658 ns of skew);
+scan shift, four-state, utilization and idle power passed.
 
 The congestion map is the routing stage's global route after the diodes.
 The scan shift simulation flushed all 8 chains with every SRAM port

@@ -59,7 +59,7 @@ Routing and the checks that rest on it stay open.
 | Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (38,606 after the diodes); the routing stage left 20,766 violations in the router's report and the ECO stage 20,774; sign-off counts 19,442 router violations, 26,370 shorts, 0 open nets, 30,434 DRC violations, 1,163 LVS shorts and 129 antenna nets | run 29 |
 | Static IR drop | 2% per rail | 6.35 mV (0.353%) | run 29 (`signoff`) |
 | Core-domain skew | 0.6 ns | 0.658 ns (ss, missed by 58 ps) and 0.272 ns (ff) with extracted parasitics, between a register-bridge write-data flop and a lane 1 result-queue flop; the ECO's clock trim had estimated 0.473 ns, and 0.836 ns before it | run 29, `make skew-final` |
-| Idle standard-cell power | at most 15% of full load | 9.57% (4.78 mW idle against 49.93 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 27, `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 9.63% (4.83 mW idle against 50.15 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 29, `make idle-power` |
 | Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,094 trunk nets; padded cells with a neighbour within one site: 0 of 3,707; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 303 (missed, at SRAM pin access) | run 29, `make rule-check` |
 | Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 29, `make scan-shift` |
 | No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 29, `make fourstate` |
