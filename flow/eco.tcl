@@ -40,6 +40,24 @@ set clock_trim_margin 0.12
 set clock_trim_guard 0.05
 set clock_trim_load_penalty 0.15
 
+# The gain of a padding cell taken out is estimated below, but the floor
+# check counts the cell's whole delay and a reroute allowance on top, since
+# the net that the cell above takes over is routed again. In run 29 two
+# padding cells behind the delay cell clock_pad_37 were taken out for an
+# estimated 0.263 ns; the sinks below came down by 0.725 ns, 0.065 ns more
+# than the two cells' own delays, because the merged net was routed at
+# 0.011 pF where the trim had counted 0.053 pF, and they set the core skew
+# at 0.658 ns (ns).
+set clock_trim_reroute 0.07
+
+# Padding for the earliest sinks keeps this far below the latest sink. In run
+# 29 the padded sinks came out 0.038 ns later than estimated on average, 0.10
+# ns at the 95th percentile and 0.16 ns at most (a padding cell takes the slow
+# input slew at the end of a long trunk net, and the net above is routed
+# again), while the padding guard was 0.05 ns; the latest sinks were padded
+# ones (ns).
+set clock_pad_guard 0.12
+
 # Load slope of each clock-tree master at the slow corner (ns per pF), read
 # from the slow Liberty's cell_rise table of the sky130_fd_sc_hd library at
 # 0.22 ns input slew between about 0.01 and 0.1 pF. When a padding cell is
@@ -59,10 +77,13 @@ set clock_load_slope {
     sky130_fd_sc_hd__sdlclkp_4 3.48
 }
 
-# Padding for the earliest sinks, and its delay at the slow corner in front of
-# a tree cell (0.21 to 0.23 ns in run 25) (ns)
+# Padding for the earliest sinks, and the delay that it adds at the slow
+# corner in front of a tree cell: the padding cell's own delay and the change
+# of the tree cell's delay with its new input slew, 0.076 to 0.311 ns and
+# 0.248 ns on average over the 36 padding cells of run 29 (0.22 ns was
+# assumed there) (ns)
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_4
-set clock_pad_delay 0.22
+set clock_pad_delay 0.25
 set eco_report [file join $eco_dir eco.rpt]
 set trunk_wire_file [file join $route_dir trunk_wires.tcl]
 
@@ -423,7 +444,9 @@ proc clock_path_cells {iterm} {
 # alone, while it drove a 0.107 pF wire that the cell above took over; the
 # sinks below came down by about 0.3 ns, and a padding cell put in above
 # them for earlier sinks left core skew at 0.607 ns against an estimate of
-# 0.476 ns. Returns the removed cells.
+# 0.476 ns. A cell is taken out only if the sinks below it stay above the
+# earliest sink by the guard with its whole delay and the reroute allowance
+# as the gain. Returns the removed cells.
 proc trim_clock_padding {limit margin guard load_penalty report} {
     set block [ord::get_db_block]
     set by_clock [clock_sink_latencies slow iterm]
@@ -520,7 +543,7 @@ proc trim_clock_padding {limit margin guard load_penalty report} {
                 foreach id [dict get $below $name] {
                     set lowest [expr {min($lowest, [dict get $latency $id])}]
                 }
-                if {$lowest - $gain < $floor + $guard || $gain <= $best_gain} {
+                if {$lowest - $delay - $::clock_trim_reroute < $floor + $guard || $gain <= $best_gain} {
                     continue
                 }
                 set best $inst
@@ -574,6 +597,7 @@ proc trim_clock_padding {limit margin guard load_penalty report} {
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $input
+            dict set ::clock_merged_loads [[$iterm getInst] getName] 1
         }
         lappend ::clock_edit_nets [$input getName]
         odb::dbInst_destroy $inst
@@ -587,6 +611,10 @@ proc trim_clock_padding {limit margin guard load_penalty report} {
 # margin below its clock's latest sink gets padding cells in front of the
 # highest tree cell or gate above it whose sinks all stay at least the guard
 # below the latest one with the padding added. The estimates are the trim's.
+# A cell that took a new input net from the trim gets no padding in front:
+# in run 29 clock_pad_eco_20, put in front of clock_pad_337 after the cell
+# above it had been taken out, added 0.076 ns where 0.22 ns was assumed,
+# since the input slew that it saw changed with the merged net.
 # Returns the number of cells added.
 proc pad_early_sinks {limit margin guard cell cell_delay report} {
     set block [ord::get_db_block]
@@ -622,6 +650,9 @@ proc pad_early_sinks {limit margin guard cell cell_delay report} {
                 }
                 if {[string match *_port_buffer* $name] || [string match clkbuf_0_clk* $name]} {
                     break
+                }
+                if {[dict exists $::clock_merged_loads $name]} {
+                    continue
                 }
                 set highest -1e9
                 foreach id [dict get $below $name] {
@@ -669,12 +700,14 @@ proc pad_early_sinks {limit margin guard cell cell_delay report} {
         set after [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
         puts $handle [format "%s: skew %.3f ns after the trim, %.3f ns estimated after %d cells in; %d sinks below %.3f ns have no room above them" \
             $clock $before $after $count [dict size $given_up] $target]
+        dict set ::clock_estimate $clock [list $latency $below $path_of]
     }
     close $handle
     return $added
 }
 set eco_pad_index 0
 set clock_edit_nets {}
+set clock_merged_loads [dict create]
 
 
 # Trim the clock trees on the extracted parasitics
@@ -692,9 +725,20 @@ if {$step eq "trim"} {
     set trim_report [file join $eco_dir clock_trim.rpt]
     set removed [trim_clock_padding $clock_skew_limit $clock_trim_margin $clock_trim_guard \
         $clock_trim_load_penalty $trim_report]
-    set padded [pad_early_sinks $clock_skew_limit $clock_trim_margin $clock_trim_guard \
+    set padded [pad_early_sinks $clock_skew_limit $clock_trim_margin $clock_pad_guard \
         $clock_pad_cell $clock_pad_delay $trim_report]
     puts [exec cat $trim_report]
+    # Write each sink's estimated latency, for comparison with the final
+    # database's (make skew-final)
+    set handle [open [file join $eco_dir clock_estimate.txt] w]
+    puts $handle "# Generated by flow/eco.tcl: clock, sink pin, latency at ss estimated after the trim (ns)"
+    dict for {clock estimate} $clock_estimate {
+        dict for {id value} [lindex $estimate 0] {
+            set iterm [odb::dbITerm_getITerm $block $id]
+            puts $handle [format "%s %s/%s %.4f" $clock [[$iterm getInst] getName] [[$iterm getMTerm] getName] $value]
+        }
+    }
+    close $handle
     legalise_changed_cells $records
     set touched [nets_changed_since $pins_before]
     write_db $eco_trim_odb
