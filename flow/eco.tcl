@@ -35,8 +35,10 @@ set eco_touched_nets [file join $eco_dir touched_nets.tcl]
 # Clock trim: the margin under the skew limit that the trim aims for, the
 # least distance that a trimmed sink keeps from its clock's earliest sink, and
 # the delay that a padding cell's load adds to the cell above it once the
-# padding cell is out (ns)
-set clock_trim_margin 0.12
+# padding cell is out (ns). The margin covers the spread of the padding
+# cells' delay (0.21 to 0.31 ns in run 29) and of the new routes; with 0.12
+# ns, run 29 ended 0.185 ns over its estimate.
+set clock_trim_margin 0.15
 set clock_trim_guard 0.05
 set clock_trim_load_penalty 0.15
 
@@ -49,6 +51,16 @@ set clock_trim_load_penalty 0.15
 # 0.011 pF where the trim had counted 0.053 pF, and they set the core skew
 # at 0.658 ns (ns).
 set clock_trim_reroute 0.07
+
+# A padding cell whose penalty exceeds this is kept: the penalty is the part
+# of the estimate that the new route of the merged net decides. In runs 29
+# and 30 cells with penalties up to 0.104 ns landed their sinks within 0.08
+# ns of the estimate, and cells with 0.197 to 0.366 ns landed them 0.10 to
+# 0.29 ns early; in run 30 the trunk pass put six register-bridge flops under
+# clock_pad_484 (0.245 ns) 0.29 ns below their estimate, 0.59 ns from the
+# latest sink (ns). A padding cell that drives sinks counts at least the load
+# penalty above, so it is always kept.
+set clock_trim_penalty_limit 0.12
 
 # Padding for the earliest sinks keeps this far below the latest sink. In run
 # 29 the padded sinks came out 0.038 ns later than estimated on average, 0.10
@@ -537,6 +549,9 @@ proc trim_clock_padding {limit margin guard load_penalty report} {
                 set penalty [expr {$slope * $handed + $::clock_slew_slope * max(0.0, $slew_in - $slew_out)}]
                 if {$drives_sinks} {
                     set penalty [expr {max($penalty, $load_penalty)}]
+                }
+                if {$penalty > $::clock_trim_penalty_limit} {
+                    continue
                 }
                 set gain [expr {$delay - $penalty}]
                 set lowest 1e9
