@@ -577,33 +577,48 @@ first corrects the tree for its routed wires, which add 0.15 to 0.47 ns to a
 sink's latency (5th to 95th percentile in run 25, against the placement
 estimate of the tree stage) and more where a trunk or leaf wire detours:
 
-- while a sink lies more than the skew limit less 0.12 ns above its clock's
+- while a sink lies more than the skew limit less 0.15 ns above its clock's
   earliest sink, the padding cell on its path with the largest gain is
-  taken out, unless a sink below that cell would then come within 0.05 ns
-  of the earliest one. A cell's gain is its delay less what the cell above
+  taken out. A cell's gain is its delay less a penalty: what the cell above
   loses by taking over its output net (that cell's load slope from the slow
-  Liberty times the net's capacitance) and less what the cells below lose
-  by seeing its input slew (0.45 ns per ns);
+  Liberty times the net's capacitance) and what the cells below lose by
+  seeing its input slew (0.45 ns per ns); a cell that drives sinks counts
+  at least 0.15 ns. A cell is kept if its penalty exceeds 0.12 ns, or if a
+  sink below it would come within 0.05 ns of the earliest one with the
+  cell's whole delay and 0.07 ns more as the gain;
 - then each sink that lies more than the same distance below the latest one
-  gets ``clkbuf_4`` cells (0.22 ns each at ss) in front of the highest tree
-  cell or gate above it whose sinks all stay 0.05 ns below the latest sink.
+  gets ``clkbuf_4`` cells (0.25 ns each at ss) in front of the highest tree
+  cell or gate above it whose sinks all stay 0.12 ns below the latest sink,
+  other than a cell whose input net the trim has just merged.
 
-On run 26's database this takes 14 cells out and puts 17 in, for an
-estimated skew of 0.476 ns against 0.834 ns. That first trim counted a
-cell's own delay as its gain. Run 28 measured 0.607 ns after the ECO:
-``clock_pad_336`` had driven a 0.107 pF wire, and the sinks below it came
-down by about 0.3 ns instead of the estimated 0.593 ns, while a padding
-cell put in higher up for earlier sinks raised them again. With the gain
-above, the trim takes 12 cells out of run 26's routed database and puts 22
-in; latency changes estimated on the placement before and after the trim
-put the result at 0.496 ns, where the same estimate gives 0.668 ns for
-run 28's trim. Run 29 measured 0.658 ns after a trim that it had estimated at
-0.473 ns: two padding cells taken out above 54 register-bridge flops gained
+The rules come from the measured latencies of runs 28 to 30. The first trim
+counted a cell's own delay as its gain; run 28 measured 0.607 ns after the
+ECO, since ``clock_pad_336`` had driven a 0.107 pF wire and the sinks below
+it came down by about 0.3 ns instead of the estimated 0.593 ns. With the
+penalty, run 29 measured 0.658 ns after a trim that it had estimated at
+0.473 ns. Two padding cells taken out above 54 register-bridge flops gained
 0.725 ns instead of 0.263 ns, because the delay cell above them took over a
-net that the trunk pass then routed shorter than the two nets together. A
-trim of a delay cell's load needs the rerouted net, not the sum of the old
-ones; the next step is to time the trimmed trees after the ECO's trunk pass
-and pad the earliest sinks there. The trim comes first so that
+net that the trunk pass then routed shorter than the two nets together; and
+padding cells put in at 0.05 ns below the latest sink came out up to 0.16 ns
+later than estimated, since a padding cell at the end of a long trunk net
+takes its slow slew (the 36 cells added 0.076 to 0.311 ns, 0.248 ns on
+average, where 0.22 ns was assumed). Hence the floor check with the whole
+delay, the larger padding guard and the measured padding delay. Run 30 was
+stopped after its trunk pass, when a latency check of that database (its
+trunk extracted, the leaf nets as routed before the ECO) put six flops
+under ``clock_pad_484`` 0.29 ns below their estimate, 0.589 ns of skew
+against 0.475 ns estimated: that cell's penalty of 0.245 ns was the
+uncertain part. Cells with penalties up to 0.104 ns had landed their sinks
+within 0.08 ns of the estimate, and cells with 0.197 to 0.366 ns 0.10 to
+0.29 ns early, hence the penalty limit. With the limit and a margin of
+0.15 ns, run 31's trim took 16 cells out of run 29's routed database and put
+109 in, for an estimate of 0.448 ns; the same check of its trunk pass gave
+0.493 ns, and sign-off's extraction 0.502 ns. The padding made the register
+bridge's clock later, and the shift-mode hold repair, which times the new
+padding nets without wires, left -0.206 ns on one of its paths at ss; the
+next step is to time the trimmed trees after the trunk pass, as that check
+does, and repair hold in shift mode there.
+The trim comes first so that
 both repairs see the trees as they will be routed. In run 26 it came after
 the shift-mode hold repair and moved the register bridge's capture clock, so
 a scan path that the repair had fixed missed hold again.
