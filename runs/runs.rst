@@ -36,6 +36,8 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 27  ECO and sign-off      2928db7    -0.92 -8.67 +0.007 31,053   30,943 0.631 mm2
 28  ECO, part sign-off    3d42e3d    -0.88 -8.28 +0.007 31,053   n/a    0.631 mm2
 29  make signoff, clean   085319b    -0.93 -6.19 +0.011 31,053   30,434 0.632 mm2
+30  ECO, stopped          a62809b    n/a   n/a   n/a    31,053   n/a    0.422 mm2
+31  ECO and sign-off      79c8f06    -1.24 -8.38 -0.206 31,053   30,314 0.633 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -81,6 +83,10 @@ rebuilt ECO stage and make signoff on run 26's routed database (figures as in
 run 10); run 28, the same with the orientation fix and a partial
 sign-off (DRC not run); run 29, make signoff from a clean checkout with the
 trim's handed-over load and the neighbour pass of the ECO legalisation
-(figures as in run 10). Slack of runs 03
+(figures as in run 10); run 30, the guarded clock trim on run 29's routed
+database, stopped after the ECO's trunk pass (the overflow is that of the
+routing stage it shares, the area after synthesis); run 31, the trim with
+the penalty limit and make signoff on run 29's routed database (figures as
+in run 10; hold is the worst of both modes). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.

@@ -43,36 +43,46 @@ legalisation that lets a resized cell's neighbours make room before its
 resize is undone. Its verdict is SIGNOFF OPEN: 21 checks pass, grid and IR
 among them, and every miss lies under a row of `signoff/pending`. Slew
 misses fell from 3,662 to 2,485 pins at ss, while core skew grew to
-0.658 ns because the trim still misjudges a removed cell behind a delay cell.
-Routing and the checks that rest on it stay open.
+0.658 ns because the trim misjudged two cells removed behind a delay cell.
+Runs 30 and 31 ran a trim with guards measured on run 29 on run 29's routed
+database (make rebuilt the ECO stage and everything after it). Run 31 meets
+the skew limit, 0.502 ns at ss, with the same verdict; it misses hold in
+shift mode by 0.206 ns at ss on one path into the register bridge, whose
+clock the new padding made later, and setup by 1.244 ns. Routing and the
+checks that rest on it stay open.
 
-<img src="runs/r29_layout.png" alt="Layout of run 29" width="400">
+<img src="runs/r31_layout.png" alt="Layout of run 31" width="400">
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,315 with the frozen eight-macro RTL (52,169 with four lanes) | run 01, commit 1bd7e3f; run 25; `make count` |
-| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 29 (`signoff`, goals pass) |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -0.932 ns at ss (14 endpoints, lane 0 result queue to the output formatter's word pick, TNS -6.19) and +3.72 ns at tt; hold met at every corner and mode (worst +0.011 ns at ff in shift mode) | run 29 (`signoff`) |
-| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.75% final | run 29, `make utilization` |
-| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (38,606 after the diodes); the routing stage left 20,766 violations in the router's report and the ECO stage 20,774; sign-off counts 19,442 router violations, 26,370 shorts, 0 open nets, 30,434 DRC violations, 1,163 LVS shorts and 129 antenna nets | run 29 |
-| Static IR drop | 2% per rail | 6.35 mV (0.353%) | run 29 (`signoff`) |
-| Core-domain skew | 0.6 ns | 0.658 ns (ss, missed by 58 ps) and 0.272 ns (ff) with extracted parasitics, between a register-bridge write-data flop and a lane 1 result-queue flop; the ECO's clock trim had estimated 0.473 ns, and 0.836 ns before it | run 29, `make skew-final` |
-| Idle standard-cell power | at most 15% of full load | 9.63% (4.83 mW idle against 50.15 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 29, `make idle-power` |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,094 trunk nets; padded cells with a neighbour within one site: 0 of 3,707; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 303 (missed, at SRAM pin access) | run 29, `make rule-check` |
-| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 29, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 29, `make fourstate` |
-| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 29 (`signoff`) |
-| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 29 (`signoff`) |
-| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 29 (`signoff`) |
-| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 29 (`signoff`) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 | run 29 (`signoff`) |
+| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 31 (`signoff`, goals pass) |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -1.244 ns at ss (17 endpoints, lane 0 result queue to the output formatter's word pick, TNS -8.38) and +3.90 ns at tt; functional hold met at every corner (worst +0.011 ns at ff); shift-mode hold -0.206 ns at ss, -0.096 ns at tt and -0.021 ns at ff on the register port's write data into the bridge (run 29: hold met everywhere, setup -0.932 ns) | run 31 (`signoff`) |
+| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.81% final | run 31, `make utilization` |
+| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (38,606 after the diodes, run 29); the routing stage left 20,766 violations in the router's report (run 29) and the ECO stage 20,952; sign-off counts 19,584 router violations, 27,160 shorts, 0 open nets, 30,314 DRC violations, 1,154 LVS shorts and 127 antenna nets | run 31 |
+| Static IR drop | 2% per rail | 6.36 mV (0.353%) | run 31 (`signoff`) |
+| Core-domain skew | 0.6 ns | 0.502 ns (ss) and 0.274 ns (ff) with extracted parasitics, between a coefficient port capture flop and a register-bridge state flop; the ECO's clock trim had estimated 0.448 ns, and 0.836 ns before it (run 29: 0.658 ns) | run 31, `make skew-final` |
+| Idle standard-cell power | at most 15% of full load | 9.82% (4.95 mW idle against 50.43 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 31, `make idle-power` |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,162 trunk nets; padded cells with a neighbour within one site: 0 of 3,707; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 296 (missed, at SRAM pin access) | run 31, `make rule-check` |
+| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 31, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 31, `make fourstate` |
+| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 31 (`signoff`) |
+| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 31 (`signoff`) |
+| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 31 (`signoff`) |
+| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 31 (`signoff`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 | run 31 (`signoff`) |
 
-The sign-off verdict of run 29 and every miss, with its figure, are in
-`signoff/pending` and `runs/signoff.csv`. The record of run 29 gives the
-worst setup and hold paths of each mode and corner, the ECO stage's steps,
-the trials of its changes and the cause of its skew, run 27 the rebuilt
+Run 31 ran from the ECO stage on: its synthesis, placement, clock trees and
+routing stage are run 29's, which came from a clean checkout into an empty
+build folder, and whose inputs make found unchanged. The sign-off verdict
+of run 31 and every miss, with its figure, are in `signoff/pending` and
+`runs/signoff.csv`. The record of run 31 gives the worst setup and hold
+paths of each mode and corner and the ECO stage's steps, run 30 the
+measurements behind the trim's guards and the trunk-pass latency check,
+run 29 the last run from an empty build folder, the neighbour pass and the
+cause of its skew, run 27 the rebuilt
 ECO stage, run 28 the orientation fix with a partial
 sign-off, run 26 the previous ECO stage and the routing
 stage that both runs share, run 24 the routing and ECO trials, runs 15 and
@@ -91,28 +101,40 @@ outside the SRAM footprints in the floorplan (floorplan check).
 
 - The floorplan overflows the global route, so the detailed router ends with
   violations that neither its rounds nor the ECO stage remove.
-- The ECO's clock trim estimates the gain of taking out a padding cell from
-  the capacitance that the cell above takes over. In run 29 a delay cell
-  (9.89 ns per pF) took over a removed cell's net, which was then routed
-  shorter than the sum of the two nets; 54 register-bridge flops came down
-  0.146 ns further than predicted, and core skew is 0.658 ns at ss against
-  0.6 ns. Without them it would still be 0.608 ns.
+- The ECO's clock trim works open loop on the routed database's
+  extraction. Its guards come from the latencies that runs 29 and 30
+  measured (a penalty limit, a floor check with a cell's whole delay, a
+  padding guard and the measured padding delay), and run 31 met the skew
+  limit with them (0.502 ns against an estimate of 0.448 ns), but single
+  sinks still land up to 0.24 ns from their estimate. The trimmed trees are
+  not timed again before the detailed route; a one-off probe of the trunk
+  pass (run 30's record) did that by hand.
+- The shift-mode hold repair times the trimmed trees on the routed
+  database's extraction, where the padding cells' new nets have no wires.
+  In run 31 it saw the worst shift-mode hold at ss at +0.075 ns, and
+  sign-off measures -0.206 ns on the register port's write data into the
+  bridge's `access_wdata_q[25]`, whose clock the padding made 0.38 ns later.
 - The ECO stage still undoes the resizes that cannot grow in place even
-  with their neighbours free (57 in run 29, against 321 in run 27), and
-  sign-off counts 2,485 pins over the slew limit at ss. A second slew repair
+  with their neighbours free (59 in run 31 and 57 in run 29, against 321 in
+  run 27), and sign-off counts 2,542 pins over the slew limit at ss (run 31). A second slew repair
   in the rounds stopped on RSZ-3006 (a buffer in front of a load pin of a
   cell kept at its size), so it was taken out again.
-- Clock-pin slew misses at 60 pins (228.7 ps at tt against 150 ps): padding
-  cells built as `clkbuf_8` drive 12 to 19 sinks, and tree buffers drive leaf
-  nets of 0.12 to 0.22 pF. Upsizing the padding cells in the trim was tried
-  on run 26's routed database and not taken: it raised the predicted skew
-  and left the tree buffers over (run 29's record).
+- Clock-pin slew misses at 64 pins (351.8 ps at tt against 150 ps, run 31):
+  padding cells built as `clkbuf_8` drive up to 19 sinks, and tree buffers
+  drive leaf nets of 0.12 to 0.22 pF. The worst is a dispatch flop behind
+  `clock_pad_485`, which run 29's trim took out and run 31's keeps under its
+  penalty limit. Upsizing the padding cells in the trim was tried on run
+  26's routed database and not taken: it raised the predicted skew and left
+  the tree buffers over (run 29's record).
 - The ECO stage routes every signal net again in detail, on the routing
   stage's guides for the nets that it did not change, because an
   incremental route around the old wires ended worse (181,032 violations in
-  the router's count after two rounds, run 24). Its route left 125,377 in
-  that count against 106,456 after the routing stage (run 29); the
-  neighbour pass moves more cells than the ECO of run 27 did (116,688).
+  the router's count after two rounds, run 24). Its route left 131,959 in
+  that count in run 31 and 125,377 in run 29, against 106,456 after the
+  routing stage; the neighbour pass moves more cells than the ECO of run 27
+  did (116,688). Setup at ss moved from -0.932 ns (run 29) to -1.244 ns
+  (run 31) on the same path, whose two clock pins both came 0.046 ns later:
+  the new route of the data path made the difference.
 - The clock trees reach about 6.0 ns of latency at ss. The plan derives it
   from the stages that the tree builder makes: a four-level core tree, the
   lane gate, two stages to a nested gate and a two-level leaf tree. A core
@@ -230,7 +252,8 @@ HOME took 13 minutes on 15 cores, beside a routing trial. Other targets:
 and diodes, 73 for three detailed-routing rounds). The ECO stage took 106
 minutes on 14 threads, 90 of them for three detailed-routing rounds, and
 the final database, the hand-off views, sign-off and the own checks about
-58 on 14 threads (run 29). The stages up to the clock trees take about 13
+58 on 14 threads (run 29); on 12 threads the ECO stage took 137 minutes,
+117 of them for the detailed route (run 31). The stages up to the clock trees take about 13
 minutes on 8 threads (run 24). `ROUTE_FIRST_PASS=1` skips the repairs on the
 global route and the antenna diodes and gives the detailed router one round
 in the routing stage and in the ECO stage, for quick first figures (run 22,
