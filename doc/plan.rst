@@ -613,11 +613,13 @@ within 0.08 ns of the estimate, and cells with 0.197 to 0.366 ns 0.10 to
 0.29 ns early, hence the penalty limit. With the limit and a margin of
 0.15 ns, run 31's trim took 16 cells out of run 29's routed database and put
 109 in, for an estimate of 0.448 ns; the same check of its trunk pass gave
-0.493 ns, and sign-off's extraction 0.502 ns. The padding made the register
-bridge's clock later, and the shift-mode hold repair, which times the new
-padding nets without wires, left -0.206 ns on one of its paths at ss; the
-next step is to time the trimmed trees after the trunk pass, as that check
-does, and repair hold in shift mode there.
+0.493 ns, and sign-off's extraction 0.502 ns. The shift-mode hold repair, which
+times the trimmed trees before the trunk pass routes the changed trunk nets
+again, left -0.206 ns on one path into the register bridge at ss: the trunk
+pass routed a changed 14-load trunk net at 0.661 pF against 0.566 pF, and the
+bridge's clock came 0.28 ns later than the repair saw. The next step is to
+time the trimmed trees after the trunk pass, as that check does, and repair
+hold in shift mode there.
 The trim comes first so that
 both repairs see the trees as they will be routed. In run 26 it came after
 the shift-mode hold repair and moved the register bridge's capture clock, so

@@ -165,9 +165,17 @@ shift-mode hold of the register port's write data into the bridge: the
 padding raised the clock of the bridge's ``access_wdata_q[25]`` from
 6.072 ns (routed database) to 6.451 ns (run 29: 6.210 ns; the trim's
 estimate 6.322 ns). The shift-mode hold repair times the trimmed trees on
-the routed database's extraction, where the padding cells' new nets have no
-wires: it saw the worst shift-mode hold at ss at +0.075 ns before its
-repair, where sign-off measures -0.206 ns on two endpoints. Setup
+the routed database's extraction, before the trunk pass routes the changed
+trunk nets again: it saw the worst shift-mode hold at ss at +0.075 ns before
+its repair, where sign-off measures -0.206 ns on two endpoints. A timing
+report of that path on the trim's database with the routed database's
+extraction puts the flop's clock at 6.175 ns, against 6.454 ns at sign-off.
+Most of the difference lies in one trunk net: the output of
+``clkbuf_2_2_0_clk_core``, with 14 loads, six of them new padding cells, had
+0.566 pF on the routed database and 0.661 pF after the trunk pass (run 29's
+final database: 0.646 pF). That slowed the buffer by 0.14 ns, and the
+padding cell behind it, ``clock_pad_eco_94``, by 0.10 ns with its input slew
+of 1.04 ns. Setup
 at ss is 0.31 ns worse than run 29's on the same lane 0 to formatter path,
 whose two clock pins both moved by 0.046 ns: the difference lies in the data
 path's new route.
@@ -176,6 +184,5 @@ What was not checked
 --------------------
 
 Run 31's routing stage was not repeated from an empty build folder. The
-shift-mode hold misses were not repaired; the cause above rests on the
-clock arrivals and the repair session's slack table, not on a path report of
-that session.
+shift-mode hold misses were not repaired. The path report above was made in
+a session of its own on the trim's database, not in the repair session.

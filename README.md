@@ -48,7 +48,8 @@ Runs 30 and 31 ran a trim with guards measured on run 29 on run 29's routed
 database (make rebuilt the ECO stage and everything after it). Run 31 meets
 the skew limit, 0.502 ns at ss, with the same verdict; it misses hold in
 shift mode by 0.206 ns at ss on one path into the register bridge, whose
-clock the new padding made later, and setup by 1.244 ns. Routing and the
+clock came later than the ECO's shift-mode repair saw, and setup by
+1.244 ns. Routing and the
 checks that rest on it stay open.
 
 <img src="runs/r31_layout.png" alt="Layout of run 31" width="400">
@@ -110,10 +111,13 @@ outside the SRAM footprints in the floorplan (floorplan check).
   not timed again before the detailed route; a one-off probe of the trunk
   pass (run 30's record) did that by hand.
 - The shift-mode hold repair times the trimmed trees on the routed
-  database's extraction, where the padding cells' new nets have no wires.
-  In run 31 it saw the worst shift-mode hold at ss at +0.075 ns, and
-  sign-off measures -0.206 ns on the register port's write data into the
-  bridge's `access_wdata_q[25]`, whose clock the padding made 0.38 ns later.
+  database's extraction, before the ECO's trunk pass routes the changed
+  trunk nets again. In run 31 it saw the worst shift-mode hold at ss at
+  +0.075 ns, and sign-off measures -0.206 ns on the register port's write
+  data into the bridge's `access_wdata_q[25]`: the trunk pass routed the
+  output net of `clkbuf_2_2_0_clk_core`, which feeds six new padding cells,
+  at 0.661 pF against 0.566 pF, and the flop's clock came 0.28 ns later than
+  that session saw.
 - The ECO stage still undoes the resizes that cannot grow in place even
   with their neighbours free (59 in run 31 and 57 in run 29, against 321 in
   run 27), and sign-off counts 2,542 pins over the slew limit at ss (run 31). A second slew repair
