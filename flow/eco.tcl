@@ -96,6 +96,21 @@ set clock_load_slope {
 # assumed there) (ns)
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_4
 set clock_pad_delay 0.25
+
+# Shift-mode hold margin on paths between clock trees
+# In shift mode one clock enters at the three clock ports, so a path from a
+# flop of one tree (clk_core, clk_sample or clk_reg) to a flop of another
+# shares no clock path below the ports, and a change of one tree's latency
+# does not cancel in the other. The shift-mode repair times the trimmed trees
+# on the routed database's parasitics, but the trunk pass routes every trunk
+# net that the trim changed again. In run 31 it routed the clk_core net under
+# the register bridge at 0.661 pF against 0.566 pF, the bridge flops' clock
+# came 0.279 ns later than the repair had seen (6.454 against 6.175 ns at
+# ss), and the hold path from the register port missed by 0.206 ns where the
+# repair had left +0.075 ns. The capture pins of such paths get this much
+# hold uncertainty on top of the shift-mode constraints' own during the
+# repair (ns).
+set shift_cross_tree_margin 0.30
 set eco_report [file join $eco_dir eco.rpt]
 set trunk_wire_file [file join $route_dir trunk_wires.tcl]
 
@@ -771,6 +786,73 @@ if {$step eq "trim"} {
     exit
 }
 
+# The shift-mode constraints' hold uncertainty on their one clock (ns)
+proc shift_hold_uncertainty {} {
+    set handle [open $::shift_sdc r]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk_scan\]\s*$} $text -> value]} {
+        error "eco: no hold uncertainty of clk_scan in $::shift_sdc"
+    }
+    return $value
+}
+
+# Clock pins of the flops that capture a shift-mode hold path from a flop of
+# another clock tree with less than the given slack at any corner. The trees
+# are read from the trim's estimate file, which lists each sink pin with its
+# functional clock. Returns a dictionary: pins, the capture clock pins as
+# keys; insts, the capture instances by their own tree; sinks, every tree's
+# sink pins.
+proc cross_tree_capture_pins {estimate_file slack_limit} {
+    set sinks [dict create]
+    set tree_of [dict create]
+    set handle [open $estimate_file r]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[catch {llength $line} count] || $count != 3} {
+            error "eco: cannot read this line of $estimate_file: $line"
+        }
+        lassign $line clock pin
+        dict lappend sinks $clock $pin
+        set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[dict exists $tree_of $inst]} {
+            lassign [dict get $tree_of $inst] known pins
+            if {$known ne $clock} {
+                error "eco: $inst has clock pins in $known and $clock"
+            }
+            dict set tree_of $inst [list $clock [concat $pins [list $pin]]]
+        } else {
+            dict set tree_of $inst [list $clock [list $pin]]
+        }
+    }
+    close $handle
+    if {[dict size $sinks] < 2} {
+        error "eco: $estimate_file lists [dict size $sinks] clock trees"
+    }
+    set capture [dict create]
+    set insts [dict create]
+    dict for {clock pins} $sinks {
+        set paths [find_timing_paths -path_delay min -from [get_pins $pins] -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max $slack_limit]
+        foreach path $paths {
+            set end [get_full_name [get_property $path endpoint]]
+            set inst [string range $end 0 [expr {[string last / $end] - 1}]]
+            if {[dict exists $tree_of $inst]} {
+                lassign [dict get $tree_of $inst] end_clock end_pins
+                if {$end_clock ne $clock && ![dict exists $capture [lindex $end_pins 0]]} {
+                    foreach pin $end_pins {
+                        dict set capture $pin 1
+                    }
+                    dict lappend insts $end_clock $inst
+                }
+            }
+        }
+    }
+    return [dict create pins $capture insts $insts sinks $sinks]
+}
+
 # Repair hold in shift mode
 # The scan paths are timed in shift mode alone; the functional repair below
 # does not see them (run 25 left -0.035 ns at the typical corner on one).
@@ -791,8 +873,32 @@ if {$step eq "shift"} {
     set trunk_before [net_pins $trunk_nets]
     set held_cells [hold_cells $trunk_nets]
     repair_timing -hold -hold_margin [dict get $hold_margins shift] -setup_margin $setup_margin
-    release_cells $held_cells
     write_slack_table $slack_report "Shift mode, after its hold repair, on its own estimate"
+
+    # Repair the paths between clock trees again with the margin above
+    # The capture pins get the larger uncertainty, and the paths into their
+    # flops from their own tree are taken out of the hold check meanwhile, so
+    # that only the paths between trees are repaired to it: with the
+    # uncertainty on every path into those flops, a trial on run 31's
+    # database put 430 hold buffers in, most on scan paths from the same tree
+    # at ff, against 57 without the margin.
+    set cross [cross_tree_capture_pins [file join $eco_dir clock_estimate.txt] \
+        [expr {[shift_hold_uncertainty] + $shift_cross_tree_margin + [dict get $hold_margins shift]}]]
+    set cross_pins [dict keys [dict get $cross pins]]
+    if {[llength $cross_pins]} {
+        set_clock_uncertainty -hold [expr {[shift_hold_uncertainty] + $shift_cross_tree_margin}] [get_pins $cross_pins]
+        dict for {clock insts} [dict get $cross insts] {
+            set_false_path -hold -from [get_pins [dict get $cross sinks $clock]] -to [get_cells $insts]
+        }
+        write_slack_table $slack_report "Shift mode, [llength $cross_pins] capture pins of paths between clock trees given $shift_cross_tree_margin ns more hold uncertainty, paths from their own tree left out"
+        repair_timing -hold -hold_margin [dict get $hold_margins shift] -setup_margin $setup_margin
+        dict for {clock insts} [dict get $cross insts] {
+            unset_path_exceptions -hold -from [get_pins [dict get $cross sinks $clock]] -to [get_cells $insts]
+        }
+        unset_clock_uncertainty -hold [get_pins $cross_pins]
+        write_slack_table $slack_report "Shift mode, after the repair between clock trees, on its own estimate, at the constraints' uncertainty"
+    }
+    release_cells $held_cells
     legalise_changed_cells $records
     set trunk_changed [changed_nets $trunk_before]
     if {[llength $trunk_changed]} {
@@ -807,6 +913,7 @@ if {$step eq "shift"} {
     puts $handle [list set shift_touched $touched]
     close $handle
     set handle [open $eco_report a]
+    puts $handle "capture pins given the shift-mode margin between clock trees [llength $cross_pins]"
     puts $handle "nets touched by the shift-mode hold repair [llength $shift_own]"
     close $handle
     puts [exec cat $slack_report]
