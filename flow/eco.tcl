@@ -880,8 +880,8 @@ if {$step eq "shift"} {
     # flops from their own tree are taken out of the hold check meanwhile, so
     # that only the paths between trees are repaired to it: with the
     # uncertainty on every path into those flops, a trial on run 31's
-    # database put 430 hold buffers in, most on scan paths from the same tree
-    # at ff, against 57 without the margin.
+    # database put 430 hold buffers in at 317 endpoints, against 232 at 115
+    # endpoints with those paths left out.
     set cross [cross_tree_capture_pins [file join $eco_dir clock_estimate.txt] \
         [expr {[shift_hold_uncertainty] + $shift_cross_tree_margin + [dict get $hold_margins shift]}]]
     set cross_pins [dict keys [dict get $cross pins]]
