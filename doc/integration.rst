@@ -5,7 +5,7 @@ These notes are for the chip integrator. The ports, registers and the
 behaviour at each port are given in the Lecce-PRU interface document. The
 hand-off views (GDS, LEF abstract, Liberty at the slow and fast corners,
 netlist, SPEF, and the SDC of each mode) are built by ``make handoff`` into
-``build/handoff`` and ``build/final``. The views of run 31 come from a
+``build/handoff`` and ``build/final``. The views of run 32 come from a
 floorplan that does not yet route clean (see the README), so they serve
 floorplanning and early timing only. The block is
 2,267.80 x 1,512.32 um, a core of 2,253.08 x 1,496.00 um with a margin of
@@ -59,7 +59,7 @@ Scan
 
 In scan test, drive the shift clock (25 MHz) on all three clock pins, hold
 ``scan_mode`` at 1 and ``scan_en`` at 1 during shift. The block has 8 chains
-from ``scan_in[i]`` to ``scan_out[i]``, of 1,283 or 1,284 flops each (run 31), with a
+from ``scan_in[i]`` to ``scan_out[i]``, of 1,283 or 1,284 flops each (run 32), with a
 lock-up latch where a chain changes clock domain. In functional use hold both
 scan controls at 0, and ``scan_out`` is then 0. Both ports of every SRAM are
 held deselected while ``scan_en`` is 1, so shifting leaves the banks as they

@@ -617,9 +617,19 @@ within 0.08 ns of the estimate, and cells with 0.197 to 0.366 ns 0.10 to
 times the trimmed trees before the trunk pass routes the changed trunk nets
 again, left -0.206 ns on one path into the register bridge at ss: the trunk
 pass routed a changed 14-load trunk net at 0.661 pF against 0.566 pF, and the
-bridge's clock came 0.28 ns later than the repair saw. The next step is to
-time the trimmed trees after the trunk pass, as that check does, and repair
-hold in shift mode there.
+bridge's clock came 0.28 ns later than the repair saw. In shift mode one
+clock enters at the three clock ports, so a path from a flop of one tree to
+a flop of another shares no clock path below the ports, and such a change of
+one tree does not cancel in the other, as it does on most paths within a
+tree. After its usual repair, the shift-mode session therefore gives the
+capture pins of the paths between trees that have less than 0.40 ns of hold
+slack 0.30 ns more hold uncertainty, leaves the paths into those flops from
+their own tree out of the check, and repairs hold again. On run 31's trimmed
+database that took 187 capture pins and 232 hold buffers at 115 endpoints;
+with the uncertainty on every path into those flops it took 430. In run 32,
+from an empty build folder, it took 180 capture pins and 237 buffers, and
+hold was met in both modes at every corner (worst +0.037 ns at ff, +0.154 ns
+at ss), with core skew at 0.502 ns against the trim's estimate of 0.449 ns.
 The trim comes first so that
 both repairs see the trees as they will be routed. In run 26 it came after
 the shift-mode hold repair and moved the register bridge's capture clock, so

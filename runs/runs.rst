@@ -38,6 +38,7 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 29  make signoff, clean   085319b    -0.93 -6.19 +0.011 31,053   30,434 0.632 mm2
 30  ECO, stopped          a62809b    n/a   n/a   n/a    31,053   n/a    0.422 mm2
 31  ECO and sign-off      79c8f06    -1.24 -8.38 -0.206 31,053   30,314 0.633 mm2
+32  make signoff, clean   eb4ccd0    -1.93 -13.7 +0.037 31,304   33,934 0.636 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -87,6 +88,9 @@ trim's handed-over load and the neighbour pass of the ECO legalisation
 database, stopped after the ECO's trunk pass (the overflow is that of the
 routing stage it shares, the area after synthesis); run 31, the trim with
 the penalty limit and make signoff on run 29's routed database (figures as
-in run 10; hold is the worst of both modes). Slack of runs 03
+in run 10; hold is the worst of both modes); run 32, make signoff from a
+clean clone into an empty build folder with the shift-mode margin between
+clock trees (commit eb4ccd0 pulled in before the ECO stage; figures as in
+run 31). Slack of runs 03
 to 05 is at placement with ideal clocks and estimated wires, and overflow is
 from 10 rounds of the global router.

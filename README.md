@@ -45,44 +45,48 @@ among them, and every miss lies under a row of `signoff/pending`. Slew
 misses fell from 3,662 to 2,485 pins at ss, while core skew grew to
 0.658 ns because the trim misjudged two cells removed behind a delay cell.
 Runs 30 and 31 ran a trim with guards measured on run 29 on run 29's routed
-database (make rebuilt the ECO stage and everything after it). Run 31 meets
-the skew limit, 0.502 ns at ss, with the same verdict; it misses hold in
-shift mode by 0.206 ns at ss on one path into the register bridge, whose
-clock came later than the ECO's shift-mode repair saw, and setup by
-1.244 ns. Routing and the
-checks that rest on it stay open.
+database (make rebuilt the ECO stage and everything after it). Run 31 met
+the skew limit, 0.502 ns at ss, but missed hold in shift mode by 0.206 ns
+at ss on one path into the register bridge, whose clock came later than the
+ECO's shift-mode repair saw. The shift-mode repair now repairs the paths
+between clock trees to 0.30 ns more margin. Run 32 ran `make signoff` with
+it from a clean clone into an empty build folder: SIGNOFF OPEN with 21
+checks passed, hold met in both modes at every corner, core skew 0.502 ns,
+and setup missed by 1.930 ns at ss on lane-to-formatter paths. Routing and
+the checks that rest on it stay open.
 
-<img src="runs/r31_layout.png" alt="Layout of run 31" width="400">
+<img src="runs/r32_layout.png" alt="Layout of run 32" width="400">
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes (58,311 with four) at the first synthesis; 41,315 with the frozen eight-macro RTL (52,169 with four lanes) | run 01, commit 1bd7e3f; run 25; `make count` |
-| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 31 (`signoff`, goals pass) |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -1.244 ns at ss (17 endpoints, lane 0 result queue to the output formatter's word pick, TNS -8.38) and +3.90 ns at tt; functional hold met at every corner (worst +0.011 ns at ff); shift-mode hold -0.206 ns at ss, -0.096 ns at tt and -0.021 ns at ff on the register port's write data into the bridge (run 29: hold met everywhere, setup -0.932 ns) | run 31 (`signoff`) |
-| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 57.81% final | run 31, `make utilization` |
-| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,053 in the routing stage (38,606 after the diodes, run 29); the routing stage left 20,766 violations in the router's report (run 29) and the ECO stage 20,952; sign-off counts 19,584 router violations, 27,160 shorts, 0 open nets, 30,314 DRC violations, 1,154 LVS shorts and 127 antenna nets | run 31 |
-| Static IR drop | 2% per rail | 6.36 mV (0.353%) | run 31 (`signoff`) |
-| Core-domain skew | 0.6 ns | 0.502 ns (ss) and 0.274 ns (ff) with extracted parasitics, between a coefficient port capture flop and a register-bridge state flop; the ECO's clock trim had estimated 0.448 ns, and 0.836 ns before it (run 29: 0.658 ns) | run 31, `make skew-final` |
-| Idle standard-cell power | at most 15% of full load | 9.82% (4.95 mW idle against 50.43 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 31, `make idle-power` |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,162 trunk nets; padded cells with a neighbour within one site: 0 of 3,707; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 296 (missed, at SRAM pin access) | run 31, `make rule-check` |
-| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 31, `make scan-shift` |
-| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 31, `make fourstate` |
-| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 31 (`signoff`) |
-| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 31 (`signoff`) |
-| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 31 (`signoff`) |
-| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 31 (`signoff`) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 | run 31 (`signoff`) |
+| Event time | at most 88 core cycles with three lanes (64 with four, for 1 MHz) | 88.00 cycles; the sustained trigger rate is capped near 852 kHz | run 32 (`signoff`, goals pass) |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | with extracted parasitics after the full routing pass and the ECO stage: setup WNS -1.930 ns at ss (21 endpoints, lane 2 result queue to the output formatter's word pick, TNS -13.68) and +3.75 ns at tt; hold met in both modes at every corner (worst +0.037 ns at ff, +0.154 ns at ss) (run 31: setup -1.244 ns, shift-mode hold -0.206 ns at ss) | run 32 (`signoff`) |
+| Outline and utilization | 1.5:1 at 45% | 2,253.08 x 1,496.00 um core (1.506, flat), 44.96% starting and 58.09% final | run 32, `make utilization` |
+| Routing | no overflow, no violations | not yet routable with eight macros: global-route overflow 17,391 after placement (run 20), 31,304 in the routing stage (39,365 after the diodes); the routing stage left 20,762 violations in the router's report and the ECO stage 20,917; sign-off counts 19,007 router violations, 28,778 shorts, 0 open nets, 33,934 DRC violations, 1,221 LVS shorts and 146 antenna nets | run 32 |
+| Static IR drop | 2% per rail | 6.37 mV (0.354%) | run 32 (`signoff`) |
+| Core-domain skew | 0.6 ns | 0.502 ns (ss) and 0.257 ns (ff) with extracted parasitics, between a register-bridge capture flop and a dispatch flop; the ECO's clock trim had estimated 0.449 ns, and 0.905 ns before it | run 32, `make skew-final` |
+| Idle standard-cell power | at most 15% of full load | 9.79% (4.94 mW idle against 50.52 mW on the workload, standard cells, typical Liberty, slow-corner extraction) | run 32, `make idle-power` |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,179 trunk nets; padded cells with a neighbour within one site: 0 of 3,708; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 300 (missed, at SRAM pin access) | run 32, `make rule-check` |
+| Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation 8 of 8 chains pass on the final netlist, with every SRAM port deselected at each of 3,940 shift edges | run 32, `make scan-shift` |
+| No control output unknown after reset (Icarus, four-state) | none unknown | 0 of 1,200 checks unknown | run 32, `make fourstate` |
+| Testbench on RTL | all runs pass | 12 of 12 runs pass | run 32 (`signoff`) |
+| Gate-level simulation | every run, random starts and all ones | 24 of 24 items pass on the synthesised and the final netlist | run 32 (`signoff`) |
+| Equivalence | final netlist equal to the synthesised one and the RTL | equal to the synthesised netlist and to the RTL | run 32 (`signoff`) |
+| Coverage (in CI) | 90% of lines and branches | 99.88% of lines, 99.65% of branches | run 32 (`signoff`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 | run 32 (`signoff`) |
 
-Run 31 ran from the ECO stage on: its synthesis, placement, clock trees and
-routing stage are run 29's, which came from a clean checkout into an empty
-build folder, and whose inputs make found unchanged. The sign-off verdict
-of run 31 and every miss, with its figure, are in `signoff/pending` and
-`runs/signoff.csv`. The record of run 31 gives the worst setup and hold
-paths of each mode and corner and the ECO stage's steps, run 30 the
+Run 32 ran from a clean clone into an empty build folder: `make route` at
+commit b342c2d, then, with commit eb4ccd0 (the ECO stage's script alone)
+pulled in, `make signoff` in the same folder. The sign-off verdict of run
+32 and every miss, with its figure, are in `signoff/pending` and
+`runs/signoff.csv`. The record of run 32 gives the worst setup and hold
+paths of each mode and corner and the ECO stage's steps, run 31 the
+shift-mode hold miss that led to the margin between clock trees, run 30 the
 measurements behind the trim's guards and the trunk-pass latency check,
-run 29 the last run from an empty build folder, the neighbour pass and the
+run 29 the neighbour pass and the
 cause of its skew, run 27 the rebuilt
 ECO stage, run 28 the orientation fix with a partial
 sign-off, run 26 the previous ECO stage and the routing
@@ -105,40 +109,53 @@ outside the SRAM footprints in the floorplan (floorplan check).
 - The ECO's clock trim works open loop on the routed database's
   extraction. Its guards come from the latencies that runs 29 and 30
   measured (a penalty limit, a floor check with a cell's whole delay, a
-  padding guard and the measured padding delay), and run 31 met the skew
-  limit with them (0.502 ns against an estimate of 0.448 ns), but single
-  sinks still land up to 0.24 ns from their estimate. The trimmed trees are
-  not timed again before the detailed route; a one-off probe of the trunk
-  pass (run 30's record) did that by hand.
-- The shift-mode hold repair times the trimmed trees on the routed
-  database's extraction, before the ECO's trunk pass routes the changed
-  trunk nets again. In run 31 it saw the worst shift-mode hold at ss at
-  +0.075 ns, and sign-off measures -0.206 ns on the register port's write
-  data into the bridge's `access_wdata_q[25]`: the trunk pass routed the
-  output net of `clkbuf_2_2_0_clk_core`, which feeds six new padding cells,
-  at 0.661 pF against 0.566 pF, and the flop's clock came 0.28 ns later than
-  that session saw.
+  padding guard and the measured padding delay), and runs 31 and 32 met
+  the skew limit with them (0.502 ns against estimates of 0.448 and
+  0.449 ns), but in run 31 single sinks landed up to 0.24 ns from their
+  estimate. The trimmed trees are not timed again before the detailed
+  route; a one-off probe of the trunk pass (run 30's record) did that by
+  hand.
+- The shift-mode hold repair still times the trimmed trees before the ECO's
+  trunk pass routes the changed trunk nets again (in run 31 the bridge's
+  capture clock came 0.28 ns later than the repair saw). It covers that
+  error on the paths between clock trees with a fixed 0.30 ns of margin,
+  measured on one run, not with the routed trunk; within a tree the error
+  is left to cancel on the shared clock path. The margin cost 237 hold
+  buffers in run 32, most of them at ff, where the error is smaller.
+- The ECO's functional repair times the nets that it makes with their pin
+  loads alone: the session reads the routed database's extraction, and
+  OpenROAD warns that it has no estimate for the new nets (EST-0027). On
+  run 32's worst setup path two `clkbuf_1` repeaters that the repair put
+  in drive 2 fF in the repair's view and 20 and 39 fF after the route, and
+  the two `a222oi_1` gates that drive them have 0.85 to 0.98 ns of output
+  slew there and 1.22 to 1.32 ns after the route. A timing report of the repair's database with
+  the routed database's extraction gives that path -0.219 ns, and
+  sign-off -1.930 ns; the same path had +0.484 ns in run 31, without those
+  repeaters.
 - The ECO stage still undoes the resizes that cannot grow in place even
-  with their neighbours free (59 in run 31 and 57 in run 29, against 321 in
-  run 27), and sign-off counts 2,542 pins over the slew limit at ss (run 31). A second slew repair
+  with their neighbours free (48 in run 32, 59 in run 31 and 57 in run 29,
+  against 321 in run 27), and sign-off counts 2,690 pins over the slew
+  limit at ss (run 32). A second slew repair
   in the rounds stopped on RSZ-3006 (a buffer in front of a load pin of a
   cell kept at its size), so it was taken out again.
-- Clock-pin slew misses at 64 pins (351.8 ps at tt against 150 ps, run 31):
-  padding cells built as `clkbuf_8` drive up to 19 sinks, and tree buffers
-  drive leaf nets of 0.12 to 0.22 pF. The worst is a dispatch flop behind
-  `clock_pad_485`, which run 29's trim took out and run 31's keeps under its
-  penalty limit. Upsizing the padding cells in the trim was tried on run
+- Clock-pin slew misses at 88 pins (360.0 ps at tt against 150 ps, run 32;
+  351.8 ps at 64 pins in run 31): padding cells built as `clkbuf_8` drive
+  up to 19 sinks, and tree buffers drive leaf nets of 0.12 to 0.22 pF. The
+  worst is the dispatch flop `stage_samples_q[34]`; in run 31 it was a
+  dispatch flop behind `clock_pad_485`, which run 29's trim took out and
+  run 31's keeps under its penalty limit. Upsizing the padding cells in the trim was tried on run
   26's routed database and not taken: it raised the predicted skew and left
   the tree buffers over (run 29's record).
 - The ECO stage routes every signal net again in detail, on the routing
   stage's guides for the nets that it did not change, because an
   incremental route around the old wires ended worse (181,032 violations in
-  the router's count after two rounds, run 24). Its route left 131,959 in
-  that count in run 31 and 125,377 in run 29, against 106,456 after the
-  routing stage; the neighbour pass moves more cells than the ECO of run 27
-  did (116,688). Setup at ss moved from -0.932 ns (run 29) to -1.244 ns
+  the router's count after two rounds, run 24). Its route left 138,712 in
+  that count in run 32 (108,367 after its routing stage), 131,959 in run 31
+  and 125,377 in run 29, against 106,456 after run 29's routing stage; the
+  neighbour pass moves more cells than the ECO of run 27 did (116,688). Setup at ss moved from -0.932 ns (run 29) to -1.244 ns
   (run 31) on the same path, whose two clock pins both came 0.046 ns later:
-  the new route of the data path made the difference.
+  the new route of the data path made the difference. In run 32 that path
+  has -1.097 ns, and the repeaters above make another path the worst.
 - The clock trees reach about 6.0 ns of latency at ss. The plan derives it
   from the stages that the tree builder makes: a four-level core tree, the
   lane gate, two stages to a nested gate and a two-level leaf tree. A core
@@ -230,7 +247,8 @@ the placed database, checks the floorplan and scan targets, runs
 `signoff run --early` on the placed database and flushes every scan chain of
 the placed netlist, including the check that every SRAM port stays
 deselected during shift. A clean-clone run of commit c349f89 with an empty
-HOME took 13 minutes on 15 cores, beside a routing trial. Other targets:
+HOME took 13 minutes on 15 cores, beside a routing trial, and one of commit
+eb4ccd0 15 minutes beside run 32's routing stage. Other targets:
 
 | Target | Result |
 |---|---|
@@ -251,14 +269,15 @@ HOME took 13 minutes on 15 cores, beside a routing trial. Other targets:
 | `make skew-final`, `make utilization`, `make idle-power` | core-domain skew on extracted parasitics, starting and final utilization, and the idle-power ratio of the final netlist |
 | `make signoff` | the whole flow to GDS and hand-off views, the full `signoff` run and every own check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-`make signoff` took 92 minutes for the routing stage on 9 threads (run 26:
-2.6 minutes for the trunk pass, 17 for the global route with its repairs
-and diodes, 73 for three detailed-routing rounds). The ECO stage took 106
-minutes on 14 threads, 90 of them for three detailed-routing rounds, and
-the final database, the hand-off views, sign-off and the own checks about
-58 on 14 threads (run 29); on 12 threads the ECO stage took 137 minutes,
-117 of them for the detailed route (run 31). The stages up to the clock trees take about 13
-minutes on 8 threads (run 24). `ROUTE_FIRST_PASS=1` skips the repairs on the
+In run 32, on a machine running nothing else, the stages up to the clock
+trees took 14 minutes and the routing stage 69 minutes on 13 threads (1.7
+minutes for the trunk pass, 16 for the global route with its repairs and
+diodes, 52 for three detailed-routing rounds); the ECO stage took 61
+minutes on 14 threads, 47 of them for three detailed-routing rounds, and
+the final database, the hand-off views, sign-off and the own checks
+39 minutes on 14 threads. Runs 26 to 31, with other work on the machine,
+took 92 minutes for the routing stage on 9 threads and 106 to 137 minutes
+for the ECO stage on 14 and 12 threads. `ROUTE_FIRST_PASS=1` skips the repairs on the
 global route and the antenna diodes and gives the detailed router one round
 in the routing stage and in the ECO stage, for quick first figures (run 22,
 86 minutes in all before the ECO stage existed); the same
@@ -286,7 +305,8 @@ the final clean-up (`splitnets` had ordered new wires by memory address):
 two clean syntheses of commit 621d9ce gave byte-identical netlists, and so
 did the five clean runs of the frozen RTL (runs 21 to 24 and a run stopped
 before them), on 6, 8, 10 and 12 threads, whose placements were
-byte-identical too. An earlier pair of placements of one netlist had differed in the
+byte-identical too; runs 29 and 32, on 9 and 13 threads, gave the same
+netlist and placement again. An earlier pair of placements of one netlist had differed in the
 mirroring of 4 cells, so each figure still names the run that made it. The run
 ends with a failure, because the sign-off verdict and some own checks fail.
 `make row-crossings` counts the logical nets through every gap between
