@@ -131,7 +131,11 @@ outside the SRAM footprints in the floorplan (floorplan check).
   slew there and 1.22 to 1.32 ns after the route. A timing report of the repair's database with
   the routed database's extraction gives that path -0.219 ns, and
   sign-off -1.930 ns; the same path had +0.484 ns in run 31, without those
-  repeaters.
+  repeaters. Calling `estimate_parasitics -placement` ahead of reading the
+  extraction was tried once on run 32's database: a short session then
+  estimated such a net at 10 fF, but the repair step stopped with EST-0104
+  (inconsistent parasitics state) after its antenna repair, so the flow
+  does not do it.
 - The ECO stage still undoes the resizes that cannot grow in place even
   with their neighbours free (48 in run 32, 59 in run 31 and 57 in run 29,
   against 321 in run 27), and sign-off counts 2,690 pins over the slew
