@@ -41,7 +41,7 @@ module coef_port #(
     // Give the bridge the cycle that lane 3 would own. Its word replaces
     // lane 2's one cycle after lane 2 has picked it, and is held through the
     // cycle in which lane 3 would pick, so no lane takes it. With four lanes
-    // every cycle has an owner, and the bridge's request is dropped.
+    // every cycle has an owner, and the bridge reads port 0 instead.
     assign spare       = LANES < 4 && last_phase[(TAP + 3) % 4];
     assign bridge_read = spare & ~bridge_csb;
 

@@ -99,6 +99,7 @@ module lecce_pru #(
     wire [8:0]                 bank_p0_addr;
     wire [31:0]                bank_p0_din;
     wire [SHAPE_BANKS*32-1:0]  shape_p0_dout;
+    wire [TAPS*32-1:0]         coef_p0_dout;
     wire                       shape_read_csb;
     wire [8:0]                 shape_read_addr;
     wire                       shape_next_csb;
@@ -266,7 +267,7 @@ module lecce_pru #(
             .p0_wmask (4'hf),
             .p0_addr  (bank_p0_addr),
             .p0_din   (bank_p0_din),
-            .p0_dout  (),
+            .p0_dout  (coef_p0_dout[32*t +: 32]),
             .p1_csb   (coef_read_csb[t]),
             .p1_addr  (coef_read_addr[9*t +: 9]),
             .p1_dout  (coef_read_dout[32*t +: 32])
@@ -373,6 +374,7 @@ module lecce_pru #(
         .bank_addr       (bank_p0_addr),
         .bank_din        (bank_p0_din),
         .shape_dout      (shape_p0_dout),
+        .coef_dout       (coef_p0_dout),
         .coef_read_csb   (coef_bridge_csb),
         .coef_words      (coef_words),
         .phase           (phase),

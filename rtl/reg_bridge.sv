@@ -41,6 +41,7 @@ module reg_bridge #(
     output wire [8:0]                 bank_addr,
     output wire [31:0]                bank_din,
     input  wire [63:0]                shape_dout,
+    input  wire [127:0]               coef_dout,
 
     output wire [3:0]                 coef_read_csb,
     input  wire [127:0]               coef_words,
@@ -112,8 +113,9 @@ module reg_bridge #(
     wire                  bank_wait;
     logic                 issued_q;
 
-    // Bank reads, shape words captured per macro, then picked per group
+    // Bank reads, port-0 words captured per macro, then picked per group
     wire  [31:0]          captured [2];
+    wire  [31:0]          coef_captured [TAPS];
     wire  [31:0]          group_word [GROUPS];
     wire                  capture_clk;
     wire                  pick_clk;
@@ -173,7 +175,7 @@ module reg_bridge #(
     // Decode the address
     always_comb begin
         coef_hit     = access_addr_q[13:11] == 3'b000;
-        coef_read    = coef_hit & ~access_write_q;
+        coef_read    = coef_hit & ~access_write_q & (LANES < 4);
         shape_hit    = access_addr_q[13:10] == 4'b0100;
         bank_hit     = coef_hit | shape_hit;
         pedestal_hit = access_addr_q[13:6] == 8'h80;
@@ -241,16 +243,21 @@ module reg_bridge #(
     end
 
     // Find the cycles in which each macro may take the access
-    // A coefficient macro is accessed only in its idle cycle, where the
-    // phase equals its tap, and a shape access waits while the shape port
-    // reads the same word. Both are decided a cycle ahead, so that the
-    // port-0 controls and the read requests come from flops. With four lanes
-    // no coefficient macro has an idle cycle, so a coefficient write may meet
-    // a lane read and a coefficient read returns a lane's word. That setting
-    // serves only the size count.
+    // A coefficient macro is accessed only in a cycle in which the lane that
+    // owns the word's cell does not read it on port 1, and a shape access
+    // waits while the shape port reads the same word. Both are decided a
+    // cycle ahead, so that the port-0 controls and the read requests come
+    // from flops. With three lanes that is the idle cycle, where the phase
+    // equals the tap, and a read takes port 1 there. With four lanes every
+    // port-1 cycle has a reader, so a write goes in when the reader is
+    // another lane than the cell's, and a read goes through port 0.
     always_comb begin
-        for (int t = 0; t < TAPS; t++)
-            may_go[t] = phase + 2'd1 == 2'(t);
+        for (int t = 0; t < TAPS; t++) begin
+            if (LANES < 4)
+                may_go[t] = phase + 2'd1 == 2'(t);
+            else
+                may_go[t] = !access_write_q || phase - 2'(t) != access_addr_q[5:4];
+        end
         for (int k = 0; k < 2; k++)
             may_go[TAPS+k] = !(access_write_q && !shape_next_csb && shape_next_addr == access_addr_q[8:0]);
     end
@@ -311,7 +318,8 @@ module reg_bridge #(
     // Capture port-0 data beside each shape macro. The macro gives it after
     // the falling edge, and the half cycle left cannot reach the register
     // file across the die, so every macro has its own capture register.
-    // A coefficient word is captured by its coefficient port instead.
+    // With three lanes a coefficient word is captured by its coefficient
+    // port instead.
     clock_gate u_capture_gate (
         .clk         (clk),
         .enable      (state_q == READ),
@@ -327,6 +335,20 @@ module reg_bridge #(
         end
 
         assign captured[k] = capture_q;
+    end
+
+    for (genvar t = 0; t < TAPS; t++) begin : g_coef_capture
+        if (LANES < 4) begin : g_port1
+            assign coef_captured[t] = coef_words[32*t +: 32];
+        end else begin : g_port0
+            logic [31:0] capture_q;
+
+            always_ff @(posedge capture_clk) begin
+                capture_q <= coef_dout[32*t +: 32];
+            end
+
+            assign coef_captured[t] = capture_q;
+        end
     end
 
     // Pick the addressed macro of each group (a coefficient macro or the
@@ -346,7 +368,7 @@ module reg_bridge #(
         logic [31:0] word_q;
 
         if (g < TAPS) begin : g_coef
-            assign pick = macro_select_q[g] ? coef_words[32*g +: 32] : 32'd0;
+            assign pick = macro_select_q[g] ? coef_captured[g] : 32'd0;
         end else begin : g_shape
             always_comb begin
                 pick = 32'd0;
