@@ -74,26 +74,39 @@ proc set_layers {} {
 }
 
 # Split the clock nets into trunk and leaf nets
-# A clock net that reaches a flop or SRAM clock pin is a leaf net. Every other
-# clock net with two or more pins belongs to the trunk, from the clock port to
-# the last buffer ahead of the leaves. Clock gates are latches, so
-# -edge_triggered leaves them in the trunk. Returns the two lists of nets.
+# A leaf net drives register clock pins only: flops, SRAMs and the scan
+# lock-up latches. Every other clock net with two or more pins belongs to the
+# trunk, from the clock port to the last buffer ahead of the leaves, and that
+# includes a net that drives clock gates or tree buffers beside some flops,
+# because it lies ahead of the last buffer for every flop behind those cells.
+# Returns the two lists of nets.
 proc clock_trunk_and_leaves {} {
     set sink_ids [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
         dict set sink_ids [[sta::sta_to_db_pin $pin] getId] 1
     }
+    foreach pin [all_registers -level_sensitive -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+            dict set sink_ids [$iterm getId] 1
+        }
+    }
     set trunk {}
     set leaves {}
     foreach net [sta::find_all_clk_nets] {
-        set leaf 0
+        set registers 0
+        set others 0
         foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
             if {[dict exists $sink_ids [$iterm getId]]} {
-                set leaf 1
-                break
+                incr registers
+            } else {
+                incr others
             }
         }
-        if {$leaf} {
+        if {$registers && !$others} {
             lappend leaves $net
         } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             lappend trunk $net

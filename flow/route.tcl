@@ -173,11 +173,22 @@ proc route_globally {report} {
 
 if {$step eq "global"} {
     # Cells that the tree fixed in place stay fixed through every
-    # legalisation of this step, whatever a repair did to their status.
+    # legalisation of this step, whatever a repair did to their status. So
+    # do the flops on routed trunk nets, because the trunk pass has already
+    # reached their clock pins.
     set fixed_cells {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "FIRM"} {
             lappend fixed_cells $inst
+        }
+    }
+    foreach net $held_trunk {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend fixed_cells $inst
+            }
         }
     }
     proc refix {} {
