@@ -119,7 +119,8 @@ bin width is 2^w time units). When ``A1 >= M``, the offset is::
     k  = clamp(floor(ST1 / (SA1 * 2^w) + 1/2), -7, 7)
     n2 = clamp(n1 + k, 0, 7)
 
-and n2 becomes the cell's settled bin. When ``A1 < M``, n2 = n1 and the settled
+and n2 becomes the cell's settled bin before the record's result word is
+offered. When ``A1 < M``, n2 = n1 and the settled
 bin is not changed. Because M is at least 1, SA1 is at least 4096 whenever k is
 formed. An exact integer form of k, which the hardware uses, is::
 
@@ -191,7 +192,9 @@ completes one 32-record event every 88 ``clk_core`` cycles (8 cycles for each
 of the 11 cells of lanes 0 and 1). This caps the sustained trigger rate near
 852 kHz, below the 1 MHz that four lanes would sustain. A lane runs its cells
 in fixed four-cycle slots, so one or two waiting cells are finished without
-waiting for a third. The lanes' slots are one cycle apart, so a record that
+waiting for a third. With ``res_ready`` high, the result word of a record that
+finds the block idle is offered at most 66 ``clk_core`` cycles after the record
+is accepted. The lanes' slots are one cycle apart, so a record that
 reaches an idle lane can wait up to three cycles for the lane's next slot. The record queue holds 512 records (16 events).
 When it is full, ``tb_ready`` stays low until space is freed.
 
@@ -210,7 +213,7 @@ The register port uses a four-phase handshake on ``clk_reg``:
 
 ``rp_rdata`` keeps the data of the last read until the next read is
 acknowledged, and is 0 after the register reset. A write leaves it unchanged.
-An access takes about 8 ``clk_reg`` cycles from ``rp_req`` to ``rp_ack``.
+An access takes at most 8 ``clk_reg`` cycles from ``rp_req`` to ``rp_ack``.
 
 Address map
 ~~~~~~~~~~~
@@ -240,7 +243,7 @@ Address        Name        Bits   Reset Content
 0x2040 + c     settled     2:0    0     settled bin of cell c
 0x2060         clip        11:0   4095  clip threshold on the high-gain samples
 0x2061         bin width   3:0    4     w, the bin width is 2^w time units
-0x2062         minimum     15:0   1     minimum amplitude M; a write of 0 stores 1
+0x2062         minimum     15:0   1     minimum amplitude M; a write with bits 15:0 at 0 stores 1
 0x2064         records     31:0   0     records written to the record queue (read only)
 0x2065         results     31:0   0     result words taken at the result link (read only)
 0x2066         occupancy   9:0    0     records in the record queue (read only)
@@ -275,7 +278,10 @@ counter in the cycle that a lane or the counter is free.
 updates it
 Register write while records are processed      The new value applies to the records read from
 (pedestal, bin width, minimum)                  the queue after the write. The boundary is free
-                                                to within the records in flight.
+                                                to within the records in flight (at most 36
+                                                records), and each lane has its own boundary.
+                                                A record in flight can use the old minimum at
+                                                bin select and the new one in the time check.
 Clip threshold write while records arrive       The new value applies to the records accepted
                                                 on the link after the write. The boundary is
                                                 free to within the link register, the record
@@ -308,8 +314,10 @@ Reset               Minimum length    Effect
 ``rst_core_n``      8 ``clk_reg``     Every core register, the record queue and all results in
                     cycles (800 ns)   flight are cleared, and ``res_valid`` falls at once.
                                       ``tb_ready`` falls within 3 ``clk_sample`` cycles, and records
-                                      accepted in that window are lost. Registers return to their
-                                      reset values. Bank contents are kept.
+                                      accepted in that window are lost. After the reset, no result
+                                      is sent for a record accepted before ``tb_ready`` fell.
+                                      Registers return to their reset values. Bank contents are
+                                      kept.
 ``rst_reg_n``       8 ``clk_reg``     ``rp_ack`` and ``rp_rdata`` are cleared at once. An access
                     cycles (800 ns)   in progress may or may not have been performed.
 =================== ================= =============================================================
@@ -320,7 +328,8 @@ that it is clear. The resets may be asserted in any combination and order.
 
 ``tb_ready`` stays low while ``rst_sample_n`` is low and while the core reset
 holds the record crossing. It rises no earlier than the third ``clk_sample``
-edge after both have ended. ``rp_ack`` does not rise while ``rst_reg_n`` is
+edge after both have ended. The core reset holds the record crossing until the
+fourth ``clk_core`` edge after ``rst_core_n`` rises. ``rp_ack`` does not rise while ``rst_reg_n`` is
 low, and does not rise later than 3 ``clk_reg`` cycles after ``rst_core_n``
 falls until the core reset has ended. An access that is acknowledged in that
 window was completed before the reset. A core reset does not lower an
