@@ -594,10 +594,11 @@ still to run says so.
    * - X5
      - With four lanes a coefficient write meets a lane read and a read
        returns a lane's word.
-     - low
-     - Already handled: four lanes serve only the size count, and the plan
-       says so.
-     - ``make count``.
+     - medium
+     - Fixed: with four lanes a coefficient write waits for a cycle whose
+       port-1 reader is another lane than the cell's, and a read takes
+       port 0. Three lanes are unchanged.
+     - ``make bench-lanes4``.
    * - X6
      - The latency table's rows did not follow from its own stage delay.
      - low

@@ -262,9 +262,12 @@ coefficient macro only in that macro's idle cycle, which the table above gives
 as the cycle where the count equals the tap (p = t). The bridge decides one
 cycle ahead from the count, so ``csb0`` and ``web0`` come straight from its
 flops and no address compare sits in front of the pins. A write waits at most
-three cycles, against an access of about 80 core cycles. With four lanes,
-which the RTL keeps only for the size count, no macro has an idle cycle, so a
-coefficient write can meet a lane read. A shape macro has no idle cycle,
+three cycles, against an access of at most 8 ``clk_reg`` cycles (60 core
+cycles). With four lanes no macro has an idle cycle, because lane l reads
+macro t in the cycle where p = (t + l + 1) mod 4. Only the lane that owns a
+cell reads that cell's words, so the bridge writes macro t in any cycle whose
+reader is another lane than the cell's (cell mod 4, bits 5:4 of the bank
+index), which is three cycles in four. A shape macro has no idle cycle,
 because the shape port reads every cycle that a lane asks for. The shape port
 decides its next port-1 address one cycle ahead, and the bridge compares it
 with its write address in that cycle and registers the result, so a write to
@@ -290,11 +293,13 @@ make the bridge read the word that it writes. The word is captured beside the
 macro as for a lane and is held in the cycle in which lane 3 would pick it,
 two cycles after the idle cycle, and the bridge picks it in that cycle. Lane 2
 picks its own word from the same flops one cycle earlier, so a bridge read
-never delays or changes a lane read. With four lanes a coefficient read
-returns the word that a lane last read from the macro. Port 0 of a coefficient
+never delays or changes a lane read. With three lanes port 0 of a coefficient
 macro is only written. Its ``dout0`` pins are left unconnected, because their
 128 wires to the bridge crossed the most congested channel and their pin
-access put met4 shapes on reserved tracks.
+access put met4 shapes on reserved tracks. With four lanes every port-1 cycle
+has a reader, so a coefficient read goes through port 0 like a shape read: the
+word is captured beside the macro and picked in the next cycle. Two reads of
+one address at one edge need no hold.
 
 While ``scan_en`` is high, both ports of every macro are held deselected in
 the SRAM wrapper, so that shifting writes no random words into the banks and
