@@ -232,6 +232,30 @@ rule-check: $(if $(filter build/final/6_final.odb,$(RULE_CHECK_ODB)),build/final
 	@mkdir -p $(dir $(RULE_CHECK_LOG))
 	CHECK_ODB=$(RULE_CHECK_ODB) $(OPENROAD) scripts/rule_check.tcl 2>&1 | tee $(RULE_CHECK_LOG)
 
+# Rule check probe
+# The trunk count of the rule check must rise on a copy of a routed database
+# in which a clock net that drives a clock gate also drives a flop and has a
+# met2 wire. Run it on a routed database: make rule-check-probe PROBE_ODB=...
+PROBE_ODB ?= build/final/6_final.odb
+PROBE_DIR := build/flow/checks/rule_check_probe
+TRUNK_COUNT := sed -n 's|^rule_check: trunk wire segments off met3/met4: \([0-9][0-9]*\) .*|\1|p'
+
+.PHONY: rule-check-probe
+rule-check-probe: $(TECH_OUT)
+	@mkdir -p $(PROBE_DIR)
+	PROBE_ODB=$(PROBE_ODB) PROBE_OUT=$(PROBE_DIR)/probe.odb $(OPENROAD) scripts/rule_check_probe.tcl 2>&1 | tee $(PROBE_DIR)/probe.log
+	CHECK_ODB=$(PROBE_ODB) $(OPENROAD) scripts/rule_check.tcl > $(PROBE_DIR)/rule_check_source.log 2>&1 || true
+	CHECK_ODB=$(PROBE_DIR)/probe.odb $(OPENROAD) scripts/rule_check.tcl > $(PROBE_DIR)/rule_check_probe.log 2>&1 || true
+	@before=$$($(TRUNK_COUNT) $(PROBE_DIR)/rule_check_source.log); \
+	after=$$($(TRUNK_COUNT) $(PROBE_DIR)/rule_check_probe.log); \
+	if [ -z "$$before" ] || [ -z "$$after" ]; then \
+		echo "rule-check-probe: FAIL, the trunk count was not determined on both databases"; exit 1; \
+	fi; \
+	if [ "$$after" -le "$$before" ] || ! grep -q '^rule_check: FAIL' $(PROBE_DIR)/rule_check_probe.log; then \
+		echo "rule-check-probe: FAIL, the rule check counts $$after trunk segments off met3/met4 on the probe and $$before on $(PROBE_ODB)"; exit 1; \
+	fi; \
+	echo "rule-check-probe: pass, the rule check counts $$after trunk segments off met3/met4 on the probe and $$before on $(PROBE_ODB)"
+
 # Checks of the hand-off views
 # Each check must print its PASS line and exit cleanly, so a crash, a missing
 # file or a missing tool fails it. The flat figures of the Liberty check are
@@ -386,11 +410,69 @@ UTILIZATION_ODB ?= build/final/6_final.odb
 utilization: $(if $(filter build/final/6_final.odb,$(UTILIZATION_ODB)),build/final/6_final.odb)
 	UTILIZATION_ODB=$(UTILIZATION_ODB) $(OPENROAD) scripts/utilization.tcl
 
+# Bench with four lanes
+# The sign-off builds the testbench with the block's default of three lanes.
+# This target builds it with LANES=4, which BENCH_LANES_OVERRIDE passes on to
+# the block, and runs the coefficient access test and then every run of the
+# sign-off's bench. A run passes only when its last line is the bench's pass
+# line, with no failure or failed assertion. The kit SRAM model is copied with
+# its per-access messages off, and the clock gate cell comes from the kit's
+# functional models.
+BENCH_LANES4_OUT ?= build/bench_lanes4
+BENCH_LANES4_RTL ?= $(RTL_FILES)
+BENCH_LANES4_RUNS ?= "+test=coefficient_traffic +seed=41" $(BENCH_RUNS)
+BENCH_LANES4_SECONDS ?= 300
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join("\"%s\"" % p for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+.PHONY: bench-lanes4
+bench-lanes4:
+	@mkdir -p $(BENCH_LANES4_OUT)
+	@echo "bench_lanes4: preparing the SRAM model"
+	@sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v \
+		> $(BENCH_LANES4_OUT)/$(SRAM).v
+	@grep -q 'parameter VERBOSE = 0 ;' $(BENCH_LANES4_OUT)/$(SRAM).v
+	@echo "bench_lanes4: compiling the testbench with LANES=4 in $(BENCH_LANES4_OUT)"
+	@start=$$(date +%s); \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		-DFUNCTIONAL -DUNIT_DELAY= -DBENCH_LANES_OVERRIDE -GLANES=4 --top-module lecce_pru_tb -j $(THREADS) \
+		--Mdir $(BENCH_LANES4_OUT)/obj -o lecce_pru_tb \
+		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(BENCH_LANES4_OUT)/$(SRAM).v \
+		$(BENCH_LANES4_RTL) $(BENCH_FILES) > $(BENCH_LANES4_OUT)/compile.log 2>&1 \
+		|| { tail -n 30 $(BENCH_LANES4_OUT)/compile.log; echo "bench_lanes4: compile failed"; exit 1; }; \
+	echo "bench_lanes4: compiled in $$(( $$(date +%s) - start )) s"
+	@rm -rf $(BENCH_LANES4_OUT)/runs && mkdir -p $(BENCH_LANES4_OUT)/runs
+	@status=0; failed=""; passed=0; \
+	for run in $(BENCH_LANES4_RUNS); do \
+		name=$$(echo "$$run" | sed -e 's/^+//' -e 's/ +/,/g'); \
+		log="$(BENCH_LANES4_OUT)/runs/$$name.log"; \
+		echo "bench_lanes4: running $$run"; \
+		start=$$(date +%s); \
+		rc=0; \
+		timeout $(BENCH_LANES4_SECONDS) $(BENCH_LANES4_OUT)/obj/lecce_pru_tb $$run +period_ns=$(BENCH_PERIOD) +verilator+quiet \
+			> "$$log" 2>&1 || rc=$$?; \
+		seconds=$$(( $$(date +%s) - start )); \
+		last=$$(grep -v -e '^- ' -e '^$$' "$$log" | tail -n 1 || true); \
+		if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$$log"; then \
+			echo "bench_lanes4: $$name passed in $$seconds s"; \
+			passed=$$((passed + 1)); \
+		else \
+			{ grep -E 'BENCH FAIL|%Error' "$$log" || echo "$$last"; } | awk 'shown++ < 5'; \
+			if [ $$rc -eq 124 ]; then echo "bench_lanes4: $$name timed out after $(BENCH_LANES4_SECONDS) s"; fi; \
+			echo "bench_lanes4: $$name FAILED in $$seconds s with exit code $$rc, see $$log"; \
+			status=1; failed="$$failed $$name"; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "bench_lanes4: $$passed passed, failed:$$failed"; exit 1; fi; \
+	echo "bench_lanes4: $$passed runs passed with four lanes"
+
 # Continuous integration
 # The flow through placement runs beside the bench, so call this with -j.
-ci: lint fourstate bench check-synth early ci-flow early-place scan-shift-place
-	@echo "ci: lint, fourstate, bench, check-synth, early, check-place, check-floorplan, early-place and scan-shift-place passed"
-	@echo "9 passed, 0 failed"
+ci: lint fourstate bench bench-lanes4 check-synth early ci-flow early-place scan-shift-place
+	@echo "ci: lint, fourstate, bench, bench-lanes4, check-synth, early, check-place, check-floorplan, early-place and scan-shift-place passed"
+	@echo "10 passed, 0 failed"
 
 clean:
 	rm -rf build/tech build/synth build/floorplan build/pdn build/place build/flow/checks

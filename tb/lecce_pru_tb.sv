@@ -1,6 +1,8 @@
 // Lecce-PRU top-level testbench
 
-module lecce_pru_tb;
+module lecce_pru_tb #(
+  parameter int LANES = 3
+);
   import lecce_pru_model::*;
   import lecce_pru_pulses::*;
 
@@ -38,7 +40,15 @@ module lecce_pru_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // The sign-off simulates the block with its own default of three lanes. A build that defines
+  // BENCH_LANES_OVERRIDE passes the bench's lane count to the block instead.
+`ifdef BENCH_LANES_OVERRIDE
+  localparam int BLOCK_LANES = LANES;
+  lecce_pru #(.LANES(LANES)) dut (
+`else
+  localparam int BLOCK_LANES = 3;
   lecce_pru dut (
+`endif
     .clk_sample(clk_sample),
     .rst_sample_n(rst_sample_n),
     .tb_valid(tb_valid),
@@ -2573,6 +2583,205 @@ module lecce_pru_tb;
       check_settled("coefficients", 0, CELLS - 1);
     endtask
 
+    // Coefficient words written and read back beside whole events, on every lane and tap
+
+    localparam logic [13:0] PROBE_ADDRESS = 14'h0357;
+    localparam logic [31:0] PROBE_WORD = 32'hfe57_2c66;
+    localparam int TRAFFIC_WRITES = 300;
+    localparam int TRAFFIC_READS = 64;
+    localparam int TRAFFIC_BEHIND = 6;
+    localparam int TRAFFIC_MINIMUM = 65535;
+
+    // Macro whose word of each cell is rewritten, so that the cells of every lane cover every macro
+    function int traffic_tap(int cell_number);
+      return (cell_number / lanes) % TAPS;
+    endfunction
+
+    // One event in cell order that stays on high gain in bin 0 under both versions of each raced word
+    function void make_traffic_event(ref logic [105:0] records[$], input int tag);
+      logic [105:0] record;
+      result_t outcome;
+      int tap;
+      int index;
+      int highest;
+      bit update;
+      int next_bin;
+      bit good;
+      for (int cell_number = 0; cell_number < CELLS; cell_number++) begin
+        tap = traffic_tap(cell_number);
+        index = coefficient_index(cell_number, 0, 0);
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          record = stimulus.record(tag, cell_number, uniform(200.0, 2400.0), bin_start(0) + uniform(-0.1, 0.1));
+          highest = 0;
+          for (int i = 0; i < 4; i++)
+            highest = int'(record[12*i +: 12]) > highest ? int'(record[12*i +: 12]) : highest;
+          good = highest <= 4094;
+          for (int version = 0; version < 2; version++) begin
+            planner.coefficient[tap][index] = coefficient_race_value[cell_number][version];
+            outcome = planner.filter(record, 0, update, next_bin);
+            if (outcome.gain || outcome.bin != 3'd0 || outcome.time_valid || update)
+              good = 0;
+          end
+          planner.coefficient[tap][index] = coefficient_race_value[cell_number][0];
+          if (good)
+            break;
+        end
+        if (!good)
+          fail($sformatf("testbench: no record of cell %0d stays on high gain in bin 0", cell_number));
+        records.push_back(record);
+      end
+    endfunction
+
+    // Cell of a record that the link took a few records ago
+    function int cell_behind_link();
+      return serial_cell[next_serial - 2 - $urandom_range(TRAFFIC_BEHIND - 2)];
+    endfunction
+
+    // Rewrite the raced word of a cell with its next version
+    task write_raced(int cell_number);
+      int version;
+      logic [13:0] address;
+      logic [31:0] word;
+      logic [31:0] read_data;
+      bit during_core_reset;
+      address = coefficient_address(coefficient_race_tap[cell_number], coefficient_race_index[cell_number]);
+      version = ++coefficient_race_started[cell_number];
+      word = coefficient_race_value[cell_number][version % 2];
+      register_access(1, address, word, read_data, during_core_reset);
+      model.write_register(address, word);
+      coefficient_race_done[cell_number] = version;
+    endtask
+
+    task test_coefficient_traffic();
+      logic [105:0] records[$];
+      logic [13:0] idle_words[$];
+      logic [13:0] address;
+      int cell_number;
+      int tap;
+      int lane;
+      int index;
+      int base_taken;
+      int written[MAX_LANES][TAPS];
+      int at_head;
+      int rewrites;
+
+      // Write and read back with the block idle, one word of each lane in each macro
+      $display("coefficient_traffic: %0d lanes, words written and read back with the block idle at %0.1f ns", lanes, $realtime);
+      register_write(PROBE_ADDRESS, PROBE_WORD);
+      register_check(PROBE_ADDRESS, PROBE_WORD, "coefficient_traffic: word read back with the block idle");
+      for (int slot = 0; slot < TAPS * lanes; slot++) begin
+        cell_number = slot % lanes + lanes * $urandom_range((CELLS - 1 - slot % lanes) / lanes);
+        index = coefficient_index(cell_number, $urandom_range(1), $urandom_range(7, 1));
+        address = coefficient_address(slot / lanes, index);
+        if (address == PROBE_ADDRESS)
+          address = coefficient_address(slot / lanes, index ^ 1);
+        idle_words.push_back(address);
+        register_write(address, $urandom);
+      end
+      foreach (idle_words[i])
+        check_model_register(idle_words[i], "coefficient_traffic: word read back with the block idle");
+      check_model_register(PROBE_ADDRESS, "coefficient_traffic: word read back after other writes");
+
+      // High gain and bin 0 for every record, so that every pass reads the words at index 16c
+      for (cell_number = 0; cell_number < CELLS; cell_number++) begin
+        tap = traffic_tap(cell_number);
+        index = coefficient_index(cell_number, 0, 0);
+        coefficient_race_tap[cell_number] = tap;
+        coefficient_race_index[cell_number] = index;
+        coefficient_race_value[cell_number][0] = stimulus.coefficient_image[tap][index];
+        coefficient_race_value[cell_number][1] = toggled_word(stimulus.coefficient_image[tap][index]);
+        coefficient_race_started[cell_number] = 0;
+        coefficient_race_done[cell_number] = 0;
+        coefficient_race_seen[cell_number] = 0;
+      end
+      plan_start();
+      plan_settings(4095, 4, TRAFFIC_MINIMUM, 1);
+      for (cell_number = 0; cell_number < CELLS; cell_number++) begin
+        pedestal_used[cell_number][0] = 1;
+        for (tap = 0; tap < TAPS; tap++)
+          planner.coefficient_touched[tap][coefficient_index(cell_number, 0, 0)] = 1;
+        for (int bank = 0; bank < 2; bank++)
+          planner.shape_touched[bank][shape_index(cell_number, 0, 0)] = 1;
+      end
+      configure(4095, 4, TRAFFIC_MINIMUM);
+      for (cell_number = 0; cell_number < CELLS; cell_number++)
+        register_write(ADDR_SETTLED + 14'(cell_number), 32'd0);
+      load_planned("coefficient_traffic");
+      coefficient_race_steps = 0;
+      for (cell_number = 0; cell_number < CELLS; cell_number++)
+        coefficient_racing[cell_number] = 1;
+
+      // Whole events back to back for as long as the accesses last
+      $display("coefficient_traffic: events back to back from %0.1f ns", $realtime);
+      base_taken = taken_total;
+      background_stop = 0;
+      fork
+        while (!background_stop) begin
+          if (offer_queue.size() < CELLS) begin
+            records.delete();
+            make_traffic_event(records, new_tag());
+            foreach (records[i])
+              send(records[i]);
+          end
+          @(posedge clk_sample);
+        end
+      join_none
+      wait (taken_total > base_taken + CELLS);
+
+      // Rewrite the word of a cell that has just passed the link, one write after another
+      $display("coefficient_traffic: %0d writes beside the traffic from %0.1f ns", TRAFFIC_WRITES, $realtime);
+      for (int i = 0; i < MAX_LANES * TAPS; i++)
+        written[i / TAPS][i % TAPS] = 0;
+      at_head = 0;
+      for (int write = 0; write < TRAFFIC_WRITES; write++) begin
+        cell_number = cell_behind_link();
+        lane = model.lane_of(cell_number);
+        if (lane_queue[lane].size() > 0 && record_cell(lane_queue[lane][0].record) == cell_number)
+          at_head++;
+        written[lane][coefficient_race_tap[cell_number]]++;
+        write_raced(cell_number);
+        if ((write + 1) % 50 == 0)
+          $display("coefficient_traffic: %0d writes at %0.1f ns", write + 1, $realtime);
+      end
+      for (int i = 0; i < lanes * TAPS; i++)
+        if (written[i / TAPS][i % TAPS] == 0)
+          fail($sformatf("testbench: no write reached a word of lane %0d in macro %0d", i / TAPS, i % TAPS));
+      $display("coefficient_traffic: %0d of the writes went to the cell whose result its lane gives next, %0d results so far",
+               at_head, taken_total - base_taken);
+
+      // Read words in use back, every other one right after a write of its own
+      $display("coefficient_traffic: %0d reads beside the traffic from %0.1f ns", TRAFFIC_READS, $realtime);
+      for (int read = 0; read < TRAFFIC_READS; read++) begin
+        cell_number = cell_behind_link();
+        if (read % 2 == 1)
+          write_raced(cell_number);
+        check_model_register(coefficient_address(coefficient_race_tap[cell_number], coefficient_race_index[cell_number]),
+                             "coefficient_traffic: word read back beside the traffic");
+      end
+
+      // Stop the traffic and check every word at rest
+      background_stop = 1;
+      wait_offered("coefficient_traffic");
+      drain("coefficient_traffic");
+      for (cell_number = 0; cell_number < CELLS; cell_number++)
+        coefficient_racing[cell_number] = 0;
+      rewrites = 0;
+      for (cell_number = 0; cell_number < CELLS; cell_number++)
+        rewrites += coefficient_race_done[cell_number];
+      $display("coefficient_traffic: %0d rewrites beside %0d results, %0d version steps seen in the results",
+               rewrites, taken_total - base_taken, coefficient_race_steps);
+      if (coefficient_race_steps < rewrites / 2)
+        fail($sformatf("coefficient_traffic: the results saw only %0d of %0d rewrites", coefficient_race_steps, rewrites));
+      for (cell_number = 0; cell_number < CELLS; cell_number++)
+        check_model_register(coefficient_address(coefficient_race_tap[cell_number], coefficient_race_index[cell_number]),
+                             "coefficient_traffic: rewritten word after the traffic");
+      foreach (idle_words[i])
+        check_model_register(idle_words[i], "coefficient_traffic: word written at idle, after the traffic");
+      check_model_register(PROBE_ADDRESS, "coefficient_traffic: word written at idle, after the traffic");
+      check_counters("coefficient_traffic");
+      check_settled("coefficient_traffic", 0, CELLS - 1);
+    endtask
+
     // Core resets stepped across bank writes (review item T13)
 
     localparam int BANK_RESET_FINE = 150;
@@ -3030,6 +3239,7 @@ module lecce_pru_tb;
         "arithmetic": test_arithmetic();
         "bank_reset": test_bank_reset();
         "coefficients": test_coefficients();
+        "coefficient_traffic": test_coefficient_traffic();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -3041,6 +3251,7 @@ module lecce_pru_tb;
   // Main sequence
 
   real watchdog_ns;
+  int requested_lanes;
 
   initial begin
     failed = 0;
@@ -3122,11 +3333,19 @@ module lecce_pru_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 13.333;
     void'($urandom(seed));
-    if (!$value$plusargs("lanes=%d", lanes))
-      lanes = 3;
+    lanes = LANES;
     model = new(lanes);
     stimulus = new();
     $display("test %s, seed %0d, %0d lanes, clk_core period %0.3f ns", test_name, seed, lanes, core_period);
+
+    // Stop when the model, the block or the run disagree on the lane count
+    if (lanes < 1 || lanes > MAX_LANES)
+      fail($sformatf("testbench built with LANES=%0d, the model covers 1 to %0d lanes", lanes, MAX_LANES));
+    if (BLOCK_LANES != lanes)
+      fail($sformatf("testbench built with LANES=%0d for a block of %0d lanes, BENCH_LANES_OVERRIDE is not defined",
+                     lanes, BLOCK_LANES));
+    if ($value$plusargs("lanes=%d", requested_lanes) && requested_lanes != lanes)
+      fail($sformatf("+lanes=%0d asked for, but the block and the model were built with LANES=%0d", requested_lanes, lanes));
 
     tests = new();
     tests.check_model();
