@@ -26,8 +26,10 @@ Target                               Specification                Result
 ==================================== ============================ =====================================================
 Event time, three lanes              at most 88 core cycles       88.00 cycles (trigger rate capped near 852 kHz)
 Core clock                           75 MHz at ss, 1.60 V, 100 C  setup -2.598 ns at ss on 13 of 21,135 endpoints,
-                                                                  +4.62 ns at tt, +5.27 ns at ff
-Hold                                 met at every corner          met in both modes, worst +0.039 ns at ff
+                                                                  +4.62 ns at tt, +5.27 ns at ff (SRAM paths at
+                                                                  ss and ff are estimates)
+Hold                                 met at every corner          met in both modes, worst +0.039 ns at ff (SRAM
+                                                                  paths are estimates)
 Outline                              1.5:1 at 45%, at most        2,267.80 x 1,512.32 um, 3,429,639 um2,
                                      3,430,000 um2                44.96% starting utilization
 Routing                              clean                        19,534 router violations, 25,287 shorts, 0 open
@@ -102,4 +104,8 @@ Open items
   their footprints, so only 33 of the 617 tracks run clear.
 
 The SRAMs have a typical timing view only, so power, IR drop and the idle
-ratio are estimates.
+ratio are estimates, and so are the setup and hold figures of every path that
+starts or ends at an SRAM at ss and ff, and the Liberty views at ss and ff
+wherever a port's path passes an SRAM. In this release the constraints derate
+the SRAM's delays by 10% but not its setup and hold checks, which stay
+typical.
