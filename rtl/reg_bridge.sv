@@ -352,9 +352,9 @@ module reg_bridge #(
     end
 
     // Pick the addressed macro of each group (a coefficient macro or the
-    // shape pair) one cycle after the capture. A coefficient port holds the
-    // bridge's word only in this cycle, two after the macro's idle cycle,
-    // and a lane's word in the others. A group that was not addressed loads
+    // shape pair) one cycle after the capture. With three lanes a coefficient
+    // port holds the bridge's word only in this cycle, two after the macro's
+    // idle cycle, and a lane's word in the others. An unaddressed group loads
     // 0, so the last stage is a plain OR of the group words.
     clock_gate u_pick_gate (
         .clk         (clk),
