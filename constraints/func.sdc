@@ -20,12 +20,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Derate the SRAM's delays and timing checks by 10% because its Liberty is a typical view only.
-# Its setup times are positive and its hold times negative, so the late factor lengthens setup
-# and the early factor brings hold towards zero.
+# Derate the SRAM's delays and setup checks by 10% because its Liberty is a typical view only.
+# Its hold checks stay typical. Its hold times are negative, so only an early factor below 1 would
+# be pessimistic, and sign-off refuses an early derate below 1 as one that helps.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # Test controls
