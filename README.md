@@ -150,7 +150,8 @@ The test command is:
 
 It lints the RTL for both lane counts, runs a four-state Icarus simulation in
 which no control output may be unknown after reset, runs `signoff` on the
-lock, the design description, the testbench, coverage and the mutants,
+lock, the design description, the testbench, coverage and the mutants, runs
+the testbench with four lanes (`make bench-lanes4`),
 synthesises the block, holds the constraints to the synthesised netlist and
 runs `signoff run --early` on it. Beside the bench it runs the flow through
 placement (floorplan, power grid, global placement, scan stitching, repair
@@ -176,6 +177,7 @@ It ends with a failure while the verdict is not SIGNOFF PASS.
 | `make synth`, `make count` | synthesised netlist and cell report; cell counts for three and four lanes |
 | `make place` | floorplan, power grid and placement with scan chains |
 | `make lint`, `make fourstate`, `make bench` | Verilator lint, four-state reset check, and `signoff` on the lock, design, bench, coverage and mutants |
+| `make bench-lanes4` | the testbench with four lanes: the coefficient access run `coefficient_traffic` and every run of the sign-off's bench |
 | `make early`, `make early-place` | `signoff run --early` on the synthesised netlist or the placed database |
 | `make check-synth`, `make ci-flow` | constraints on the synthesised netlist; constraints, macros, supplies, floorplan and scan on the placed database |
 | `make scan-shift-place`, `make scan-shift` | scan shift simulation of the placed or the final netlist |
@@ -186,6 +188,7 @@ It ends with a failure while the verdict is not SIGNOFF PASS.
 | `make row-crossings` | logical nets through every gap between macros, with the usable tracks there |
 | `make layout-picture` | the final layout with its cells coloured by unit and its wiring, and the congestion of the first global route |
 | `make rule-check` | manufacturability rule check (trunk layers, padded neighbours, reserved tracks) on the final database |
+| `make rule-check-probe` | the rule check on a copy of a routed database (`PROBE_ODB`) in which a clock net that drives a clock gate and a flop has a met2 wire; passes only if the trunk count rises |
 | `make skew-final`, `make utilization`, `make idle-power` | core-domain skew on extracted parasitics, starting and final utilization, idle-power ratio |
 | `make signoff` | everything above from a clean checkout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
@@ -225,7 +228,13 @@ register was taken out again at commit bac0e9b, with run 33's trials and
 run 34's route as the reason: its 1% of cell area raised the first global
 route after the trees from 28,753 to 32,710 overflow, and run 34 routed
 with twice run 32's shorts (design review row Y8). The RTL is therefore
-run 32's again, 41,315 cells and 422,207 um2.
+run 32's again, 41,315 cells and 422,207 um2. It was changed once more at
+commit 5171561, with a failing four-lane bench run as the reason: with four
+lanes a register write to a coefficient macro met a lane's read of the same
+word, and a coefficient read returned a lane's word. A write now waits for a
+cycle whose port-1 reader is another lane than the word's cell's, and with
+four lanes a read takes port 0 (design review row X5). The three-lane logic
+is unchanged, and its synthesis gives 41,384 cells and 421,991 um2 (run 38).
 Coverage of at least 90% of lines and branches and the mutants are
 judged in CI by `make bench`. From here on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit and in its run
