@@ -137,7 +137,21 @@ decided something. The known weaknesses follow.
   sign-off's proof does not finish on either.
 - The idle-power ratio uses the typical Liberty with the slow-corner
   extraction, and the SRAMs have a typical view only, so power and IR drop
-  are estimates.
+  are estimates. So are the setup and hold figures at ss and ff of every
+  path that starts or ends at an SRAM, and the Liberty views at ss and ff
+  wherever a port's path passes an SRAM.
+- The constraints derate the SRAM's delays and setup checks by 10%, but its
+  hold checks stay typical. The SRAM's hold times are negative, so only an
+  early derate below 1 would be pessimistic, and `signoff`'s sdc check
+  refuses such a derate as one that helps.
+- The four-lane configuration is simulated (`make bench-lanes4`) but not
+  built, so the 128 port-0 capture flops that it adds beside the
+  coefficient macros have not been timed. The testbench passes its lane
+  count to the block only where `BENCH_LANES_OVERRIDE` is defined, because
+  `signoff` refuses a bench that overrides the design's parameters, so the
+  testbench states the block's default of three lanes itself.
+- The run `coefficient_traffic` runs at four lanes only, because the
+  sign-off's bench already holds its most of 12 runs.
 - The bench does not write the clip threshold while records arrive.
 - The global router's congestion report stops at 20,000 gcells, so the
   routing budget shares out only the overflow that the report names.
