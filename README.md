@@ -151,7 +151,7 @@ decided something. The known weaknesses follow.
   `signoff` refuses a bench that overrides the design's parameters, so the
   testbench states the block's default of three lanes itself.
 - The run `coefficient_traffic` runs at four lanes only, because the
-  sign-off's bench already holds its most of 12 runs.
+  sign-off's bench already holds the 12 runs that it allows.
 - The bench does not write the clip threshold while records arrive.
 - The global router's congestion report stops at 20,000 gcells, so the
   routing budget shares out only the overflow that the report names.
