@@ -79,7 +79,8 @@ proc set_layers {} {
 # trunk, from the clock port to the last buffer ahead of the leaves, and that
 # includes a net that drives clock gates or tree buffers beside some flops,
 # because it lies ahead of the last buffer for every flop behind those cells.
-# Returns the two lists of nets.
+# Antenna diodes are no loads of the tree, so a leaf net keeps its class when
+# the routing stage gives it diodes. Returns the two lists of nets.
 proc clock_trunk_and_leaves {} {
     set sink_ids [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -97,7 +98,7 @@ proc clock_trunk_and_leaves {} {
         set registers 0
         set others 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
                 continue
             }
             if {[dict exists $sink_ids [$iterm getId]]} {
