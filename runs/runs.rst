@@ -44,6 +44,7 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 35  make signoff, clean   bac0e9b    -2.60 -11.9 +0.039 29,550   30,342 0.635 mm2
 36  tree trials           573f356    +1.11 0.00  +0.043 30,847   n/a    0.422 mm2
 37  outline probes        055460b    n/a   n/a   n/a    2,332    n/a    0.422 mm2
+38  make signoff, clean   81de95f    -1.73 -13.6 +0.032 30,611   35,331 0.422 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -177,3 +178,11 @@ one, and release 1.0 goes out from it. Run 36 split the clock nets that the
 tree builder leaves wide, and run 37 measured the outline that the route
 would need: the same netlist overflows by 2,332 with 15% more die area and
 by 328 with 25% more, against 30,398 on the specification's outline.
+
+Run 38 ran ``make signoff`` of the four-lane coefficient access, the SRAM
+setup derate and the new trunk classes, from a clean clone of commit
+81de95f, and went on from its routed database at commit f078ff3 after the
+ECO stopped on antenna diodes counted as trunk loads. The clock-pin slew is
+met (147.2 ps), setup at ss is -1.728 ns, and the trunk holds 1,119 nets
+with no segment off met3/met4. Its route has more shorts and DRC
+violations than run 35's, so release 1.0 stays on run 35.
