@@ -204,6 +204,12 @@ the driving cell's transition at its first stage. Without the derates, run
 32's models came within 0.017 ns of the flat block at both corners, and
 those of release 1.0 (run 35) within 0.013 ns.
 
+The SRAMs have a typical timing view only, which the flow reads at both
+corners. The constraints derate the SRAM's delays and setup checks by 10%,
+and its hold checks stay typical. Every setup and hold figure at ss and ff
+of a path that starts or ends at an SRAM is therefore an estimate, and so
+are the Liberty models at ss and ff wherever a port's path passes an SRAM.
+
 Note that the models carry no OCV. With the derates, the flat block of run
 32 had up to 0.48 ns less slack at the ports than the models at ss and
 0.17 ns less at ff, so you must keep that much margin on the port paths
@@ -238,3 +244,8 @@ stands in the pending list with its figure:
   limit at ss.
 * Reserved tracks: 330 met4 access stubs of SRAM pins lie on reserved tracks
   outside the footprints, besides the tracks that the footprints close.
+
+Run 38, the latest ``make signoff`` of the main line after release 1.0,
+meets the clock-pin slew (147.2 ps at tt) and has setup -1.728 ns at ss.
+Its route and DRC stay open with figures of the same order, and the README
+gives them. Its views are not a release.

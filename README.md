@@ -11,57 +11,64 @@ coefficient and shape banks. The block serves the chip's 32 cells and is
 built flat in sky130hd, with eight 512x32 SRAMs, by our own Yosys and
 OpenROAD Tcl flow.
 
-<img src="runs/r35_layout.png" alt="Layout of run 35 (release 1.0), cells coloured by unit, with the routed wiring" width="480">
+<img src="runs/r38_layout.png" alt="Layout of run 38, cells coloured by unit, with the routed wiring" width="480">
 
 ## Targets and results
 
-Every figure is from run 35, `make signoff` of release 1.0 from a clean
-clone of commit bac0e9b into an empty build folder with `THREADS=11`,
-unless the row names another run.
+Every figure is from run 38, `make signoff THREADS=12` of commit 81de95f
+from a clean clone into an empty build folder, continued from its routed
+database at commit f078ff3 (see the run's record), unless the row names
+another run. Release 1.0 is run 35.
 
-| Target | Specification | Result (run 35) |
+| Target | Specification | Result (run 38) |
 |---|---|---|
-| Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes and 58,311 with four at the first synthesis (run 01); 41,315 with the present RTL |
-| Event time | at most 88 core cycles with three lanes | 88.00 cycles, so the sustained trigger rate is capped near 852 kHz (64 cycles and 1 MHz would need four lanes) |
-| Core clock | 75 MHz at ss, 1.60 V, 100 C | setup -2.598 ns at ss on 13 of 21,135 endpoints (lane-to-formatter paths, after the detailed router's detours), +4.62 ns at tt, +5.27 ns at ff; hold met in both modes at every corner (worst +0.039 ns at ff) |
-| Outline and utilization | 1.5:1 at 45%, die at most 3,430,000 um2 | 2,267.80 x 1,512.32 um die, 2,253.08 x 1,496.00 um core (1.506), 44.96% starting; 3,429,639 um2 |
-| Routing | no overflow, no violations | not routable in this outline: first global route after the trees 29,550 overflow (36,681 after the diodes); sign-off counts 19,534 router violations, 25,287 shorts, 0 open nets, 30,342 DRC violations, 1,359 LVS shorts and 154 antenna nets; 2,332 overflow with 15% more die area (run 37) |
-| Static IR drop | 2% per rail | 6.63 mV (0.37%) |
-| Core-domain skew | 0.6 ns | 0.527 ns at ss and 0.201 ns at ff with extracted parasitics (`make skew-final`) |
-| Idle standard-cell power | at most 15% of full load | 9.49% (4.78 mW idle against 50.36 mW on the workload, standard cells, typical Liberty, slow-corner extraction; an estimate) |
-| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,021 trunk nets; padded cells with a neighbour within one site: 0 of 3,706; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 330 (missed, SRAM pin access) |
-| Clock-pin slew | 150 ps at tt (sign-off) | 218.0 ps at 8 of 10,269 pins |
+| Cells, nearest 40,000 decides the lane count | about 40,000 | 46,137 cells with three lanes and 58,311 with four at the first synthesis (run 01); 41,384 with the present RTL |
+| Event time | at most 88 core cycles with three lanes | 88.00 cycles, so the sustained trigger rate is capped near 852 kHz (64.00 cycles with four lanes in `make bench-lanes4`) |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C | setup -1.728 ns at ss on 16 of 21,136 endpoints (lane-to-formatter paths, after the detailed router's detours), +4.63 ns at tt, +5.21 ns at ff; hold met in both modes at every corner (worst +0.032 ns at ff); paths through an SRAM at ss and ff are estimates |
+| Outline and utilization | 1.5:1 at 45%, die at most 3,430,000 um2 | 2,267.80 x 1,512.32 um die, 2,253.08 x 1,496.00 um core (1.506), 44.95% starting, 58.37% final; 3,429,639 um2 |
+| Routing | no overflow, no violations | not routable in this outline: first global route after the trees 30,611 overflow (40,367 after the diodes); sign-off counts 19,343 router violations, 36,782 shorts, 0 open nets, 35,331 DRC violations, 1,209 LVS shorts and 159 antenna nets; 2,332 overflow with 15% more die area (run 37) |
+| Static IR drop | 2% per rail | 6.75 mV (0.38%), an estimate |
+| Core-domain skew | 0.6 ns | 0.465 ns at ss and 0.254 ns at ff with extracted parasitics (`make skew-final`) |
+| Idle standard-cell power | at most 15% of full load | 9.83% (5.03 mW idle against 51.22 mW on the workload, standard cells, typical Liberty, slow-corner extraction; an estimate) |
+| Manufacturability rule check | zero in each count | trunk segments off met3/met4: 0 in 1,119 trunk nets (every clock net that drives a tree cell); padded cells with a neighbour within one site: 0 of 3,688; met4 shapes within 0.45 um of a reserved track outside the SRAMs: 328 (missed, SRAM pin access) |
+| Clock-pin slew | 150 ps at tt (sign-off) | 147.2 ps, met |
 | Scan | 8 balanced chains | 8 chains of 1,283 or 1,284 flops, 2 lock-up latches; shift simulation of the final netlist passes on 8 of 8 chains, with every SRAM port deselected at each of 3,940 shift edges |
 | No control output unknown after reset | none unknown | 0 of 1,200 checks unknown (Icarus) |
-| Testbench, gate-level simulation, equivalence | all pass | 12 of 12 bench runs; 24 of 24 gate-level items on the synthesised and final netlists; final netlist equal to the synthesised one and the RTL |
+| Testbench, gate-level simulation, equivalence | all pass | 12 of 12 bench runs, and 13 of 13 at four lanes (`make bench-lanes4`); 24 of 24 gate-level items on the synthesised and final netlists; final netlist equal to the synthesised one and the RTL |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.88% of lines, 99.65% of branches; 29 of 30 and 19 of 20 |
-| Hand-off views | each view checked | GDS, LEF abstract (33 clear reserved tracks kept open), Liberty at ss and ff (within 0.013 ns of the flat block without derates), SPEF at ss and ff, netlists, SDC and the rule-check report; every view check passes (`make check-views`) |
+| Hand-off views | each view checked | GDS, LEF abstract (33 clear reserved tracks kept open), Liberty at ss and ff (within 0.019 ns of the flat block without derates; estimates where a path passes an SRAM), SPEF at ss and ff, netlists, SDC and the rule-check report; every view check passes (`make check-views`) |
 
 ## Status
 
-**Lecce-PRU is not signed off.** Release 1.0 (commit bac0e9b, run 35)
-goes out from the best routed database of the project, and the release
-note for 1.0 in `doc/` gives its views with their checksums. Its sign-off
-verdict is SIGNOFF OPEN: 22 checks pass, and every miss stands in
-`signoff/pending` with its figure. The eight-macro floorplan does not route
-on met1 to met4 within the specification's outline: the first global route
-after the trees overflows by 29,550, more than half of it by nets that the
-router takes across an SRAM because the channels beside it are full, so
-the detailed route ends with violations, and DRC, LVS and antennas fail
-with it. Five trials of different kinds (run 33) did not bring the overflow
-near zero. The same netlist overflows by 12,534, 5,243, 2,332 and 328 on
-outlines 5, 10, 15 and 25% larger (run 37), so a clean route needs about a
-fifth more area than the specification gives, or more than a fifth less
-wire. The open items are:
+**Lecce-PRU is not signed off.** Run 38 is the latest `make signoff` of
+the main line. Its sign-off verdict was SIGNOFF FAIL: 21 checks pass,
+routing, antenna, drc, lvs, slack and electrical are open, and clocks failed
+only because the clock-pin slew, now met, still had a pending row. With that
+row taken out, `signoff run --only clocks` on run 38's database passes. Every
+miss stands in `signoff/pending` with its figure. Release 1.0 (commit
+bac0e9b, run 35) stays the release: run 38's route has fewer router
+violations and LVS shorts but more shorts and DRC violations, so neither
+database is clearly the better one, and the release note for 1.0 in `doc/`
+gives its views with their checksums.
 
-- routing: 29,550 overflow after the trees, 19,534 router violations and 25,287 shorts at sign-off;
-- antenna: 154 nets;
-- drc: 30,342 deck violations;
-- lvs: 1,359 shorts and 49,290 wires touching an SRAM's inner met1;
-- slack: setup -2.598 ns at ss on 13 lane-to-formatter endpoints;
-- clocks: clock-pin slew 218.0 ps at tt on 8 pins;
-- electrical: 2,224 slew and 5 capacitance pins over at ss;
-- reserved-track shapes (own rule check): 330.
+The eight-macro floorplan does not route on met1 to met4 within the
+specification's outline: the first global route after the trees overflows
+by about 30,000, more than half of it by nets that the router takes across
+an SRAM because the channels beside it are full, so the detailed route ends
+with violations, and DRC, LVS and antennas fail with it. Five trials of
+different kinds (run 33) did not bring the overflow near zero. The same
+netlist overflows by 12,534, 5,243, 2,332 and 328 on outlines 5, 10, 15 and
+25% larger (run 37), so a clean route needs about a fifth more area than the
+specification gives, or more than a fifth less wire. The open items of run
+38 are:
+
+- routing: 30,611 overflow after the trees, 19,343 router violations and 36,782 shorts at sign-off;
+- antenna: 159 nets;
+- drc: 35,331 deck violations;
+- lvs: 1,209 shorts and 57,991 wires touching an SRAM's inner met1;
+- slack: setup -1.728 ns at ss on 16 lane-to-formatter endpoints;
+- electrical: 2,751 slew and 18 capacitance pins over at ss;
+- reserved-track shapes (own rule check): 328.
 
 The reserved met4 tracks fall short of the requirement, which reserves
 every fourth track across the block. The SRAMs' own obstructions close every
@@ -72,11 +79,13 @@ at each side edge). The integration notes list them, and the abstract keeps
 them open.
 
 Since release 1.0 the tree stage splits the clock nets that the builder
-leaves wide (commit 573f356, run 36): on run 35's placement no net that
-reaches a clock pin stays above 0.12 pF. On the routed +15% outline of run
-37 that still left 7 clock pins over 150 ps (174.7 ps), on a leaf net that
-the route lengthened beyond the placement estimate. The change has not
-been through `make signoff`, so the figures above remain release 1.0's. `runs/` gives the account of every run that
+leaves wide (commit 573f356, run 36), and run 38 meets the clock-pin slew
+with it (147.2 ps at tt). Every clock net that drives a clock gate or
+another tree cell is now trunk, even where it also reaches flops, so the
+trunk passes route it on met3 and met4 and the rule check counts it. In run
+38 no net drove both a tree cell and a flop, and the trunk holds 1,119 nets
+with no segment off met3/met4. `make rule-check-probe` shows the check
+counting such a net. `runs/` gives the account of every run that
 decided something. The known weaknesses follow.
 
 ## Known weaknesses
@@ -88,9 +97,15 @@ decided something. The known weaknesses follow.
 - The ECO stage routes every signal net again in detail, on the routing
   stage's guides for the nets that it did not change, because an
   incremental route around the old wires ended worse in run 24. On a route
-  that overflows this costs violations and time: 135,933 in the router's
-  count after its third round in run 35, against 122,651 after the routing
-  stage, and 80 minutes.
+  that overflows this costs violations and time: 181,232 in the router's
+  count after its third round in run 38, against 144,483 after the routing
+  stage, and 64 minutes.
+- A flop on a trunk net is held (don't touch) with the tree cells through
+  the ECO's repairs. When antenna diodes first made
+  40 leaf nets count as trunk, the ECO's shift-mode hold repair stopped on a
+  path into such a flop (RSZ-3009, run 38). Diodes no longer count, and no
+  net of run 38 drives both a tree cell and a flop, but a trim that puts one
+  there would meet the same stop.
 - The ECO's clock trim works open loop on the routed database's
   extraction, with guards measured in runs 29 and 30, and the trimmed trees
   are not timed again before the detailed route.
@@ -182,7 +197,7 @@ the full `signoff` run and the project's own checks (rule check, scan
 shift, four-state, skew, utilization, idle power and the view checks),
 then the routing budget and the layout pictures. Give it a fixed thread
 count, because the routing stage repeats exactly only at one count
-(`make signoff THREADS=11 SIGNOFF_CORES=11`). It took 3 hours 44 minutes in run 35: 10 minutes to the clock trees, 75 for the routing stage, 93 for the ECO stage and 46 for the final database, the views, sign-off and the own checks.
+(`make signoff THREADS=12 SIGNOFF_CORES=12`). It took about 3 hours 20 minutes in run 38: 9 minutes to the clock trees, 79 for the routing stage, 77 for the ECO stage and 30 for the final database, the views, sign-off and the own checks.
 It ends with a failure while the verdict is not SIGNOFF PASS.
 
 | Target | Result |
