@@ -123,8 +123,13 @@ met::
     OPEN  drc          3 of 26 items passed, 909 s
 
 The row is now out of ``signoff/pending``, and the others carry run 38's
-figures. The lock was not applicable in the run's clone, which had no lock
-beside it; CI compares it.
+figures. With that list, ``signoff run signoff/lecce_pru.toml --only clocks
+--out build/signoff/clocks_recheck`` on run 38's database gives::
+
+    PASS  clocks       16 of 16 items passed, 343 s
+
+The lock was not applicable in the run's clone, which had no lock beside
+it. CI compares it.
 
 The project's own checks::
 
