@@ -41,8 +41,11 @@ Core-domain skew                     0.6 ns                       0.527 ns at ss
 Idle standard-cell power             at most 15% of full load     9.49% (4.78 mW against 50.36 mW, an estimate)
 Clock-pin slew (sign-off)            150 ps at tt                 218.0 ps at 8 of 10,269 pins
 Slew and capacitance                 Liberty and constraints      2,224 slew and 5 capacitance pins over at ss
-Manufacturability rule check         zero in each count           trunk off met3/met4 0, padded neighbours 0,
-                                                                  reserved-track shapes 330
+Manufacturability rule check         zero in each count           trunk rule not shown: the count of 0 segments
+                                                                  off met3/met4 leaves out the clock nets that
+                                                                  drove both clock gates and flops, such as the
+                                                                  four level-2 nets of the core tree (run 36);
+                                                                  padded neighbours 0, reserved-track shapes 330
 Scan                                 8 balanced chains            1,283 or 1,284 flops each, shift simulation
                                                                   passes on 8 of 8
 No control output unknown            none                         0 of 1,200 checks unknown
