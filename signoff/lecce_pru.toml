@@ -6,8 +6,12 @@ design = "design.json"
 patience = 6
 
 # Kit SRAM, used by every bank and by the record queue
+# Its LEF is the flow's run-time copy, which gives every input pin a gate
+# area, so that the antenna check counts the nets into the SRAMs. The kit's
+# LEF has no antenna values.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Power activity comes from the sustained events of the workload run
 [power]
