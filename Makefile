@@ -109,7 +109,8 @@ $(PLACE_ODB): build/place/inputs.sha256
 CTS_ODB := build/cts/4_cts.odb
 ROUTE_FIRST_PASS ?= 0
 ROUTE_ROUNDS ?= 3
-export ROUTE_FIRST_PASS ROUTE_ROUNDS
+ECO_ANTENNA_ROUNDS ?= 1
+export ROUTE_FIRST_PASS ROUTE_ROUNDS ECO_ANTENNA_ROUNDS
 ROUTE_ODB := build/route/5_route.odb
 ECO_ODB := build/eco/5_3_eco.odb
 FINAL_GDS := build/final/lecce_pru.gds
@@ -154,12 +155,13 @@ $(ROUTE_ODB): build/route/inputs.sha256
 build/eco/inputs.sha256: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ flow/eco.tcl $(ROUTE_HELPERS) $(FLOW_HELPERS) $(SDC_FILES) $(ROUTE_ODB) build/route/trunk_wires.tcl $(TECH_OUT) \
-		-- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) ROUTE_ROUNDS=$(ROUTE_ROUNDS) $(TOOL_VERSIONS)
+		-- ROUTE_FIRST_PASS=$(ROUTE_FIRST_PASS) ROUTE_ROUNDS=$(ROUTE_ROUNDS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(TOOL_VERSIONS)
 
 # Extraction at each corner, the clock trim, the shift-mode and functional repairs, the
-# trunk pass with the global route, and the detailed route run in sessions of their own.
+# trunk pass with the global route, the detailed route and the antenna rounds on it run in
+# sessions of their own.
 $(ECO_ODB): build/eco/inputs.sha256
-	for step in slow fast trim shift repair trunk detail; do \
+	for step in slow fast trim shift repair trunk detail antenna; do \
 		ECO_STEP=$$step $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco/openroad_$$step.log; \
 	done
 
@@ -353,7 +355,7 @@ signoff: $(FINAL_OUT) $(HANDOFF_OUT) $(TECH_OUT)
 	@status=0; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_CHECKS_DIR)/signoff.log \
 		|| { status=1; failed=" signoff"; }; \
-	for check in rule-check scan-shift fourstate skew-final utilization idle-power check-views routing-budget layout-picture; do \
+	for check in rule-check antenna-gds scan-shift fourstate skew-final utilization idle-power check-views routing-budget layout-picture; do \
 		echo "signoff: running $$check"; \
 		if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; then \
 			echo "signoff: $$check passed"; \
@@ -361,7 +363,7 @@ signoff: $(FINAL_OUT) $(HANDOFF_OUT) $(TECH_OUT)
 			echo "signoff: $$check FAILED, see $(OWN_CHECKS_DIR)/$$check.log"; \
 			status=1; failed="$$failed $$check"; \
 		fi; \
-		grep -E "^(rule_check|scan_shift|fourstate|skew|utilization|idle_power|check_views|routing_budget|layout_picture|congestion_picture):" $(OWN_CHECKS_DIR)/$$check.log | tail -n 12; \
+		grep -E "^(rule_check|antenna_gds|scan_shift|fourstate|skew|utilization|idle_power|check_views|routing_budget|layout_picture|congestion_picture):" $(OWN_CHECKS_DIR)/$$check.log | tail -n 12; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
@@ -404,6 +406,36 @@ layout-picture: $(FINAL_OUT) $(TECH_OUT)
 		-rd png=build/final/lecce_pru_layout.png -rd lefs=$(PICTURE_LEFS)
 	klayout -zz -r scripts/congestion_picture.py -rd report=build/route/congestion.rpt \
 		-rd source=build/final/6_final.def -rd png=build/route/congestion.png -rd lefs=$(PICTURE_LEFS)
+
+# Antenna check on the final GDS, with the cells' and macros' own layout
+# It reads the technology LEF's rules and names the design's pins from the
+# final database. The probe runs it on three small layouts: two must fail.
+ANTENNA_OUT := build/flow/checks/antenna
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+
+.PHONY: antenna-gds antenna-gds-probe
+antenna-gds: $(FINAL_OUT)
+	@mkdir -p $(ANTENNA_OUT)
+	ANTENNA_GDS=$(FINAL_GDS) ANTENNA_ODB=build/final/6_final.odb ANTENNA_TLEF=$(TECH_LEF) \
+		ANTENNA_REPORT=$(ANTENNA_OUT)/antenna_gds.rpt ANTENNA_THREADS=$(THREADS) \
+		openroad -python -exit scripts/antenna_gds.py
+
+antenna-gds-probe:
+	@rm -rf $(ANTENNA_OUT)/probe && mkdir -p $(ANTENNA_OUT)/probe
+	@klayout -b -r scripts/antenna_gds_probe.py -rd out=$(ANTENNA_OUT)/probe
+	@status=0; for case in bad_met1:1 good_diode:0 bad_late:1; do \
+		name=$${case%%:*}; want=$${case##*:}; \
+		ANTENNA_GDS=$(ANTENNA_OUT)/probe/$$name.gds ANTENNA_TLEF=$(TECH_LEF) ANTENNA_REPORT=$(ANTENNA_OUT)/probe/$$name.rpt \
+			ANTENNA_THREADS=1 openroad -python -exit scripts/antenna_gds.py > $(ANTENNA_OUT)/probe/$$name.log 2>&1 && got=0 || got=1; \
+		last=$$(grep '^antenna_gds: \(pass\|FAIL\),' $(ANTENNA_OUT)/probe/$$name.log | tail -n 1); \
+		if [ $$got = $$want ] && { [ $$want = 0 ] || grep -q '^met1 side' $(ANTENNA_OUT)/probe/$$name.rpt; }; then \
+			echo "antenna_gds_probe: $$name as expected: $$last"; \
+		else \
+			echo "antenna_gds_probe: FAIL, $$name gave exit $$got, expected $$want: $$last"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "antenna_gds_probe: pass, the check flags both bad layouts on met1 and passes the diode"
 
 # Starting and final utilization by the plan's definition
 UTILIZATION_ODB ?= build/final/6_final.odb
@@ -470,9 +502,9 @@ bench-lanes4:
 
 # Continuous integration
 # The flow through placement runs beside the bench, so call this with -j.
-ci: lint fourstate bench bench-lanes4 check-synth early ci-flow early-place scan-shift-place
-	@echo "ci: lint, fourstate, bench, bench-lanes4, check-synth, early, check-place, check-floorplan, early-place and scan-shift-place passed"
-	@echo "10 passed, 0 failed"
+ci: lint fourstate bench bench-lanes4 check-synth early ci-flow early-place scan-shift-place antenna-gds-probe
+	@echo "ci: lint, fourstate, bench, bench-lanes4, check-synth, early, check-place, check-floorplan, early-place, scan-shift-place and antenna-gds-probe passed"
+	@echo "11 passed, 0 failed"
 
 clean:
 	rm -rf build/tech build/synth build/floorplan build/pdn build/place build/flow/checks

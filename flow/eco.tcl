@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] route_helpers.tcl]
 file mkdir $eco_dir
 set start [clock seconds]
 
-# The stage runs in seven sessions on the routed database, one for each
+# The stage runs in eight sessions on the routed database, one for each
 # step, since each mode needs a session of its own and the detailed router
 # keeps settings of an earlier call in one session:
 # - ECO_STEP=slow and ECO_STEP=fast extract its parasitics at one corner each;
@@ -19,10 +19,12 @@ set start [clock seconds]
 #   and met4, as the routing stage's trunk pass does, then routes the nets
 #   that the steps changed globally, and gives every other net back the
 #   guides of the routing stage;
-# - ECO_STEP=detail routes every signal net in detail around the trunk.
+# - ECO_STEP=detail routes every signal net in detail around the trunk;
+# - ECO_STEP=antenna repairs antennas on the detailed route with diodes and
+#   routes the nets that they join again, in ECO_ANTENNA_ROUNDS rounds (1).
 set step $::env(ECO_STEP)
-if {$step ni {slow fast trim shift repair trunk detail}} {
-    error "eco: ECO_STEP must be slow, fast, trim, shift, repair, trunk or detail, not $step"
+if {$step ni {slow fast trim shift repair trunk detail antenna}} {
+    error "eco: ECO_STEP must be slow, fast, trim, shift, repair, trunk, detail or antenna, not $step"
 }
 set eco_trim_odb [file join $eco_dir 5_1_eco_trim.odb]
 set eco_trim_nets [file join $eco_dir trim_touched_nets.tcl]
@@ -132,7 +134,7 @@ if {$step in {slow fast}} {
 }
 
 read_db [dict get [list trim $route_odb shift $eco_trim_odb repair $eco_shift_odb \
-    trunk $eco_repair_odb detail $eco_global_odb] $step]
+    trunk $eco_repair_odb detail $eco_global_odb antenna [file join $eco_dir 5_2_eco_detail.odb]] $step]
 set clock_tree_built 1
 load_mode [expr {$step eq "shift" ? "shift" : "func"}]
 source $rc_tcl
@@ -1230,85 +1232,218 @@ if {$step eq "trunk"} {
     puts "eco: wrote $eco_global_odb after [elapsed]"
     exit
 }
-# Route every signal net in detail
+# The trunk's wires as the routing stage and the ECO's trunk pass left them
+# The trunk nets that the ECO's trunk pass routed join those of the routing
+# stage's, with their new wires. Returns both records.
+proc eco_trunk_records {} {
+    set trunk_wires [dict create]
+    source [file join $::eco_dir trunk_wires.tcl]
+    return [list [dict merge $::trunk_wires $trunk_wires] $trunk_wires]
+}
+
+# Route in detail
 # The router keeps the untouched trunk nets' wires. It can stop on a pin
 # without an access point of a net that still has wires (DRT-1231, run 24);
-# that net then loses its wires too, and the router starts again.
-source $eco_touched_nets
-# The trunk nets that the ECO's trunk pass routed join those of the routing
-# stage's, with their new wires.
-set route_trunk_wires $trunk_wires
-set trunk_wires [dict create]
-source [file join $eco_dir trunk_wires.tcl]
-set eco_trunk_wires $trunk_wires
-set trunk_wires [dict merge $route_trunk_wires $eco_trunk_wires]
+# that net then loses its wires too, and the router starts again. Returns
+# the number of restarts.
+proc route_in_detail {drc_report trunk_wires} {
+    set block [ord::get_db_block]
+    set first_pass [expr {[info exists ::env(ROUTE_FIRST_PASS)] && $::env(ROUTE_FIRST_PASS)}]
+    set last_round [expr {$first_pass ? 0 : $::env(ROUTE_ROUNDS) - 1}]
+    set attempts 0
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
+            -droute_end_iter $last_round} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins] || [incr attempts] > 6} {
+            error "eco: detailed routing failed: $message"
+        }
+        foreach {-> pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no cell for $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {[dict exists $trunk_wires [$net getName]]} {
+                error "eco: trunk net [$net getName] has a pin without an access point"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: removed the wires of [$net getName] for $pin, routing again"
+        }
+    }
+    return $attempts
+}
+
+# Routing violations in a router's report, and signal nets without wires
+proc routing_counts {drc_report} {
+    set violations 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report r]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    return [list $violations $unrouted]
+}
+
+set eco_detail_odb [file join $eco_dir 5_2_eco_detail.odb]
 set drc_report [file join $eco_dir drc.rpt]
-set first_pass [expr {[info exists ::env(ROUTE_FIRST_PASS)] && $::env(ROUTE_FIRST_PASS)}]
-set last_round [expr {$first_pass ? 0 : $::env(ROUTE_ROUNDS) - 1}]
+
+# Route every signal net in detail
+if {$step eq "detail"} {
+    source $eco_touched_nets
+    lassign [eco_trunk_records] trunk_wires eco_trunk_wires
+    set attempts [route_in_detail $drc_report $trunk_wires]
+    puts "eco: detailed routing done after [elapsed], $attempts restarts"
+
+    # Check the trunk and the antennas
+    # A trunk net that the trim did not touch must keep the wires of the
+    # routing stage's trunk pass, and one that the ECO's trunk pass routed
+    # must keep those.
+    set trunk_changed 0
+    foreach name [dict keys $trunk_wires] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ($name ni $touched_nets || [dict exists $eco_trunk_wires $name])
+            && [wire_signature $net] ne [dict get $trunk_wires $name]} {
+            incr trunk_changed
+        }
+    }
+    set antenna_nets [check_antennas -report_file [file join $eco_dir antenna_detail.rpt]]
+    write_db $eco_detail_odb
+    lassign [routing_counts $drc_report] violations unrouted
+    set handle [open $eco_report a]
+    puts $handle "routing violations after the detailed route $violations"
+    puts $handle "detailed routing restarts for pins without access points $attempts"
+    puts $handle "trunk nets changed by the detailed route $trunk_changed"
+    puts $handle "antenna nets after the detailed route $antenna_nets"
+    puts $handle "unrouted nets after the detailed route $unrouted"
+    close $handle
+    puts "eco: wrote $eco_detail_odb after [elapsed]"
+    exit
+}
+
+# Repair antennas on the detailed route
+# The diodes of the routing stage and of the repair step go on a global
+# route, and the detailed router's detours then leave other nets over a
+# ratio (159 in run 38). Here check_antennas reads the detailed wires. Each
+# round puts diodes on the nets that it finds, with the same 30% margin on
+# the ratio, legalises the diodes alone, routes the changed nets globally
+# with every other net keeping its guides, and routes in detail again. The
+# trunk's pins are held off the repair, so that no trunk net gets a diode.
+# Cells that the repair moved go back to their places, so that no routed
+# pin moves.
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+lassign [eco_trunk_records] trunk_wires eco_trunk_wires
+lassign [clock_trunk_and_leaves] trunk_nets leaf_nets
+set trunk_before [dict create]
+foreach net $trunk_nets {
+    dict set trunk_before [$net getName] [wire_signature $net]
+}
+set counts {}
+set diodes_added 0
 set attempts 0
-while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
-        -droute_end_iter $last_round} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
+for {set round 1} {$round <= $rounds} {incr round} {
+    set count [check_antennas -report_file [file join $eco_dir antenna_round$round.rpt]]
+    lappend counts $count
+    puts "eco: antenna round $round: $count nets over a ratio after [elapsed]"
+    if {$count == 0} {
         break
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || [incr attempts] > 6} {
-        error "eco: detailed routing failed: $message"
+    set pins_before [net_pins]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
     }
-    foreach {-> pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no cell for $pin"
+    set held [hold_pins $trunk_nets]
+    repair_antennas_keep_fixed $diode_cell -iterations 1 -ratio_margin 30 -allow_congestion -diode_only
+    release_pins $held
+
+    # Put back every cell that the repair moved, and legalise the new diodes
+    # alone
+    set moved 0
+    set new_cells 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name]} {
+            incr new_cells
+            continue
         }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {[dict exists $trunk_wires [$net getName]]} {
-            error "eco: trunk net [$net getName] has a pin without an access point"
+        lassign [dict get $places $name] location orient status
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            incr moved
         }
+        if {$status in {PLACED FIRM}} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [list $inst $status]
+        }
+    }
+    source $padding_tcl
+    detailed_placement -max_displacement {1000 200}
+    foreach record $locked {
+        lassign $record inst status
+        $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+    global_connect
+    incr diodes_added $new_cells
+    puts "eco: antenna round $round: $new_cells diodes, $moved moved cells put back after [elapsed]"
+
+    # Route the changed nets globally, the others keeping their guides
+    set changed [changed_nets $pins_before]
+    foreach name $changed {
+        if {[dict exists $trunk_wires $name]} {
+            error "eco: the antenna repair changed the pins of trunk net $name"
+        }
+        set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "eco: removed the wires of [$net getName] for $pin, routing again"
     }
+    set kept [record_guides [nets_not_in $changed]]
+    global_route -congestion_iterations 10 -allow_congestion
+    set restored [restore_guides $kept]
+    set unguided [nets_without_guides]
+    foreach net $unguided {
+        guide_over_pins $net
+    }
+    puts "eco: antenna round $round: [llength $changed] nets routed globally, guides of $restored nets restored, [llength $unguided] given a box, after [elapsed]"
+    incr attempts [route_in_detail $drc_report $trunk_wires]
+    puts "eco: antenna round $round: detailed routing done after [elapsed]"
 }
-puts "eco: detailed routing done after [elapsed], $attempts restarts"
-
-# Check the trunk and the antennas
-# A trunk net that the trim did not touch must keep the wires of the
-# routing stage's trunk pass, and one that the ECO's trunk pass routed must
-# keep those.
+set antenna_nets [check_antennas -report_file [file join $eco_dir antenna.rpt]]
 set trunk_changed 0
-foreach name [dict keys $trunk_wires] {
+dict for {name signature} $trunk_before {
     set net [$block findNet $name]
-    if {$net ne "NULL" && ($name ni $touched_nets || [dict exists $eco_trunk_wires $name])
-        && [wire_signature $net] ne [dict get $trunk_wires $name]} {
+    if {$net eq "NULL" || [wire_signature $net] ne $signature} {
         incr trunk_changed
     }
 }
-set antenna_nets [check_antennas -report_file [file join $eco_dir antenna.rpt]]
 write_db $eco_odb
 
-# Count routing violations and nets without wires
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report r]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
+lassign [routing_counts $drc_report] violations unrouted
 set handle [open $eco_report a]
+puts $handle "antenna rounds [llength $counts], nets over a ratio at each round's start [join $counts {, }]"
+puts $handle "diodes added by the antenna rounds $diodes_added"
+puts $handle "trunk nets changed by the antenna rounds $trunk_changed"
 puts $handle "routing violations $violations"
 puts $handle "detailed routing restarts for pins without access points $attempts"
-puts $handle "trunk nets changed by the detailed route $trunk_changed"
 puts $handle "antenna nets after the ECO $antenna_nets"
 puts $handle "unrouted nets $unrouted"
 close $handle

@@ -171,6 +171,31 @@ proc route_globally {report} {
     return $overflow
 }
 
+# Remove the wires that the antenna check leaves behind
+# The repair draws the global route of every net as database wires for its
+# check and keeps 11,549 of them. Off the routing grid, they gave the
+# detailed router a marker on nearly every pin and a round several times
+# slower (runs 21 and 23), so only the trunk keeps wires.
+proc remove_stray_wires {} {
+    set stray 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && ![dict exists $::trunk_wires [$net getName]]} {
+            odb::dbWire_destroy [$net getWire]
+            incr stray
+        }
+    }
+    puts "route: removed the wires of $stray nets left by the antenna check"
+}
+
+# Count the guide boxes of every net
+proc guide_boxes {} {
+    set boxes 0
+    foreach net [[ord::get_db_block] getNets] {
+        incr boxes [llength [$net getGuides]]
+    }
+    return $boxes
+}
+
 if {$step eq "global"} {
     # Cells that the tree fixed in place stay fixed through every
     # legalisation of this step, whatever a repair did to their status. So
@@ -246,26 +271,14 @@ if {$step eq "global"} {
         # diode, so the cells are legalised again with their padding, and
         # the design is routed globally once more. Without that, the
         # detailed router met guides that no longer matched the cells and
-        # took about an hour a round (run 21). Jumpers live only in the
-        # global route, so the repair places diodes alone.
+        # took about an hour a round (run 21). That global route drops
+        # jumpers, so the repair places diodes alone here and the jumpers
+        # follow on the last global route.
         set held [hold_pins $held_trunk]
         repair_antennas_keep_fixed $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
         release_pins $held
 
-        # Remove the wires that the antenna check leaves behind
-        # The repair draws the global route of every net as database wires
-        # for its check and keeps 11,549 of them. Off the routing grid, they
-        # gave the detailed router a marker on nearly every pin and a round
-        # several times slower (runs 21 and 23), so only the trunk keeps
-        # wires.
-        set stray 0
-        foreach net [$block getNets] {
-            if {[$net getWire] ne "NULL" && ![dict exists $trunk_wires [$net getName]]} {
-                odb::dbWire_destroy [$net getWire]
-                incr stray
-            }
-        }
-        puts "route: removed the wires of $stray nets left by the antenna check"
+        remove_stray_wires
         refix
         source $padding_tcl
         detailed_placement -max_displacement {1000 200}
@@ -280,6 +293,19 @@ if {$step eq "global"} {
         }
         set overflow [route_globally [file join $route_dir congestion_antenna.rpt]]
         puts "route: global routing overflow $overflow after the diodes, after [elapsed]"
+
+        # Put layer jumpers on the global route that the detailed router reads
+        # The global route above drops any jumper of the diode repair, and
+        # diodes alone left 159 nets over an antenna ratio in run 38. A
+        # jumper takes a long wire up a layer near its gate and adds no cell,
+        # so nothing moves. The trunk's pins are held off as for the diodes.
+        set boxes_before [guide_boxes]
+        set held [hold_pins $held_trunk]
+        repair_antennas $diode_cell -iterations 1 -ratio_margin 30 -allow_congestion -jumper_only
+        release_pins $held
+        remove_stray_wires
+        set boxes_after [guide_boxes]
+        puts "route: jumpers on the global route: $boxes_before guide boxes before, $boxes_after after, after [elapsed]"
     }
 
     set handle [open $overflow_file w]
