@@ -169,14 +169,10 @@ def design_pin(point, shapes_region):
             net = iterm.getNet()
             if net is None or not iterm.isInputSignal():
                 continue
-            pin_region = kdb.Region()
-            transform = inst.getTransform()
-            for mpin in iterm.getMTerm().getMPins():
-                for geometry in mpin.getGeometry():
-                    rect = odb.Rect(geometry.xMin(), geometry.yMin(), geometry.xMax(), geometry.yMax())
-                    transform.apply(rect)
-                    pin_region.insert(kdb.Box(*(round(v / odb_dbu / dbu) for v in
-                                                (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))))
+            # The pin's outline in the cell as placed
+            rect = iterm.getBBox()
+            pin_region = kdb.Region(kdb.Box(*(round(v / odb_dbu / dbu) for v in
+                                              (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))))
             if not pin_region.interacting(shapes_region).is_empty():
                 names.append(f"{inst.getName()}/{iterm.getMTerm().getName()} (net {net.getName()})")
         if names:
