@@ -109,7 +109,7 @@ $(PLACE_ODB): build/place/inputs.sha256
 CTS_ODB := build/cts/4_cts.odb
 ROUTE_FIRST_PASS ?= 0
 ROUTE_ROUNDS ?= 3
-ECO_ANTENNA_ROUNDS ?= 1
+ECO_ANTENNA_ROUNDS ?= 2
 export ROUTE_FIRST_PASS ROUTE_ROUNDS ECO_ANTENNA_ROUNDS
 ROUTE_ODB := build/route/5_route.odb
 ECO_ODB := build/eco/5_3_eco.odb

@@ -21,7 +21,7 @@ set start [clock seconds]
 #   guides of the routing stage;
 # - ECO_STEP=detail routes every signal net in detail around the trunk;
 # - ECO_STEP=antenna repairs antennas on the detailed route with diodes and
-#   routes the nets that they join again, in ECO_ANTENNA_ROUNDS rounds (1).
+#   routes the nets that they join again, in ECO_ANTENNA_ROUNDS rounds (2).
 set step $::env(ECO_STEP)
 if {$step ni {slow fast trim shift repair trunk detail antenna}} {
     error "eco: ECO_STEP must be slow, fast, trim, shift, repair, trunk, detail or antenna, not $step"
@@ -1345,8 +1345,11 @@ if {$step eq "detail"} {
 # with every other net keeping its guides, and routes in detail again. The
 # trunk's pins are held off the repair, so that no trunk net gets a diode.
 # Cells that the repair moved go back to their places, so that no routed
-# pin moves.
-set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+# pin moves. On run 39's routing-stage database the first round took the
+# check from 278 nets to 84 with 1,676 diodes in 14 minutes on 12 threads,
+# and a second from 84 to 51 with 698 in 8 minutes on 9, with the router's
+# violations and the trunk's wires unchanged, so the stage runs two.
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
 lassign [eco_trunk_records] trunk_wires eco_trunk_wires
 lassign [clock_trunk_and_leaves] trunk_nets leaf_nets
 set trunk_before [dict create]
