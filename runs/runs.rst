@@ -45,6 +45,7 @@ Run Stage reached         Commit     WNS   TNS   Hold   Overflow DRC    Area
 36  tree trials           573f356    +1.11 0.00  +0.043 30,847   n/a    0.422 mm2
 37  outline probes        055460b    n/a   n/a   n/a    2,332    n/a    0.422 mm2
 38  make signoff, clean   81de95f    -1.73 -13.6 +0.032 30,611   35,331 0.422 mm2
+39  route, antenna trial  e8d0c0e    n/a   n/a   n/a    30,611   n/a    0.422 mm2
 === ===================== ========== ===== ===== ====== ======== ====== =========
 
 Records: run 01, first synthesis and the lane count; run 02, placement trial
@@ -186,3 +187,9 @@ ECO stopped on antenna diodes counted as trunk loads. The clock-pin slew is
 met (147.2 ps), setup at ss is -1.728 ns, and the trunk holds 1,119 nets
 with no segment off met3/met4. Its route has more shorts and DRC
 violations than run 35's, so release 1.0 stays on run 35.
+
+Run 39 built the routed database with the antenna changes (``make route``
+of commit e8d0c0e) and ran the ECO's new antenna step twice on copies of
+it: ``check_antennas`` fell from 278 nets to 84 and 51, and the GDS
+antenna check from 145 islands to 39 and 34, most of the rest on the clock
+trunk, which gets no diode. It gives antenna figures only.
