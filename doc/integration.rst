@@ -249,3 +249,13 @@ Run 38, the latest ``make signoff`` of the main line after release 1.0,
 meets the clock-pin slew (147.2 ps at tt) and has setup -1.728 ns at ss.
 Its route and DRC stay open with figures of the same order, and the README
 gives them. Its views are not a release.
+
+The antennas of the released GDS are open beyond the sign-off count above.
+``check_antennas`` sees an SRAM only through its LEF and a net only through
+its own wires, and the project's GDS antenna check (``make antenna-gds``),
+which reads the stream with every cell's and SRAM's layout, finds islands
+over a ratio that it misses. On run 39's routed database, with two rounds
+of antenna repair on the detailed route that release 1.0 does not have, it
+counts 34, 27 of them met3 on clock trunk nets at a buffer's or clock
+gate's input. The chip's own antenna check of the merged GDS should expect
+them.

@@ -529,8 +529,9 @@ It fixes the met4 track grid (x = 0.46 + 0.92 n um) and the reserved tracks
 from their centre line outside the SRAM footprints. Non-leaf clock nets are
 routed on met3 and met4 only. Run-time copies of the SRAM views drop the
 0.04 ns slew limit of the address and mask pins from the Liberty file (the
-constraints set the limit instead) and add an antenna gate area to every
-input pin of the LEF.
+constraints set the limit instead) and add an antenna gate area of
+0.06 um2 to every input pin of the LEF, the copy that the sign-off
+configuration names for the SRAM.
 
 The floorplan closes met1 and met2 over every SRAM footprint. The macro's
 own obstructions on these layers stop 0.62 um inside its outline, where its
@@ -781,6 +782,37 @@ routing stage (a trial on run 25's database), so the stage does not route
 incrementally. If the router stops on a pin without an access point
 (DRT-1231, run 24), that pin's net loses its wires too and the router
 starts again.
+
+The diodes of the routing stage and of the functional session go on a
+global route, and the detailed router's detours then leave other nets over
+an antenna ratio. A last session therefore checks the detailed wires
+(``check_antennas``), puts diodes on the nets over a ratio with a 30%
+margin, with the trunk's pins held off as before, puts every cell that the
+repair moved back in its place and legalises the diodes alone, routes the
+nets that gained a diode globally while every other net keeps its guides,
+and routes in detail again, in two rounds (``ECO_ANTENNA_ROUNDS``). On
+the routing stage's database of run 39 the rounds took ``check_antennas``
+from 278 nets to 84 and 51, with 1,676 and 698 diodes, and the GDS check
+below from 145 islands to 39 and 34; the router's violations stayed near
+20,800 and no trunk wire changed. What is left is mostly the trunk: its
+nets run on met3 and met4 alone and get no diode, so a clock buffer's input
+sees the met3 of its net before met4 joins the driver. The routing stage
+also asks the antenna repair for layer jumpers on its last global route,
+which would add no cell; in run 39 it found 611 nets over a ratio there
+and inserted no jumper (590,233 guide boxes before and after).
+
+``check_antennas`` sees a macro only through its LEF and a net only
+through its own wires. The run-time SRAM LEF gives every input pin a gate
+area, and the sign-off configuration names that copy, so both the flow and
+sign-off count the nets into the SRAMs. The standard cells' LEF already
+gives every gate pin an area; only the diode's and the decap's pins and
+the body pins have none, and they are not gates. ``make antenna-gds`` then
+checks the streamed GDS itself, with every cell's and SRAM's layout: it
+extracts the layout one metal layer at a time, counts a diffusion only
+from the layer that joins it, judges side and cut areas against the
+technology LEF's rules, and names the design pin at each island over a
+ratio. A short joins two nets' metal into one island there, which
+``check_antennas`` never sees.
 
 The guides matter for the trunk. The detailed router keeps a net's wires
 when they lie on its guides. In run 26 the ECO stage's incremental global

@@ -68,7 +68,23 @@ specification gives, or more than a fifth less wire. The open items of run
 - lvs: 1,209 shorts and 57,991 wires touching an SRAM's inner met1;
 - slack: setup -1.728 ns at ss on 16 lane-to-formatter endpoints;
 - electrical: 2,751 slew and 18 capacitance pins over at ss;
-- reserved-track shapes (own rule check): 328.
+- reserved-track shapes (own rule check): 328;
+- GDS antenna check (own check, run 39): 34 islands over a ratio.
+
+`check_antennas`, which sign-off's antenna check runs, sees an SRAM only
+through its LEF and a net only through its own wires. The flow's run-time
+SRAM LEF gives every SRAM input pin a gate area of 0.06 um2, and the
+sign-off configuration now names that copy. `make antenna-gds` checks the
+streamed GDS itself, with every cell's and SRAM's layout, layer by layer
+against the technology LEF's rules. The ECO stage now ends with two rounds
+of antenna repair on the detailed route. Run 39 tried them on the routing
+stage's database of these changes: `check_antennas` fell from 278 nets to
+84 and 51, and the GDS check from 145 islands to 39 and 34. Sign-off's
+antenna check counts the same 51 there, 26 of them clock trunk nets, and
+the worst an SRAM address pin. 27 of the GDS check's 34 islands are met3 on
+trunk clock nets. Run 39 gives antenna figures only: a full `make signoff`
+with the two rounds has not been run, so every other figure above is still
+run 38's.
 
 The reserved met4 tracks fall short of the requirement, which reserves
 every fourth track across the block. The SRAMs' own obstructions close every
@@ -106,6 +122,21 @@ decided something. The known weaknesses follow.
   path into such a flop (RSZ-3009, run 38). Diodes no longer count, and no
   net of run 38 drives both a tree cell and a flop, but a trim that puts one
   there would meet the same stop.
+- The clock trunk gets no antenna diode: the repairs hold its pins off, and
+  the trunk pass routes it on met3 and met4 alone with via stacks at the
+  pins, so a clock buffer's or clock gate's input sees its net's met3
+  before met4 joins the driver. These are most of what the antenna rounds
+  leave (27 of 34 islands in the GDS check, 26 of 51 nets in sign-off, run
+  39).
+- The routing stage asks the antenna repair for layer jumpers on its last
+  global route. In run 39 it found 611 nets over a ratio there and inserted
+  no jumper, so only diodes repair antennas.
+- The GDS antenna check applies the technology LEF's PWL as two lines:
+  the first point's ratio with no diffusion joined, and the line through
+  the last two points with diffusion. Below 0.0225 um2 of diffusion that
+  line is more lenient than the PWL, and above 22.5 um2 it goes on where
+  the LEF may mean a cap. It names every input pin whose outline touches an
+  island, so it can name a pin beside the one that the island joins.
 - The ECO's clock trim works open loop on the routed database's
   extraction, with guards measured in runs 29 and 30, and the trimmed trees
   are not timed again before the detailed route.
@@ -186,18 +217,19 @@ runs `signoff run --early` on it. Beside the bench it runs the flow through
 placement (floorplan, power grid, global placement, scan stitching, repair
 and legalisation), holds both modes' constraints, the macros and the
 supplies to the placed database, checks the floorplan and scan targets, runs
-`signoff run --early` on the placed database and flushes every scan chain of
-the placed netlist. A clean-clone run with an empty HOME took 9 minutes (commit 170cf12)
+`signoff run --early` on the placed database, flushes every scan chain of
+the placed netlist, and runs the GDS antenna check on its probe layouts. A clean-clone run with an empty HOME took 9 minutes (commit 170cf12)
 on 15 cores.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, the
 floorplan, the power grid, placement with scan stitching, the clock trees,
 routing, the ECO stage, the final database and stream, the hand-off views,
-the full `signoff` run and the project's own checks (rule check, scan
-shift, four-state, skew, utilization, idle power and the view checks),
+the full `signoff` run and the project's own checks (rule check, GDS
+antenna check, scan shift, four-state, skew, utilization, idle power and
+the view checks),
 then the routing budget and the layout pictures. Give it a fixed thread
 count, because the routing stage repeats exactly only at one count
-(`make signoff THREADS=12 SIGNOFF_CORES=12`). It took about 3 hours 20 minutes in run 38: 9 minutes to the clock trees, 79 for the routing stage, 77 for the ECO stage and 30 for the final database, the views, sign-off and the own checks.
+(`make signoff THREADS=12 SIGNOFF_CORES=12`). It took about 3 hours 20 minutes in run 38: 9 minutes to the clock trees, 79 for the routing stage, 77 for the ECO stage and 30 for the final database, the views, sign-off and the own checks. The ECO's two antenna rounds add about 22 minutes and the GDS antenna check about 10 (run 39).
 It ends with a failure while the verdict is not SIGNOFF PASS.
 
 | Target | Result |
@@ -211,7 +243,7 @@ It ends with a failure while the verdict is not SIGNOFF PASS.
 | `make check-synth`, `make ci-flow` | constraints on the synthesised netlist; constraints, macros, supplies, floorplan and scan on the placed database |
 | `make scan-shift-place`, `make scan-shift` | scan shift simulation of the placed or the final netlist |
 | `make cts`, `make skew` | clock trees with repair in both modes, and the core-domain skew check |
-| `make route`, `make eco`, `make final` | routing, the ECO on the routed database, final database and stream |
+| `make route`, `make eco`, `make final` | routing, the ECO on the routed database (ending with `ECO_ANTENNA_ROUNDS` rounds of antenna repair on the detailed route), final database and stream |
 | `make handoff`, `make check-views` | hand-off views in `build/handoff` and a check of each |
 | `make routing-budget` | usable tracks, global-route demand, overflow and routed wire of every floorplan region, with the overflow by class and unit of net |
 | `make row-crossings` | logical nets through every gap between macros, with the usable tracks there |
